@@ -1,0 +1,28 @@
+# Buchite-PMC bank partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x28 = 0.6 }
+
+# Fabric clock, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
