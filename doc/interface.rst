@@ -104,9 +104,9 @@ and the translator clears both of its caches and all cursors (256 cycles).
 ``STATUS.READY`` then rises. All fabric registers return to their reset values;
 ``CTRL.ENABLE`` is 0 and both table bases are 0. No cluster port is ready and
 the AXI port issues nothing until ``STATUS.READY`` is 1 and software has set
-``CTRL.ENABLE``. The earliest cycle in which ``clN_req_ready`` can be 1 is the
-second cycle after the APB write that sets ``CTRL.ENABLE`` completes, plus the
-synchronization delay of the bridge.
+``CTRL.ENABLE``. The enable takes effect in the fabric domain before
+``apb_pready`` completes the write, so a cluster request can be accepted in
+the first ``clk`` cycle after that APB transfer ends.
 
 An APB transfer to any register that starts while the fabric side is in reset,
 or is still open when ``rst_n`` falls, completes with ``apb_pslverr`` = 1 and
@@ -179,7 +179,9 @@ beat ``offset[15:5]`` whose byte enable is set, with the data in the matching
 bytes of ``req_wdata``. ``offset[4:0]`` and ``length`` are used only for the
 checks below. A write is answered with one beat: ``rsp_last`` = 1, data 0.
 
-A write with ``req_wstrb`` all zero is a release of the handle. It removes the
+A write with ``req_wstrb`` all zero is a release of the handle. The offset
+and length of a release are ignored, and the crossing and length checks of
+section 3.4 do not apply to it. It removes the
 handle's entry from the handle cache, clears every cursor that holds the
 handle, and removes the chain-cache entries of the packet's segments, reading
 the handle and link tables where the caches do not hold them. The release is
@@ -214,7 +216,9 @@ otherwise free.
 
 ``clN_req_ready`` is 1 only in the cycles from which an accepted request
 reaches the issue stage at the start of a two-cycle slot, so every other
-cycle at most. A read that hits the cursor and the data cache, with its bank
+cycle at most, and in each such cycle at most one cluster is made ready:
+the one that the round-robin arbiter picks among the clusters whose
+``clN_req_valid`` is 1. Ready may therefore depend on valid. A read that hits the cursor and the data cache, with its bank
 and response port free, has ``clN_rsp_valid`` high on its first beat 12
 cycles after the cycle in which it was accepted, whatever the cycle of
 acceptance. Each chain hop adds 2 cycles.
@@ -368,7 +372,7 @@ Address    Name             Access  Reset     Fields
 ``0x024``  ``ID``           RO      0x504D4301
 =========  ===============  ======  ========  ===================================================
 
-``COMMAND`` starts an invalidate. A write while ``STATUS.BUSY`` is 1 completes
+``COMMAND`` and ``INJECT`` read as 0. ``COMMAND`` starts an invalidate. A write while ``STATUS.BUSY`` is 1 completes
 with ``apb_pslverr`` and is ignored. The kinds are given below. ``STATUS.BUSY``
 is 1 from the write until the command has finished, including every cursor and
 walk it touches.

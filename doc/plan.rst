@@ -1,0 +1,623 @@
+.. ============================================================================
+.. plan.rst : design specification, floorplan and budgets
+.. ============================================================================
+
+===================================
+Buchite-PMC Design Specification
+===================================
+
+Buchite-PMC is the packet-memory front cache between four packet-engine
+clusters and one HBM3 stack. It is built in ASAP7 for the 1.1 GHz fabric clock
+(909 ps) at the slow corner. A translator partition turns a handle and byte
+offset into a 24-bit segment pointer, and four copies of a bank partition cache
+the 64-byte lines of packet memory behind it. The top holds the cluster ports,
+the arbiter and issue stage, both data crossbars, the miss arbiter to the AXI4
+port and the APB registers. What is seen at the pins and registers is given in
+the Buchite-PMC Interface Specification, and this document does not repeat its
+tables.
+
+Figures in this document are plan figures unless a run is named. No synthesis,
+placement or routing result is quoted yet. Every figure that uses the SRAM
+timing views is an estimate, because those views exist only for the typical
+corner (0.7 V, 25 C).
+
+1 Levels and Sizes
+==================
+
+1.1 Levels
+----------
+
+The design has three levels. The module and instance names below are used by
+the locked limits, the constraints and the flow, and must not change.
+
+=====================  ==============  ======================  ===============  ======================================
+Level                  Module          Instances               Planned cells    Macros
+=====================  ==============  ======================  ===============  ======================================
+Top                    ``pmc_top``     one                     15,000 own       none
+Translator partition   ``pmc_xlate``   ``u_xlate``             18,000           6 x ``fakeram_256x64``
+Bank partition         ``pmc_bank``    ``u_bank0`` to          20,000 each      4 x ``fakeram_256x128``,
+                                       ``u_bank3``                              4 x ``fakeram7_64x28``
+=====================  ==============  ======================  ===============  ======================================
+
+The total is about 113,000 placed cells and 38 macros. Placed cells are
+counted after detailed placement and its repair, without fill, decap and tap
+cells, and the bank is counted four times. The bank is hardened once and the
+same netlist, abstract and constraints are used in all four positions.
+
+Every macro is used through a project wrapper (``pmc_sram_256x64``,
+``pmc_sram_256x128``, ``pmc_sram_64x28``), as are the clock gate
+(``pmc_clock_gate``) and the synchronizers (``pmc_sync``,
+``pmc_reset_sync``). The project carries its own behavioural models of the
+three macros.
+
+1.2 Setting BUFFER_ENTRIES
+--------------------------
+
+``BUFFER_ENTRIES`` in ``rtl/pmc_pkg.sv`` is the number of fill-buffer entries
+and of write-back-buffer entries in one bank. It is accepted from 2 to 5 and
+planned at 4. One step adds or removes a fill entry and a write-back entry in
+each bank (two 64-byte lines with their address and state), which is about
+2,400 cells per bank and 9,600 over the four copies.
+
+The cells of every level are counted at the first synthesis and again on the
+first placed database. The value is then set from the placed count, choosing
+the value that brings the total nearest 113,000. The placed count is used
+because repeaters for the crossbars and the cells added by repair appear only
+after synthesis.
+
+The top's own flops take most of its planned cells. The receive queues hold
+6,216 flops (6 beats of 259 bits for each bank), the port request registers
+1,356, the write-data queue 1,152 (4 entries of 288 bits) and the port response
+registers 1,068. If the top comes out near 20,000 cells, the rule above gives
+``BUFFER_ENTRIES`` = 3.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+Two clocks enter the top, and the partitions see only ``clk``.
+
+===========  ====================  ===========================================================
+Clock        Period                Domain
+===========  ====================  ===========================================================
+``clk``      909 ps (1.1 GHz)      everything but the APB side of the bridge
+``apb_clk``  10 ns, asynchronous   APB side of the bridge
+===========  ====================  ===========================================================
+
+The fabric clock shares its root with the clusters and the memory controller,
+so the memory port is synchronous. Two modes are timed. In ``func`` both clocks
+run at the periods above and ``scan_en`` is 0. In ``shift`` both clocks run at
+10 ns and ``scan_en`` is 1. The two clocks are timed as asynchronous, and every
+crossing between them goes through ``pmc_sync``.
+
+2.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released synchronously through
+``pmc_reset_sync``. ASAP7 has no scan flop with an asynchronous clear, so every
+functional flop has a synchronous reset taken from the synchronizer output. The
+partitions receive a registered copy of that reset from the top.
+
+The top forces ``clN_req_ready``, ``clN_rsp_valid``, ``pm_awvalid``,
+``pm_wvalid`` and ``pm_arvalid`` low with the synchronizer output, which falls
+as soon as ``rst_n`` falls. The path from ``rst_n`` to these outputs is
+asynchronous and has a written exception in the constraints.
+
+After release the banks write every tag entry invalid (64 cycles) and the
+translator clears both caches and all cursors (256 cycles). A fabric reset also
+clears ``CTRL.ENABLE`` and both table bases. No cluster port is ready and the
+AXI port issues nothing until both sweeps are done and software has set
+``CTRL.ENABLE``.
+
+Every clock gate is open while reset is asserted, so the synchronous reset
+reaches every gated flop. The test enable of every gate is ``scan_en``.
+
+2.3 Reset of one domain
+-----------------------
+
+A reset of either domain alone behaves as the Interface Specification states
+in sections 2.1 and 2.2. Two points of the bridge follow from it.
+
+The APB side catches a fabric reset in a flag that ``rst_n`` sets
+asynchronously, so a pulse shorter than an ``apb_clk`` period is not missed.
+That flag, like the synchronizer flops, is kept off the scan chains. While it
+is set, the APB side ends any open transfer and every new one with
+``apb_pslverr``. It clears once ``rst_n`` is high again at ``apb_clk`` and no
+transfer is open. The fabric side of the bridge stays in reset until the flag
+has cleared, so an interrupted write is never carried out after the reset.
+
+An ``apb_rst_n`` alone resets only the APB side. The fabric side finishes or
+drops the request it holds, and cluster traffic is not disturbed.
+
+3 Data Flow and Pipeline
+========================
+
+3.1 Data flow
+-------------
+
+A request from cluster ``N`` is registered beside its pins, passes the
+segment and beat crossing checks, and goes to the translator. The translation
+returns a segment pointer, and the issue stage splits the request into line
+operations. Line ``k`` of a segment (``offset[7:6]``) always lives in bank
+``k``. Each bank returns two 256-bit beats per line, and the read crossbar
+brings them to the cluster's response register.
+
+3.2 Hit pipeline
+----------------
+
+The stages of a read that hits the cursor and the data cache are listed below.
+Cycle 0 is the cycle in which ``clN_req_valid`` and ``clN_req_ready`` are both
+high. Every partition port is registered on both sides, so each crossing costs
+one cycle.
+
+=====  =====================================================================  ==========================================
+Cycle  Stage                                                                  Place
+=====  =====================================================================  ==========================================
+0      request accepted                                                       cluster pins
+1      port request register                                                  top, beside the cluster pins
+2      arbiter grant register                                                 top, north band centre
+3      translator input register, cursor read and compare, handle address     ``u_xlate``
+4      translation result register                                            ``u_xlate``
+5      issue register, reservation and credit check                           top, north band centre
+6      bank request register                                                  bank, north edge
+7      tag macros read                                                        bank
+8      tag compare and parity, data macro address                             bank
+9      data macros read, first beat                                           bank
+10     bank response register                                                 bank, north edge
+11     read crossbar register (head of the receive queue)                     top, north band above the bank
+12     port response register, ``clN_rsp_valid`` high                         top, beside the cluster pins
+=====  =====================================================================  ==========================================
+
+This meets the limit of 12 cycles with none spare. If the path from the far
+bank's receive queue to the far cluster closes with the crossbar mux in the
+same cycle, the read crossbar register can be removed and one cycle gained.
+
+A chain hop inserts two cycles between cycles 3 and 4. The chain macros are
+read, and then tag compare, parity check and next-pointer select drive the set
+index straight back to the chain macros' address pins. Nothing else may be
+added to that loop, so a hop costs exactly 2 cycles.
+
+3.3 Slot-aligned acceptance
+---------------------------
+
+The issue stage starts one translation every slot of two cycles, and cycle 5
+must be the first cycle of a slot. ``clN_req_ready`` is therefore raised only
+in the second cycle of a slot, from which an accepted request reaches the issue
+stage at the start of a slot. A hop adds two cycles and keeps that alignment.
+A translation that waited for a table read leaves the translator only in a
+cycle that keeps this alignment.
+
+Only one cluster is made ready in each slot. The arbiter chooses it round robin
+among the clusters whose ``clN_req_valid`` was high in the cycle before, or the
+next in turn if there was none. Ready is registered, because a path from
+``clN_req_valid`` back to ``clN_req_ready`` across the north edge would have
+only 909 - 30 - 2 x 360 = 159 ps. With one acceptance per slot no accepted hit
+waits for the arbiter, so the 12-cycle figure holds for every cluster. Ready is
+also held low while the translator has no free input entry or the write-data
+queue is full.
+
+4 Slots, Reservations and Credits
+=================================
+
+4.1 Reservations
+----------------
+
+A request whose first line is ``k`` and which covers ``m`` lines uses bank
+``(k+i) mod 4`` in slot ``s+i`` for ``i`` = 0 to ``m-1``, and its cluster's
+response port in the same slots. The issue stage keeps a table of the four
+banks and four response ports for the next four slots and issues only a
+request whose slots are all free. The line operations then leave the issue
+stage one per slot. With four clusters streaming whole segments the banks and
+ports rotate without conflict, and the block delivers 1,024 bits per cycle.
+
+Correctness never rests on the reservations. Each bank returns lines in the
+order it received them, and each cluster's order queue (8 lines, with the bank
+and tag of each) makes the response path take lines in issue order. The issue
+stage holds a request whose cluster has no room in its order queue. The oldest
+line at the head of any bank can always drain, so a miss cannot deadlock the
+block. A miss holds back the lines behind it in its bank, and every cluster
+whose lines wait there, as the Interface Specification states in section 3.5.
+
+4.2 Credits
+-----------
+
+Every queue behind a partition boundary is guarded by credits. The sender
+checks and spends a credit when it sends, the receiver frees the entry and
+sends a one-cycle pulse back through its output register, and the sender counts
+the credit again in the cycle in which the pulse is in its input register. The
+loop is counted from the spending cycle to that cycle, and a sender that sends
+once every ``r`` cycles needs ``loop / r`` credits, rounded up. Each crossing
+adds one cycle to the loop.
+
+The credit counts in ``rtl/pmc_pkg.sv`` are derived below.
+
+=====================  =====  ==================================================  ==============================================================
+Parameter              Value  Loop                                                Derivation
+=====================  =====  ==================================================  ==============================================================
+``XLATE_QUEUE_DEPTH``  3      checked in cycle -1 (ready raised), entry freed     one request per slot over 6 cycles needs 3
+                              in 3, pulse back in 5, so 6 cycles
+``RESULT_CREDITS``     3      spent in 3, freed at issue in 5, pulse back in 7,   2 cover the loop, the third lets a result wait one slot for its
+                              so 4 cycles                                         reservation without stopping the translator
+``BANK_QUEUE_DEPTH``   4      spent at issue in 5, freed when the data read       3 cover the loop, the fourth lets the request behind a missing
+                              starts in 8, pulse back in 10, so 5 cycles          head be looked up, so with it 4 misses can overlap
+``RSP_CREDITS``        6      spent for both beats in 8, second beat freed from   one beat per cycle over 6 cycles needs 6
+                              the receive queue in 12, pulse back in 14
+``MEM_AR_CREDITS``     2      spent in ``c``, freed at the AXI register in        one two-beat fill every 2 cycles, the rate of the R channel,
+                              ``c+2``, pulse back in ``c+4``                      needs 2
+``MEM_AW_CREDITS``     2      as ``MEM_AR_CREDITS``                               one two-beat write-back every 2 cycles, the rate of the W
+                                                                                  channel, needs 2
+=====================  =====  ==================================================  ==============================================================
+
+The translator's input entry is held until its result register is loaded,
+because a request whose table read is dropped must restart from the handle
+lookup. A bank's queue entry is held until its data read starts, because the
+lookup ahead of a missing head uses the entries behind it.
+
+5 Translator
+============
+
+5.1 Caches and cursors
+----------------------
+
+The handle cache is 2-way with 256 sets, one way per ``fakeram_256x64``,
+indexed by ``handle[7:0]``. An entry holds valid, ``handle[15:8]``, the head
+segment pointer (24 bits), the packet length (16 bits) and parity. The chain
+cache is 4-way with 256 sets, one way per macro, indexed by
+``pointer[7:0]``. An entry holds valid, ``pointer[23:8]``, the next segment
+pointer, the link's own valid bit and parity. Replacement in both is pseudo-LRU
+in flops. A parity error is treated as a miss, the entry is refetched, and the
+event is reported to ``ERRORS``.
+
+There are 32 cursors, indexed by the context ``{cluster[1:0], tag[2:0]}``. A
+cursor holds the handle, the full thread tag, the packet length, the segment
+index (``offset[15:8]``), that segment's pointer, and its next pointer once
+known. A cursor hit checks the request against the length held in the cursor,
+so the check still works after the handle entry has been evicted.
+
+5.2 Prefetch and walk
+---------------------
+
+After each translation the translator uses the chain-cache slot that the
+translation left idle to look up the cursor's next pointer. A thread that reads
+a packet segment by segment then hits the cursor every time. A request whose
+segment index is below the cursor's, or whose handle or tag differs, walks from
+the head pointer in the handle cache. Misses read the handle table (8 bytes per
+handle) or the link table (4 bytes per segment) with a single-beat AXI read.
+
+A next pointer that returns from packet memory is written into the cursor only
+if the cursor still holds the segment pointer it was looked up for. Otherwise
+it goes into the chain cache alone, so a late read cannot give a cursor another
+segment's link.
+
+5.3 Release and invalidation
+----------------------------
+
+The tables are written outside the block, and cached entries must be
+invalidated before a handle is reused or a link rewritten. A release (a write
+with every byte enable low) invalidates the handle entry, every cursor that
+holds the handle and the chain-cache entries along the packet's chain, and is
+answered when that is done. APB commands invalidate one handle, one link by
+segment pointer, or all translator state.
+
+A link invalidate clears all 32 cursors and restarts a walk in progress before
+``STATUS.BUSY`` falls, because any cursor can hold the old link as its next
+pointer. A table read outstanding when an invalidate or release touches its
+entry is dropped when it returns. A request waiting for that read restarts its
+translation from the handle lookup, so it is still answered.
+
+Software must keep the order of table updates given in the Interface
+Specification, section 3.7. An entry invalidated before its table write can be
+cached again from the old contents by any access in between.
+
+6 Bank
+======
+
+6.1 Organisation
+----------------
+
+A bank holds line ``k`` of every cached segment. Its set index is
+``pointer[5:0]`` and its tag ``pointer[23:6]``. Each ``fakeram7_64x28`` holds
+one way's tag, valid, dirty and parity bits for the 64 sets. Each
+``fakeram_256x128`` holds one 16-byte quarter of every line of all four ways at
+address ``{set, way}``. A beat is read from two data macros in one cycle, and a
+line in two cycles. Replacement is tree pseudo-LRU with 3 bits per set in flops.
+
+6.2 Lookup and delivery
+-----------------------
+
+Tags are read and compared in lookup order, and data is read in delivery
+order. A read uses the first cycle of its slot for the tags, and one cycle per
+beat on the data macros. While the first beat is read from quarters 0 and 1,
+quarters 2 and 3 are free, and the reverse in the next cycle. Fills and
+write-backs use those free macro cycles, and the tag write of a fill, a dirty
+bit or a parity repair uses the second tag cycle of the slot.
+
+The data macros have no write mask. A write with partial byte enables reads
+its quarters, merges the new bytes and writes them back. A write miss
+allocates the line and merges into the fill-buffer entry as the fill arrives.
+
+6.3 Misses and buffers
+----------------------
+
+A miss takes a fill-buffer entry and, for a dirty victim, a write-back-buffer
+entry. Requests in the queue behind a miss are looked up ahead of delivery, and
+a miss found there starts its fill early into a free fill-buffer entry, so up
+to ``BUFFER_ENTRIES`` misses overlap. Lines are installed and leave the bank in
+arrival order. A fill of a line that still waits in the write-back buffer is
+issued only after that write-back's B response.
+
+The rules for requests that meet on one set, one line or one buffer entry are
+part of the bank's protocol. They are model-checked before the bank RTL is
+written, and the outcomes are those of the Interface Specification, section
+3.6.
+
+6.4 Parity and errors
+---------------------
+
+Parity is checked on all four ways at every lookup. A way with bad parity
+never hits and is never written back. It is rewritten invalid in a spare tag
+cycle and logged with its set. A fill answered with an AXI error is never
+installed, and every request merged into it is answered with ``rsp_error``. A
+write-back answered with an error is logged with its line address, and a fill
+that waited for that write-back is answered with ``rsp_error``.
+
+7 Top Units
+===========
+
+The units of the top are listed below.
+
+=========================  ==================================================================================
+Unit                       Function
+=========================  ==================================================================================
+Port registers             request and response registers of each cluster, beside its pins
+Arbiter                    one cluster per slot, round robin, crossing checks
+Issue stage                result queue, reservation table, order queues, line operations to the banks
+Write crossbar             write-data queue of four entries, halves to the banks over the line's slot
+Receive queues             six beats per bank, the head being the read crossbar register
+Read crossbar              one mux per cluster, taking lines in issue order
+Miss arbiter               AR from four banks and the translator, AW and W from four banks, R and B by ID
+APB bridge and registers   four-phase request and acknowledge, every register in the fabric domain
+=========================  ==================================================================================
+
+The write data of a request stays in its port register until the request is
+granted. It then moves into the write-data queue at the issue stage in two
+144-bit halves over the grant slot, waits there while the request is
+translated, and goes to the bank in halves over the slot of its line
+operation. A write is granted only when the queue has room. Three entries cover
+the six cycles from the grant to the last half, and the fourth lets a write
+wait one slot for its reservation.
+
+The miss arbiter serves AR requests round robin. IDs are
+``{source, entry}``, fills and write-backs are two-beat bursts and table reads
+are single beats. The top appends the bank's line number to a bank's segment
+pointer to form the line address. The R channel's data is broadcast, with one
+valid per source decoded from ``pm_rid[5:3]``. W beats follow AW order, and
+``mem_w_grant`` starts the next write-back only when the beats of the last one
+have arrived.
+
+8 Floorplan
+===========
+
+8.1 Outline derivation
+----------------------
+
+Each partition is placed at 54% of its free area. Its outline area is::
+
+    outline area = macro area + halo area
+                   + (cell area + scan growth) x 1.08 / 0.54
+
+where the cell area is that of the first synthesis. Scan growth is 0.073 um2
+for every flop, the difference between ``SDFHx1`` and ``DFFHQNx1``, and is
+expected at 10 to 13% of the cell area. The factor 1.08 is the growth from
+repair in the flow, a plan figure. Macros keep a 2 um halo on every side that
+faces placed cells. The first estimates, and the placed cell area each one
+holds at 54%, are given below.
+
+==========  ====================  ===========  ==========  ===========  =================  ======================
+Partition   Outline               Macro area   Halo area   Free area    Placed cell area   Average per
+                                                                        at 54%             placed cell
+==========  ====================  ===========  ==========  ===========  =================  ======================
+Bank        85 x 175 um           5,969 um2    1,067 um2   7,839 um2    4,233 um2          0.21 um2 (20,000)
+Translator  70 x 150 um           4,213 um2    579 um2     5,708 um2    3,082 um2          0.17 um2 (18,000)
+==========  ====================  ===========  ==========  ===========  =================  ======================
+
+Both outlines are restated from the synthesized cell area. The height is held
+and the width follows from the formula. The bank's height of 175 um is set by
+two stacked data macros (168 um) and a strip for the port registers along its
+north edge, and the translator's 150 um by a column of three 42 um macros.
+
+The top's width is the partition row with its channels and edge margins
+(4 x 85 + 70 + 4 x 12 + 2 x 6 = 470 um). Its height is the north band, the row
+and the south band (35 + 175 + 35 = 245 um), which gives a ratio of 1.92 to 1.
+An earlier estimate of 470 x 235 um had a 25 um south band, which cannot carry
+the AXI-side buses (section 8.4).
+
+8.2 Regions
+-----------
+
+Data flows from north to south, and the regions of the top follow it as listed
+below.
+
+==============================  ========  ==========================================================================
+Region                          Height    Contents
+==============================  ========  ==========================================================================
+North band                      35 um     port registers under each cluster's pins, arbiter, issue stage
+                                          and write-data queue at the centre, receive queues and bank
+                                          write registers above each bank, read muxes under each cluster
+Partition row                   175 um    ``u_bank0``, ``u_bank1``, ``u_xlate``, ``u_bank2``, ``u_bank3`` from
+                                          west to east, channels of at most 12 um
+South band                      35 um     miss arbiter and AXI registers at the centre, write-back data merge
+                                          under the channels, reset synchronizer, APB bridge at the west end
+==============================  ========  ==========================================================================
+
+Bank 0 and bank 3 are the far copies, and every bank budget is set by them.
+
+8.3 Partition layouts
+---------------------
+
+Every macro has its signal pins on its west edge on M4. In the bank, the four
+data macros stand in two columns of two, flush with the west and east edges,
+and face a central datapath column. The west column is mirrored about the y
+axis (``MY``) so that its pins face east, and the east column keeps the
+``R0`` orientation. The four tag macros sit at the north end of the central
+column in two rows of two, mirrored in the same way, with the compare logic
+between them. Four in one row (58.5 um) would not fit the column.
+
+The translator has two columns of three macros, flush with its west and east
+edges and oriented as in the bank. The handle macros are at the north end of
+each column and the chain macros below them, around the hop logic in the
+central column.
+
+The partition pins are placed as listed below. Pins on the north and south
+edges are on M3 and M5, and pins on the west and east edges on M4.
+
+==========  ============  ======  ==========================================================
+Partition   Edge          Pins    Groups
+==========  ============  ======  ==========================================================
+Bank        north         433     ``req_*``, ``rsp_*``
+Bank        south         622     ``mem_*``, ``ctl_*``, ``sts_*``, ``rst_n``, ``clk`` at the centre
+Bank        west, east    9       ``scan_en`` and ``scan_in`` west, ``scan_out`` east
+Translator  north         82      ``req_*``, ``res_*``
+Translator  south         399     ``mem_*``, ``ctl_*``, ``sts_*``, ``rst_n``, ``clk`` at the centre
+Translator  west, east    9       as in the bank
+==========  ============  ======  ==========================================================
+
+The densest edge, the bank's south edge, uses 35% of its M5 tracks.
+
+8.4 Track budget
+----------------
+
+The top routes over the partitions on M6 and M7 only. The horizontal buses are
+counted at the worst cut, the west edge of ``u_xlate``, and assigned to
+regions as listed below. No region is planned above about half of its
+horizontal tracks, to leave room for the power vias from M8 down to the
+partitions' M5 straps and for repeaters.
+
+==============================================  ======  =====================  =============  ==========
+Bus at the cut                                  Wires   Region and layers      Tracks         Share
+==============================================  ======  =====================  =============  ==========
+Read data of four banks (4 x 259)               1,036   row, M6
+Translator fanout to banks 0 and 1 (2 x 30)     60      row, M6
+Requests of clusters 0 and 1 (2 x 52)           104     row, M6
+Total over the row                              1,200                          2,734          44%
+Write-data halves (2 x 144 + 146)               434     north band, M4, M6     1,276          34%
+AXI side of banks 0 and 1, merged W data        644     south band, M4, M6     1,276          50%
+==============================================  ======  =====================  =============  ==========
+
+The read data needs 1,024 data wires and 12 valid, last and error wires. Write
+data moves in halves of 128 data bits and 16 byte enables on both of its legs,
+from the port registers of clusters 0 and 1 to the write-data queue
+(2 x 144), and from the queue to banks 0 and 1 (144 and two loads). A full
+beat on the first leg would put 576 wires on the cut instead of 288. At half of
+the band's M4 and M6 tracks (36.5 tracks per um of height) the halves need
+24 um. The band is kept at 35 um because the read buses rise into it at every
+receive queue and read mux, and the repeaters of the row's buses are placed in
+it.
+
+The cut west of the miss arbiter carries 644 wires in the south band. They are
+the merged W data of banks 0 and 1 (258), the broadcast R channel (262), AR and
+AW of two banks (112), and B, grants and credits (12). The W data of banks 0
+and 1 are merged by an AND-OR stage under the channel between them, and those
+of banks 2 and 3 likewise. This is safe because the top grants one
+write-back at a time, so only one bank drives W data in any cycle. Without the merge the cut needs 902 wires against 911
+tracks in a 25 um band.
+
+9 Timing Plan
+=============
+
+9.1 Boundary budgets
+--------------------
+
+Every partition port is registered on both sides. Of each boundary cycle a
+partition keeps at most 250 ps on its side and the top gets the rest, as
+derived below. The budgets are set for the worst bank position and revised
+once from the first flat timing with extracted parasitics. Setup is timed at
+the slow corner (0.63 V, 100 C) and hold at the slow and fast (0.77 V, 0 C)
+corners, with 5% on-chip variation.
+
+=============================================  ==============  ==================================================
+Item                                           Value           Derivation
+=============================================  ==============  ==================================================
+Clock period                                   909 ps
+Setup uncertainty                              30 ps           hold 10 ps
+Partition side of a boundary cycle             250 ps          register to pin, or pin to register with setup
+Top side of a boundary cycle                   629 ps          909 - 30 - 250
+Partition input and output delay               629 ps          909 - 30 - 250, uncertainty set apart
+Top, cluster ports (input and output delay)    360 ps          519 ps left for the pin to the port register
+Top, AXI port                                  450 ps          429 ps left
+Top, APB port                                  4.5 ns          of the 10 ns ``apb_clk`` period
+=============================================  ==============  ==================================================
+
+The cluster port registers sit beside their pins and the AXI registers at the
+centre of the south edge, so these budgets leave the wire inside the top
+short.
+
+9.2 Macro paths
+---------------
+
+The macros' typical views give 218 ps from clock to output and 50 ps of setup.
+Timed with the 10% derate applied to a typical-only view, a path from one macro
+to another keeps about 909 - 30 - 240 - 55 = 584 ps for logic and wire. That is
+the budget of the chain-hop loop and of the tag compare that addresses the data
+macros. Both figures are estimates.
+
+9.3 Clock tree
+--------------
+
+Insertion delay is split as at most 300 ps from the top's ``clk`` pin to a
+partition's clock pin and at most 250 ps inside a partition. The sum of
+550 ps leaves 45 ps of margin to the limit of 595 ps. The 250 ps inside a bank
+covers the 175 um from its south-edge clock pin to its north-edge registers
+through a root buffer, trunk, clock gate and leaf buffer, estimated at 225 ps
+at the slow corner. The top's own flops are balanced to the partitions' flops. Skew is held under
+100 ps flat.
+
+9.4 Threshold voltages
+----------------------
+
+Synthesis maps to RVT and LVT cells. SLVT cells are used only where a path
+needs them, and their count is checked after each placement against the limit
+of 28% of cells.
+
+10 Power and IR Drop
+====================
+
+The macro power used for the IR-drop analysis is listed below.
+
+====================  =======  ======  ==========  ==================
+Macro                 mW each  Count   Per copy    All copies
+====================  =======  ======  ==========  ==================
+``fakeram_256x128``   4.0      4       16.0 mW     64.0 mW
+``fakeram7_64x28``    0.6      4       2.4 mW      9.6 mW
+``fakeram_256x64``    2.5      6       15.0 mW     15.0 mW
+Total                                              88.6 mW
+====================  =======  ======  ==========  ==================
+
+Logic power will come from the activity of the sustained workload run, and has
+not been estimated yet.
+
+Partitions route on M1 to M5 and carry their supply on M1 and M2 rails with M5
+straps, which are their power pins. The top routes signals on M1 to M7 and
+carries its supply on M8 and M9, dropping to the partitions' M5 straps. The
+drops of the two levels add, so the limit of 3% per rail is shared as 2% for
+the top and 1% for each partition.
+
+11 Scan
+=======
+
+The design has full scan and 25 chains, each with its own pins on the west
+edge. Each partition has four chains. The top's own flops form four chains on
+``clk`` and one on ``apb_clk``. The chain order is given in the Interface
+Specification, section 6. The flops of the reset synchronizers and the APB
+side's fabric-reset flag keep their asynchronous inputs and are left off the
+chains.
+
+12 Status
+=========
+
+RTL freeze has not been declared. The outlines are added to the limits at RTL
+freeze, after they have been restated from the synthesized cell area. The runs
+that cover each finding against this plan are named in the Buchite-PMC Design
+Review.
