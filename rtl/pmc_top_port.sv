@@ -1,0 +1,178 @@
+// =============================================================================
+// pmc_top_port.sv : cluster request and response registers
+// =============================================================================
+
+module pmc_top_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         accept_window,
+
+  // Cluster request
+  input  logic         cl_req_valid,
+  output logic         cl_req_ready,
+  input  logic [15:0]  cl_req_handle,
+  input  logic [15:0]  cl_req_offset,
+  input  logic [7:0]   cl_req_length,
+  input  logic         cl_req_write,
+  input  logic [7:0]   cl_req_tag,
+  input  logic [255:0] cl_req_wdata,
+  input  logic [31:0]  cl_req_wstrb,
+
+  // Cluster response
+  output logic         cl_rsp_valid,
+  input  logic         cl_rsp_ready,
+  output logic [255:0] cl_rsp_data,
+  output logic [7:0]   cl_rsp_tag,
+  output logic         cl_rsp_last,
+  output logic         cl_rsp_error,
+
+  // Held request toward the arbiter
+  output logic         request_valid,
+  input  logic         request_grant,
+  output logic [15:0]  request_handle,
+  output logic [15:0]  request_offset,
+  output logic [7:0]   request_length,
+  output logic         request_write,
+  output logic         request_release,
+  output logic [7:0]   request_tag,
+  output logic [255:0] request_wdata,
+  output logic [31:0]  request_wstrb,
+  output logic         request_crossing,
+  output logic [1:0]   request_first_line,
+  output logic [1:0]   request_extra_lines,
+  output logic [1:0]   request_first_beats,
+  output logic [1:0]   request_last_beats,
+
+  // Beat offered by the read crossbar
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [255:0] beat_data,
+  input  logic [7:0]   beat_tag,
+  input  logic         beat_last,
+  input  logic         beat_error
+);
+
+  logic         ready_q;
+  logic         accept;
+  logic         request_clk;
+  logic         response_clk;
+  logic         response_load;
+  logic         response_valid_q;
+  logic [3:0]   read_end;
+  logic [3:0]   write_end;
+
+  // ---------------------------------------------------------------------------
+  // Request register
+  // ---------------------------------------------------------------------------
+
+  assign cl_req_ready = ready_q && rst_n;
+  assign accept       = cl_req_valid && cl_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q       <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      ready_q <= accept_window && (!request_valid || request_grant);
+      if (accept) begin
+        request_valid <= 1'b1;
+      end else if (request_grant) begin
+        request_valid <= 1'b0;
+      end
+    end
+  end
+
+  pmc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      request_handle <= '0;
+      request_offset <= '0;
+      request_length <= '0;
+      request_write  <= 1'b0;
+      request_tag    <= '0;
+      request_wdata  <= '0;
+      request_wstrb  <= '0;
+    end else begin
+      request_handle <= cl_req_handle;
+      request_offset <= cl_req_offset;
+      request_length <= cl_req_length;
+      request_write  <= cl_req_write;
+      request_tag    <= cl_req_tag;
+      request_wdata  <= cl_req_wdata;
+      request_wstrb  <= cl_req_wstrb;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Crossing check and line range
+  // ---------------------------------------------------------------------------
+
+  assign read_end  = 4'(({1'b0, request_offset[7:0]} + {1'b0, request_length}) >> 5);
+  assign write_end = 4'(({4'b0, request_offset[4:0]} + {1'b0, request_length}) >> 5);
+
+  assign request_release = request_write && (request_wstrb == '0);
+
+  always_comb begin
+    if (request_write) begin
+      request_crossing    = (write_end != 4'd0);
+      request_first_line  = request_offset[7:6];
+      request_extra_lines = 2'd0;
+      request_first_beats = request_offset[5] ? 2'b10 : 2'b01;
+      request_last_beats  = 2'b11;
+    end else begin
+      request_crossing    = read_end[3];
+      request_first_line  = request_offset[7:6];
+      request_extra_lines = read_end[2:1] - request_offset[7:6];
+      request_first_beats = request_offset[5] ? 2'b10 : 2'b11;
+      request_last_beats  = read_end[0] ? 2'b11 : 2'b01;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response register
+  // ---------------------------------------------------------------------------
+
+  assign beat_ready    = !response_valid_q || cl_rsp_ready;
+  assign response_load = beat_valid && beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid_q <= 1'b0;
+    end else if (response_load) begin
+      response_valid_q <= 1'b1;
+    end else if (cl_rsp_ready) begin
+      response_valid_q <= 1'b0;
+    end
+  end
+
+  pmc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      cl_rsp_data  <= '0;
+      cl_rsp_tag   <= '0;
+      cl_rsp_last  <= 1'b0;
+      cl_rsp_error <= 1'b0;
+    end else begin
+      cl_rsp_data  <= beat_data;
+      cl_rsp_tag   <= beat_tag;
+      cl_rsp_last  <= beat_last;
+      cl_rsp_error <= beat_error;
+    end
+  end
+
+  assign cl_rsp_valid = response_valid_q && rst_n;
+
+endmodule
