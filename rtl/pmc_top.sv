@@ -132,13 +132,13 @@ module pmc_top
   // Resets and slot phase
   // ---------------------------------------------------------------------------
 
-  logic fabric_reset_n;
-  logic apb_reset_n;
-  logic partition_reset_n;
-  logic registers_reset_n;
-  logic slot_phase_q;
-  logic enabled_q;
-  logic accept_window;
+  logic       fabric_reset_n;
+  logic       apb_reset_n;
+  logic       registers_reset_n;
+  logic       slot_phase_q;
+  logic       port_enable;
+  logic       memory_enable_q;
+  logic       ready_window;
 
   logic ctl_enable;
   logic status_ready;
@@ -155,20 +155,40 @@ module pmc_top
     .rst_n_out (apb_reset_n)
   );
 
-  // Slots start on cycles with slot_phase_q low.
+  // Slots start on cycles with slot_phase_q low. The AXI port stays idle only
+  // until the first enable after reset, so that accepted requests, their fills
+  // and write-backs still complete once CTRL.ENABLE is cleared.
+  assign port_enable  = status_ready && ctl_enable;
+  assign ready_window = !slot_phase_q && port_enable;
+
   always_ff @(posedge clk) begin
     if (!fabric_reset_n) begin
-      partition_reset_n <= 1'b0;
-      slot_phase_q      <= 1'b0;
-      enabled_q         <= 1'b0;
+      slot_phase_q    <= 1'b0;
+      memory_enable_q <= 1'b0;
     end else begin
-      partition_reset_n <= 1'b1;
-      slot_phase_q      <= !slot_phase_q;
-      enabled_q         <= status_ready && ctl_enable;
+      slot_phase_q    <= !slot_phase_q;
+      memory_enable_q <= memory_enable_q || port_enable;
     end
   end
 
-  assign accept_window = !slot_phase_q && status_ready && ctl_enable;
+  // ---------------------------------------------------------------------------
+  // Partition resets
+  // ---------------------------------------------------------------------------
+
+  // One register for each partition, placed beside its rst_n pin. The keep
+  // attribute stops synthesis from merging the five equal flops into one.
+  (* keep *) logic       xlate_reset_n;
+  (* keep *) logic [3:0] bank_reset_n;
+
+  always_ff @(posedge clk) begin
+    if (!fabric_reset_n) begin
+      xlate_reset_n <= 1'b0;
+      bank_reset_n  <= 4'b0;
+    end else begin
+      xlate_reset_n <= 1'b1;
+      bank_reset_n  <= 4'b1111;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Cluster ports
@@ -182,8 +202,9 @@ module pmc_top
   logic [3:0]        request_write;
   logic [3:0]        request_release;
   logic [3:0][7:0]   request_tag;
-  logic [3:0][255:0] request_wdata;
-  logic [3:0][31:0]  request_wstrb;
+  logic [3:0]        cluster_valid;
+  logic [3:0]        ready_next;
+  logic [3:0][143:0] request_half;
   logic [3:0]        request_crossing;
   logic [3:0][1:0]   request_first_line;
   logic [3:0][1:0]   request_extra_lines;
@@ -200,7 +221,7 @@ module pmc_top
     .clk                 (clk),
     .rst_n               (fabric_reset_n),
     .scan_en             (scan_en),
-    .accept_window       (accept_window),
+    .ready_next          (ready_next[0]),
     .cl_req_valid        (cl0_req_valid),
     .cl_req_ready        (cl0_req_ready),
     .cl_req_handle       (cl0_req_handle),
@@ -224,8 +245,7 @@ module pmc_top
     .request_write       (request_write[0]),
     .request_release     (request_release[0]),
     .request_tag         (request_tag[0]),
-    .request_wdata       (request_wdata[0]),
-    .request_wstrb       (request_wstrb[0]),
+    .request_half        (request_half[0]),
     .request_crossing    (request_crossing[0]),
     .request_first_line  (request_first_line[0]),
     .request_extra_lines (request_extra_lines[0]),
@@ -243,7 +263,7 @@ module pmc_top
     .clk                 (clk),
     .rst_n               (fabric_reset_n),
     .scan_en             (scan_en),
-    .accept_window       (accept_window),
+    .ready_next          (ready_next[1]),
     .cl_req_valid        (cl1_req_valid),
     .cl_req_ready        (cl1_req_ready),
     .cl_req_handle       (cl1_req_handle),
@@ -267,8 +287,7 @@ module pmc_top
     .request_write       (request_write[1]),
     .request_release     (request_release[1]),
     .request_tag         (request_tag[1]),
-    .request_wdata       (request_wdata[1]),
-    .request_wstrb       (request_wstrb[1]),
+    .request_half        (request_half[1]),
     .request_crossing    (request_crossing[1]),
     .request_first_line  (request_first_line[1]),
     .request_extra_lines (request_extra_lines[1]),
@@ -286,7 +305,7 @@ module pmc_top
     .clk                 (clk),
     .rst_n               (fabric_reset_n),
     .scan_en             (scan_en),
-    .accept_window       (accept_window),
+    .ready_next          (ready_next[2]),
     .cl_req_valid        (cl2_req_valid),
     .cl_req_ready        (cl2_req_ready),
     .cl_req_handle       (cl2_req_handle),
@@ -310,8 +329,7 @@ module pmc_top
     .request_write       (request_write[2]),
     .request_release     (request_release[2]),
     .request_tag         (request_tag[2]),
-    .request_wdata       (request_wdata[2]),
-    .request_wstrb       (request_wstrb[2]),
+    .request_half        (request_half[2]),
     .request_crossing    (request_crossing[2]),
     .request_first_line  (request_first_line[2]),
     .request_extra_lines (request_extra_lines[2]),
@@ -329,7 +347,7 @@ module pmc_top
     .clk                 (clk),
     .rst_n               (fabric_reset_n),
     .scan_en             (scan_en),
-    .accept_window       (accept_window),
+    .ready_next          (ready_next[3]),
     .cl_req_valid        (cl3_req_valid),
     .cl_req_ready        (cl3_req_ready),
     .cl_req_handle       (cl3_req_handle),
@@ -353,8 +371,7 @@ module pmc_top
     .request_write       (request_write[3]),
     .request_release     (request_release[3]),
     .request_tag         (request_tag[3]),
-    .request_wdata       (request_wdata[3]),
-    .request_wstrb       (request_wstrb[3]),
+    .request_half        (request_half[3]),
     .request_crossing    (request_crossing[3]),
     .request_first_line  (request_first_line[3]),
     .request_extra_lines (request_extra_lines[3]),
@@ -367,6 +384,8 @@ module pmc_top
     .beat_last           (beat_last[3]),
     .beat_error          (beat_error[3])
   );
+
+  assign cluster_valid = {cl3_req_valid, cl2_req_valid, cl1_req_valid, cl0_req_valid};
 
   // ---------------------------------------------------------------------------
   // Request arbiter
@@ -382,7 +401,7 @@ module pmc_top
   logic        xlate_req_release;
   logic        xlate_req_credit;
 
-  logic        info_space;
+  logic        info_room;
   logic        info_push;
   logic [1:0]  info_cluster;
   logic [7:0]  info_tag;
@@ -393,14 +412,17 @@ module pmc_top
   logic [1:0]  info_extra_lines;
   logic [1:0]  info_first_beats;
   logic [1:0]  info_last_beats;
-  logic        write_space;
+  logic        write_room;
   logic        write_push;
 
   pmc_top_arbiter u_arbiter (
     .clk                 (clk),
     .rst_n               (fabric_reset_n),
     .scan_en             (scan_en),
+    .ready_window        (ready_window),
     .grant_window        (!slot_phase_q),
+    .cluster_valid       (cluster_valid),
+    .ready_next          (ready_next),
     .request_valid       (request_valid),
     .request_grant       (request_grant),
     .request_handle      (request_handle),
@@ -423,7 +445,7 @@ module pmc_top
     .xlate_req_write     (xlate_req_write),
     .xlate_req_release   (xlate_req_release),
     .xlate_req_credit    (xlate_req_credit),
-    .info_space          (info_space),
+    .info_room           (info_room),
     .info_push           (info_push),
     .info_cluster        (info_cluster),
     .info_tag            (info_tag),
@@ -434,7 +456,7 @@ module pmc_top
     .info_extra_lines    (info_extra_lines),
     .info_first_beats    (info_first_beats),
     .info_last_beats     (info_last_beats),
-    .write_space         (write_space),
+    .write_room          (write_room),
     .write_push          (write_push)
   );
 
@@ -475,7 +497,7 @@ module pmc_top
     .scan_en           (scan_en),
     .decision_window   (slot_phase_q),
     .info_push         (info_push),
-    .info_space        (info_space),
+    .info_room         (info_room),
     .info_cluster      (info_cluster),
     .info_tag          (info_tag),
     .info_crossing     (info_crossing),
@@ -512,11 +534,10 @@ module pmc_top
     .clk            (clk),
     .rst_n          (fabric_reset_n),
     .scan_en        (scan_en),
-    .request_wdata  (request_wdata),
-    .request_wstrb  (request_wstrb),
+    .request_half   (request_half),
     .write_push     (write_push),
     .write_cluster  (info_cluster),
-    .write_space    (write_space),
+    .write_room     (write_room),
     .write_send     (write_send),
     .write_bank     (write_bank),
     .write_drop     (write_drop),
@@ -595,7 +616,7 @@ module pmc_top
     .clk             (clk),
     .rst_n           (fabric_reset_n),
     .scan_en         (scan_en),
-    .enabled         (enabled_q),
+    .enabled         (memory_enable_q),
     .bank_ar_valid   (bank_ar_valid),
     .bank_ar_id      (bank_ar_id),
     .bank_ar_pointer (bank_ar_pointer),
@@ -746,7 +767,7 @@ module pmc_top
 
   pmc_xlate u_xlate (
     .clk                  (clk),
-    .rst_n                (partition_reset_n),
+    .rst_n                (xlate_reset_n),
     .scan_en              (scan_en),
     .scan_in              (scan_in[11:8]),
     .scan_out             (scan_out[11:8]),
@@ -792,7 +813,7 @@ module pmc_top
 
   pmc_bank u_bank0 (
     .clk            (clk),
-    .rst_n          (partition_reset_n),
+    .rst_n          (bank_reset_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0]),
@@ -839,7 +860,7 @@ module pmc_top
 
   pmc_bank u_bank1 (
     .clk            (clk),
-    .rst_n          (partition_reset_n),
+    .rst_n          (bank_reset_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4]),
@@ -886,7 +907,7 @@ module pmc_top
 
   pmc_bank u_bank2 (
     .clk            (clk),
-    .rst_n          (partition_reset_n),
+    .rst_n          (bank_reset_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12]),
@@ -933,7 +954,7 @@ module pmc_top
 
   pmc_bank u_bank3 (
     .clk            (clk),
-    .rst_n          (partition_reset_n),
+    .rst_n          (bank_reset_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
     .scan_out       (scan_out[19:16]),

@@ -4,7 +4,9 @@
 
 module pmc_top_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit CLEAR = 1'b1,
+  parameter bit HEAD  = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -56,7 +58,30 @@ module pmc_top_fifo #(
   end
 
   assign head_valid = (count != '0);
-  assign head_data  = storage[read_index];
+
+  // With HEAD set the head is held in its own register, loaded a cycle ahead,
+  // so the read mux stays off the paths that start at the head. A load of a
+  // queue that is not empty is always a pop, so pop drives only the enable.
+  if (HEAD) begin : g_head
+    logic [WIDTH-1:0] head_q;
+    logic             head_load;
+    logic             from_push;
+
+    assign head_load = pop || (push && (count == '0));
+    assign from_push = (count <= $bits(count)'(1));
+
+    always_ff @(posedge clk) begin
+      if (CLEAR && !rst_n) begin
+        head_q <= '0;
+      end else if (head_load) begin
+        head_q <= from_push ? push_data : storage[next_index(read_index)];
+      end
+    end
+
+    assign head_data = head_q;
+  end else begin : g_head
+    assign head_data = storage[read_index];
+  end
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -71,13 +96,15 @@ module pmc_top_fifo #(
 
     pmc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load || !rst_n),
+      .enable      (entry_load || (CLEAR && !rst_n)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
+    // Queues of payload are built with CLEAR off and leave their entries
+    // unknown until written, which head_valid covers.
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
+      if (CLEAR && !rst_n) begin
         entry_value <= '0;
       end else begin
         entry_value <= push_data;

@@ -12,7 +12,7 @@ module pmc_top_issue
 
   // Request record from the arbiter
   input  logic             info_push,
-  output logic             info_space,
+  output logic             info_room,
   input  logic [1:0]       info_cluster,
   input  logic [7:0]       info_tag,
   input  logic             info_crossing,
@@ -79,7 +79,8 @@ module pmc_top_issue
 
   pmc_top_fifo #(
     .WIDTH (INFO_BITS),
-    .DEPTH (INFO_DEPTH)
+    .DEPTH (INFO_DEPTH),
+    .HEAD  (1'b1)
   ) u_info_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -93,7 +94,7 @@ module pmc_top_issue
     .count      (info_count)
   );
 
-  assign info_space = (info_count != INFO_DEPTH[$clog2(INFO_DEPTH+1)-1:0]);
+  assign info_room  = ((info_count + $bits(info_count)'(info_push)) != INFO_DEPTH[$clog2(INFO_DEPTH+1)-1:0]);
 
   assign {head_cluster, head_tag, head_crossing, head_write, head_release,
           head_first_line, head_extra_lines, head_first_beats, head_last_beats} = info_head;
@@ -118,7 +119,8 @@ module pmc_top_issue
 
   pmc_top_fifo #(
     .WIDTH (RESULT_BITS),
-    .DEPTH (RESULT_CREDITS)
+    .DEPTH (RESULT_CREDITS),
+    .CLEAR (1'b0)
   ) u_result_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -160,6 +162,7 @@ module pmc_top_issue
   logic                        lines_fit;
   logic                        boundary;
   logic                        send_new;
+  logic                        head_waits;
 
   assign head_ready     = info_valid && (head_crossing || result_valid);
   assign local_error    = head_crossing || (result_status != STATUS_OK);
@@ -188,6 +191,10 @@ module pmc_top_issue
   assign decide    = boundary && head_ready && order_space[head_cluster]
                      && (local_response ? !port_reserved_q[upcoming_q][head_cluster] : lines_fit);
   assign send_new  = decide && !local_response;
+
+  // Gate enables below use head_waits rather than decide, which keeps the
+  // translator result pins off every clock-gate enable of the issue stage.
+  assign head_waits = boundary && info_valid && !head_crossing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,26 +230,22 @@ module pmc_top_issue
       logic [23:0] pointer_q;
       logic [1:0]  beats_q;
 
-      assign row_load = send_new && (line_index != 2'd0) && line_used[line_index]
-                        && (line_bank[line_index] == 2'(bank));
+      // A free row entry may be loaded for a head that is not sent, and a
+      // reserved one is never touched, so the entries need no reset.
+      assign row_load = head_waits && (line_index != 2'd0) && line_used[line_index]
+                        && (line_bank[line_index] == 2'(bank)) && !row_valid_q[row][bank];
 
       pmc_clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (row_load || !rst_n),
+        .enable      (row_load),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
       );
 
       always_ff @(posedge row_clk) begin
-        if (!rst_n) begin
-          cluster_q <= 2'd0;
-          pointer_q <= '0;
-          beats_q   <= 2'd0;
-        end else begin
-          cluster_q <= head_cluster;
-          pointer_q <= result_pointer;
-          beats_q   <= line_beats[line_index];
-        end
+        cluster_q <= head_cluster;
+        pointer_q <= result_pointer;
+        beats_q   <= line_beats[line_index];
       end
 
       assign row_cluster[row][bank] = cluster_q;
@@ -259,6 +262,7 @@ module pmc_top_issue
     logic        new_here;
     logic        row_here;
     logic        sent;
+    logic        issue_load;
     logic        issue_clk;
     logic        write_q;
     logic [23:0] pointer_q;
@@ -269,7 +273,7 @@ module pmc_top_issue
     assign sent     = new_here || row_here;
 
     assign owner_push[bank]    = sent;
-    assign owner_cluster[bank] = new_here ? head_cluster : row_cluster[upcoming_q][bank];
+    assign owner_cluster[bank] = row_here ? row_cluster[upcoming_q][bank] : head_cluster;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -281,26 +285,28 @@ module pmc_top_issue
       end
     end
 
+    // A scheduled line and a new first line never meet in one bank, because
+    // the reservation check refuses the new one, so row_here alone selects.
+    assign issue_load = row_here || (head_waits && (head_first_line == 2'(bank)));
+
     pmc_clock_gate u_issue_gate (
       .clk         (clk),
-      .enable      (sent || !rst_n),
+      .enable      (issue_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (issue_clk)
     );
 
     always_ff @(posedge issue_clk) begin
+      pointer_q <= row_here ? row_pointer[upcoming_q][bank] : result_pointer;
       if (!rst_n) begin
-        write_q   <= 1'b0;
-        pointer_q <= '0;
-        beats_q   <= 2'd0;
-      end else if (new_here) begin
-        write_q   <= head_write;
-        pointer_q <= result_pointer;
-        beats_q   <= line_beats[0];
+        write_q <= 1'b0;
+        beats_q <= 2'd0;
+      end else if (row_here) begin
+        write_q <= 1'b0;
+        beats_q <= row_beats[upcoming_q][bank];
       end else begin
-        write_q   <= 1'b0;
-        pointer_q <= row_pointer[upcoming_q][bank];
-        beats_q   <= row_beats[upcoming_q][bank];
+        write_q <= head_write;
+        beats_q <= line_beats[0];
       end
     end
 

@@ -108,7 +108,8 @@ module pmc_top_miss_arbiter
 
     pmc_top_fifo #(
       .WIDTH (27),
-      .DEPTH (MEM_AR_CREDITS)
+      .DEPTH (MEM_AR_CREDITS),
+      .CLEAR (1'b0)
     ) u_ar_queue (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -137,7 +138,8 @@ module pmc_top_miss_arbiter
 
   pmc_top_fifo #(
     .WIDTH (35),
-    .DEPTH (MEM_AR_CREDITS)
+    .DEPTH (MEM_AR_CREDITS),
+    .CLEAR (1'b0)
   ) u_xlate_ar_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -189,13 +191,12 @@ module pmc_top_miss_arbiter
   );
 
   always_ff @(posedge ar_clk) begin
+    pm_araddr <= ar_head[ar_winner][31:0];
     if (!rst_n) begin
       pm_arid     <= '0;
-      pm_araddr   <= '0;
       ar_length_q <= 1'b0;
     end else begin
       pm_arid     <= {ar_winner, ar_head[ar_winner][34:32]};
-      pm_araddr   <= ar_head[ar_winner][31:0];
       ar_length_q <= (ar_winner != SOURCE_XLATE);
     end
   end
@@ -234,7 +235,8 @@ module pmc_top_miss_arbiter
 
     pmc_top_fifo #(
       .WIDTH (27),
-      .DEPTH (MEM_AW_CREDITS)
+      .DEPTH (MEM_AW_CREDITS),
+      .CLEAR (1'b0)
     ) u_aw_queue (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -289,12 +291,11 @@ module pmc_top_miss_arbiter
   );
 
   always_ff @(posedge aw_clk) begin
+    aw_line_q <= aw_head[aw_winner][31:6];
     if (!rst_n) begin
-      aw_id_q   <= '0;
-      aw_line_q <= '0;
+      aw_id_q <= '0;
     end else begin
-      aw_id_q   <= {aw_winner, aw_head[aw_winner][34:32]};
-      aw_line_q <= aw_head[aw_winner][31:6];
+      aw_id_q <= {aw_winner, aw_head[aw_winner][34:32]};
     end
   end
 
@@ -357,7 +358,8 @@ module pmc_top_miss_arbiter
 
   pmc_top_fifo #(
     .WIDTH (257),
-    .DEPTH (2)
+    .DEPTH (2),
+    .CLEAR (1'b0)
   ) u_w_beat_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -390,11 +392,10 @@ module pmc_top_miss_arbiter
   );
 
   always_ff @(posedge w_clk) begin
+    pm_wdata <= beat_head[255:0];
     if (!rst_n) begin
-      pm_wdata <= '0;
       pm_wlast <= 1'b0;
     end else begin
-      pm_wdata <= beat_head[255:0];
       pm_wlast <= beat_head[256];
     end
   end
@@ -434,14 +435,13 @@ module pmc_top_miss_arbiter
   );
 
   always_ff @(posedge r_clk) begin
+    source_r_data <= pm_rdata;
     if (!rst_n) begin
       source_r_id    <= 3'd0;
-      source_r_data  <= '0;
       source_r_last  <= 1'b0;
       source_r_error <= 1'b0;
     end else begin
       source_r_id    <= pm_rid[2:0];
-      source_r_data  <= pm_rdata;
       source_r_last  <= pm_rlast;
       source_r_error <= (pm_rresp != 2'b00);
     end

@@ -6,7 +6,7 @@ module pmc_top_port (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         accept_window,
+  input  logic         ready_next,
 
   // Cluster request
   input  logic         cl_req_valid,
@@ -36,8 +36,7 @@ module pmc_top_port (
   output logic         request_write,
   output logic         request_release,
   output logic [7:0]   request_tag,
-  output logic [255:0] request_wdata,
-  output logic [31:0]  request_wstrb,
+  output logic [143:0] request_half,
   output logic         request_crossing,
   output logic [1:0]   request_first_line,
   output logic [1:0]   request_extra_lines,
@@ -59,6 +58,9 @@ module pmc_top_port (
   logic         response_clk;
   logic         response_load;
   logic         response_valid_q;
+  logic         high_half_q;
+  logic [255:0] request_wdata;
+  logic [31:0]  request_wstrb;
   logic [3:0]   read_end;
   logic [3:0]   write_end;
 
@@ -74,7 +76,7 @@ module pmc_top_port (
       ready_q       <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      ready_q <= accept_window && (!request_valid || request_grant);
+      ready_q <= ready_next;
       if (accept) begin
         request_valid <= 1'b1;
       end else if (request_grant) begin
@@ -83,32 +85,41 @@ module pmc_top_port (
     end
   end
 
+  // Payload only, so no reset: every field is qualified by request_valid
   pmc_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (accept || !rst_n),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
+    request_handle <= cl_req_handle;
+    request_offset <= cl_req_offset;
+    request_length <= cl_req_length;
+    request_write  <= cl_req_write;
+    request_tag    <= cl_req_tag;
+    request_wdata  <= cl_req_wdata;
+    request_wstrb  <= cl_req_wstrb;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write data halves
+  // ---------------------------------------------------------------------------
+
+  // The low half leaves in the grant cycle and the high half in the next one.
+  // The register cannot be reloaded before then, because the earliest next
+  // acceptance is the cycle after the grant and loads at its end.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_handle <= '0;
-      request_offset <= '0;
-      request_length <= '0;
-      request_write  <= 1'b0;
-      request_tag    <= '0;
-      request_wdata  <= '0;
-      request_wstrb  <= '0;
+      high_half_q <= 1'b0;
     end else begin
-      request_handle <= cl_req_handle;
-      request_offset <= cl_req_offset;
-      request_length <= cl_req_length;
-      request_write  <= cl_req_write;
-      request_tag    <= cl_req_tag;
-      request_wdata  <= cl_req_wdata;
-      request_wstrb  <= cl_req_wstrb;
+      high_half_q <= request_grant;
     end
   end
+
+  assign request_half = high_half_q ? {request_wstrb[31:16], request_wdata[255:128]}
+                                    : {request_wstrb[15:0],  request_wdata[127:0]};
 
   // ---------------------------------------------------------------------------
   // Crossing check and line range
@@ -121,7 +132,7 @@ module pmc_top_port (
 
   always_comb begin
     if (request_write) begin
-      request_crossing    = (write_end != 4'd0);
+      request_crossing    = !request_release && (write_end != 4'd0);
       request_first_line  = request_offset[7:6];
       request_extra_lines = 2'd0;
       request_first_beats = request_offset[5] ? 2'b10 : 2'b01;
@@ -145,32 +156,33 @@ module pmc_top_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid_q <= 1'b0;
-    end else if (response_load) begin
-      response_valid_q <= 1'b1;
-    end else if (cl_rsp_ready) begin
-      response_valid_q <= 1'b0;
+      cl_rsp_last      <= 1'b0;
+      cl_rsp_error     <= 1'b0;
+    end else begin
+      if (response_load) begin
+        response_valid_q <= 1'b1;
+      end else if (cl_rsp_ready) begin
+        response_valid_q <= 1'b0;
+      end
+      if (response_load) begin
+        cl_rsp_last  <= beat_last;
+        cl_rsp_error <= beat_error;
+      end
     end
   end
 
+  // cl_rsp_ready reaches this enable through one OR and one AND, and nothing
+  // else, because its input budget leaves little for the gate's setup.
   pmc_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_load || !rst_n),
+    .enable      (response_load),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      cl_rsp_data  <= '0;
-      cl_rsp_tag   <= '0;
-      cl_rsp_last  <= 1'b0;
-      cl_rsp_error <= 1'b0;
-    end else begin
-      cl_rsp_data  <= beat_data;
-      cl_rsp_tag   <= beat_tag;
-      cl_rsp_last  <= beat_last;
-      cl_rsp_error <= beat_error;
-    end
+    cl_rsp_data <= beat_data;
+    cl_rsp_tag  <= beat_tag;
   end
 
   assign cl_rsp_valid = response_valid_q && rst_n;

@@ -66,7 +66,8 @@ module pmc_top_read_crossbar
 
     pmc_top_fifo #(
       .WIDTH (258),
-      .DEPTH (RSP_CREDITS)
+      .DEPTH (RSP_CREDITS),
+      .CLEAR (1'b0)
     ) u_receive_queue (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -85,7 +86,8 @@ module pmc_top_read_crossbar
 
     pmc_top_fifo #(
       .WIDTH (2),
-      .DEPTH (OWNER_DEPTH)
+      .DEPTH (OWNER_DEPTH),
+      .CLEAR (1'b0)
     ) u_owner_queue (
       .clk        (clk),
       .rst_n      (rst_n),

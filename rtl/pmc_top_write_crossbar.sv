@@ -7,14 +7,13 @@ module pmc_top_write_crossbar (
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // Held write beats of the four ports
-  input  logic [3:0][255:0] request_wdata,
-  input  logic [3:0][31:0]  request_wstrb,
+  // Write halves of the four ports, low half in the grant cycle
+  input  logic [3:0][143:0] request_half,
 
   // Queue control
   input  logic              write_push,
   input  logic [1:0]        write_cluster,
-  output logic              write_space,
+  output logic              write_room,
   input  logic              write_send,
   input  logic [1:0]        write_bank,
   input  logic              write_drop,
@@ -26,34 +25,84 @@ module pmc_top_write_crossbar (
 
   localparam int WRITE_DEPTH = 4;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic         head_valid;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [287:0] head_data;
-  logic [2:0]   count;
-  logic         high_pending_q;
-  logic [1:0]   high_bank_q;
+  logic [1:0]         write_index;
+  logic [1:0]         read_index;
+  logic [2:0]         count;
+  logic               pop;
+  logic               high_push_q;
+  logic [1:0]         high_cluster_q;
+  logic [1:0]         high_index_q;
+  logic [143:0]       incoming_half;
+  logic [3:0][143:0]  low_half;
+  logic [3:0][143:0]  high_half;
+  logic               high_pending_q;
+  logic [1:0]         high_bank_q;
 
   // ---------------------------------------------------------------------------
   // Write data queue
   // ---------------------------------------------------------------------------
 
-  pmc_top_fifo #(
-    .WIDTH (288),
-    .DEPTH (WRITE_DEPTH)
-  ) u_write_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (write_push),
-    .push_data  ({request_wstrb[write_cluster], request_wdata[write_cluster]}),
-    .pop        (high_pending_q || write_drop),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .count      (count)
-  );
+  // Each entry fills in two cycles, one half from the port register per cycle.
+  // Grants come only in the first cycle of a slot, so a low half and a high
+  // half never arrive together.
+  assign pop = high_pending_q || write_drop;
 
-  assign write_space = (count != 3'(WRITE_DEPTH));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index    <= 2'd0;
+      read_index     <= 2'd0;
+      count          <= 3'd0;
+      high_push_q    <= 1'b0;
+      high_cluster_q <= 2'd0;
+      high_index_q   <= 2'd0;
+    end else begin
+      high_push_q    <= write_push;
+      high_cluster_q <= write_cluster;
+      high_index_q   <= write_index;
+      if (write_push) begin
+        write_index <= write_index + 2'd1;
+      end
+      if (pop) begin
+        read_index <= read_index + 2'd1;
+      end
+      count <= count + 3'(write_push) - 3'(pop);
+    end
+  end
+
+  assign write_room    = ((count + 3'(write_push)) != 3'(WRITE_DEPTH));
+  assign incoming_half = request_half[high_push_q ? high_cluster_q : write_cluster];
+
+  for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : g_entry
+    logic         low_clk;
+    logic         high_clk;
+    logic [143:0] low_q;
+    logic [143:0] high_q;
+
+    pmc_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (write_push && (write_index == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    pmc_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_push_q && (high_index_q == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_q <= incoming_half;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high_q <= incoming_half;
+    end
+
+    assign low_half[entry]  = low_q;
+    assign high_half[entry] = high_q;
+  end
 
   // ---------------------------------------------------------------------------
   // Bank halves
@@ -74,34 +123,23 @@ module pmc_top_write_crossbar (
     logic         load_low;
     logic         load_high;
     logic         half_clk;
-    logic [127:0] wdata_q;
-    logic [15:0]  wstrb_q;
+    logic [143:0] half_q;
 
     assign load_low  = write_send && (write_bank == 2'(bank));
     assign load_high = high_pending_q && (high_bank_q == 2'(bank));
 
     pmc_clock_gate u_half_gate (
       .clk         (clk),
-      .enable      (load_low || load_high || !rst_n),
+      .enable      (load_low || load_high),
       .test_enable (scan_en),
       .gated_clk   (half_clk)
     );
 
     always_ff @(posedge half_clk) begin
-      if (!rst_n) begin
-        wdata_q <= '0;
-        wstrb_q <= '0;
-      end else if (load_high) begin
-        wdata_q <= head_data[255:128];
-        wstrb_q <= head_data[287:272];
-      end else begin
-        wdata_q <= head_data[127:0];
-        wstrb_q <= head_data[271:256];
-      end
+      half_q <= load_high ? high_half[read_index] : low_half[read_index];
     end
 
-    assign bank_req_wdata[bank] = wdata_q;
-    assign bank_req_wstrb[bank] = wstrb_q;
+    assign {bank_req_wstrb[bank], bank_req_wdata[bank]} = half_q;
   end
 
 endmodule

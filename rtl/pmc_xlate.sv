@@ -1332,14 +1332,14 @@ module pmc_xlate
   // Checks
   // ===========================================================================
 
-  result_credit_check : assert property (@(posedge clk) disable iff (!rst_n)
+  result_credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(res_credit_in && result_credits == 2'(RESULT_CREDITS) && !res_valid));
 
-  claim_check : assert property (@(posedge clk) disable iff (!rst_n)
+  claim_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !((chain_engine_read || chain_engine_write) && !chain_engine_claim));
 
   // The engine and a prefetch never share the compare stage.
-  compare_owner_check : assert property (@(posedge clk) disable iff (!rst_n)
+  compare_owner_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(chain_compare_engine && prefetch_compare_valid));
 
 endmodule

@@ -186,7 +186,7 @@ module pmc_xlate_cursors (
   // ---------------------------------------------------------------------------
 
   // Clears and translation writes never meet in one cycle.
-  clear_write_check : assert property (@(posedge clk) disable iff (!rst_n)
+  clear_write_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(stage_write && (clear_all || clear_handle_enable)));
 
 endmodule

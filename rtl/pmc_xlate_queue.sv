@@ -169,10 +169,10 @@ module pmc_xlate_queue
   // ---------------------------------------------------------------------------
 
   // The sender holds one credit for each entry.
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(into_backlog && !backlog_pop && count == 2'(BACKLOG)));
 
-  pop_check : assert property (@(posedge clk) disable iff (!rst_n)
+  pop_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop && !(head_valid && pop_possible)));
 
 endmodule

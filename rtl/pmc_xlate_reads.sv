@@ -415,10 +415,10 @@ module pmc_xlate_reads
   // Checks
   // ---------------------------------------------------------------------------
 
-  alloc_full_check : assert property (@(posedge clk) disable iff (!rst_n)
+  alloc_full_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(alloc_enable && !free_one));
 
-  credit_check : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ar_credit_in && ar_credits == 2'(MEM_AR_CREDITS) && !issue));
 
 endmodule
