@@ -1,0 +1,145 @@
+# =============================================================================
+# Makefile : Buchite-PMC implementation flow
+# =============================================================================
+
+# Stages run again when the content of their inputs changes. Each stage leaves
+# a stamp named by a hash of its inputs and of the stamp it starts from, so
+# file dates play no part.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/asap7.mk
+include tools/tools.mk
+
+LEVELS     := pmc_bank pmc_xlate pmc_top
+PARTITIONS := pmc_bank pmc_xlate
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+RTL_COMMON    := rtl/pmc_pkg.sv rtl/pmc_clock_gate.sv rtl/pmc_sync.sv rtl/pmc_reset_sync.sv
+RTL_pmc_bank  ?= $(sort $(wildcard rtl/pmc_bank*.sv)) rtl/pmc_sram_256x128.sv rtl/pmc_sram_64x28.sv
+RTL_pmc_xlate ?= $(sort $(wildcard rtl/pmc_xlate*.sv)) rtl/pmc_sram_256x64.sv
+RTL_pmc_top   ?= $(sort $(wildcard rtl/pmc_top*.sv)) rtl/pmc_bank.sv rtl/pmc_xlate.sv
+
+BLACKBOXES_pmc_top := pmc_bank pmc_xlate
+
+GRID_pmc_bank  := partition
+GRID_pmc_xlate := partition
+GRID_pmc_top   := top
+
+SDC_COMMON := constraints/common.sdc
+sdc_files   = constraints/$(1).func.sdc constraints/$(1).shift.sdc $(wildcard constraints/$(1).*.sdc) $(SDC_COMMON)
+
+FLOW_COMMON := flow/asap7.mk flow/setup.tcl tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Content keys
+# ---------------------------------------------------------------------------
+hash_files = $(shell sha1sum $(sort $(1)) /dev/null 2>/dev/null | sha1sum | cut -c1-12)
+hash_text  = $(shell echo '$(1)' | sha1sum | cut -c1-12)
+chain_key  = $(call hash_text,$(1) $(call hash_files,$(2)))
+
+stamp = build/$(1)/$(2)/.key-$(KEY_$(2)_$(1))
+
+# ---------------------------------------------------------------------------
+# Stage environment
+# ---------------------------------------------------------------------------
+stage_env = LEVEL=$(1) OUT_DIR=build/$(1)/$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+            SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+            TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+            MACRO_LEFS="$(call macro_lefs,$(1)) $(PARTITION_LEFS_$(1))" \
+            MACRO_LIBS="$(call macro_libs,$(1)) $(PARTITION_LIBS_$(1))" \
+            DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+PARTITION_LEFS_pmc_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef)
+PARTITION_LIBS_pmc_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p)_ss.lib)
+
+# ---------------------------------------------------------------------------
+# Stages of one level
+# ---------------------------------------------------------------------------
+define level_rules
+
+KEY_synth_$(1) := $$(call chain_key,$(foreach p,$(BLACKBOXES_$(1)),$$(KEY_abstract_$(p))),\
+                    $$(RTL_COMMON) $$(RTL_$(1)) $$(call sdc_files,$(1)) tools/synth.tcl $$(FLOW_COMMON))
+KEY_floorplan_$(1) := $$(call chain_key,$$(KEY_synth_$(1)),\
+                    flow/floorplan.tcl flow/$(1).tcl flow/$(1).macros.tcl flow/$(1).pins.tcl \
+                    flow/pdn_$(GRID_$(1)).tcl flow/scan_swap.tcl $$(FLOW_COMMON))
+KEY_place_$(1) := $$(call chain_key,$$(KEY_floorplan_$(1)),flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $$(FLOW_COMMON))
+KEY_abstract_$(1) := $$(call chain_key,$$(KEY_place_$(1)),flow/abstract.tcl $$(call sdc_files,$(1)) $$(FLOW_COMMON))
+
+$$(call stamp,$(1),synth): | $(foreach p,$(BLACKBOXES_$(1)),$$(call stamp,$(p),abstract))
+	rm -rf build/$(1)/synth && mkdir -p build/$(1)/synth
+	$$(call stage_env,$(1),synth) BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$$(RTL_COMMON) $$(RTL_$(1))" \
+	  $$(RUN_SYNTH) $(1) constraints/$(1).func.sdc build/$(1)/synth 2>&1 | tee build/$(1)/synth/synth.log
+	python3 scripts/cell_count.py build/$(1)/synth/$(1).v > build/$(1)/synth/cell_count.txt
+	touch $$@
+
+$$(call stamp,$(1),floorplan): | $$(call stamp,$(1),synth)
+	rm -rf build/$(1)/floorplan && mkdir -p build/$(1)/floorplan
+	$$(call stage_env,$(1),floorplan) NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc \
+	  $$(RUN_PNR) flow/floorplan.tcl 2>&1 | tee build/$(1)/floorplan/floorplan.log
+	touch $$@
+
+$$(call stamp,$(1),place): | $$(call stamp,$(1),floorplan)
+	rm -rf build/$(1)/place && mkdir -p build/$(1)/place
+	$$(call stage_env,$(1),place) DB=build/$(1)/floorplan/$(1).odb SDC=constraints/$(1).func.sdc \
+	  $$(RUN_PNR) flow/place.tcl 2>&1 | tee build/$(1)/place/place.log
+	touch $$@
+
+$$(call stamp,$(1),abstract): | $$(call stamp,$(1),place)
+	rm -rf build/$(1)/abstract && mkdir -p build/$(1)/abstract
+	grep -v 'drivers.sdc' constraints/$(1).func.sdc > build/$(1)/abstract/$(1).views.sdc
+	for corner in ss tt ff; do \
+	  $$(call stage_env,$(1),abstract) CORNER=$$$$corner DB=build/$(1)/place/$(1).odb \
+	    SDC=build/$(1)/abstract/$(1).views.sdc $$(RUN_PNR) flow/abstract.tcl \
+	    2>&1 | tee build/$(1)/abstract/abstract_$$$$corner.log || exit 1; \
+	done
+	touch $$@
+
+synth-$(1):     $$(call stamp,$(1),synth)
+floorplan-$(1): $$(call stamp,$(1),floorplan)
+place-$(1):     $$(call stamp,$(1),place)
+abstract-$(1):  $$(call stamp,$(1),abstract)
+
+picture-$(1): $$(call stamp,$(1),place)
+	$$(call stage_env,$(1),place) DEF=build/$(1)/place/$(1).def PNG=build/$(1)/place/$(1).png RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/$(1)/place/picture.log 2>&1
+
+check-floorplan-$(1): $$(call stamp,$(1),place)
+	@$$(call stage_env,$(1),check) DB=build/$(1)/place/$(1).odb \
+	  $$(RUN_PNR) scripts/check_floorplan.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) picture-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Equivalence of the bank's placed netlist
+# ---------------------------------------------------------------------------
+equiv-pmc_bank: $(call stamp,pmc_bank,place)
+	$(RUN_EQUIV) LEVEL=pmc_bank RTL_FILES="$(RTL_COMMON) $(RTL_pmc_bank)" \
+	  SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,pmc_bank)"
+
+# ---------------------------------------------------------------------------
+# Continuous integration: the bank through placement and its checks
+# ---------------------------------------------------------------------------
+ci-flow: place-pmc_bank check-floorplan-pmc_bank
+
+# A known bad floorplan, which the floorplan check must reject
+check-floorplan-bad-case: $(call stamp,pmc_bank,place)
+	@$(call stage_env,pmc_bank,check_bad) DB=build/pmc_bank/place/pmc_bank.odb \
+	  CHECK_CASE=tests/cases/bad_floorplan.tcl $(RUN_PNR) scripts/check_floorplan.tcl; \
+	  status=$$?; if [ $$status -eq 0 ]; then echo "bad case passed the floorplan check"; exit 1; fi; \
+	  echo "bad case rejected as expected"
+
+model:
+	$(MAKE) -C model model
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean

@@ -1,0 +1,6 @@
+# =============================================================================
+# pmc_top.drivers.sdc : top port drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]

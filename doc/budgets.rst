@@ -1,0 +1,111 @@
+.. ============================================================================
+.. budgets.rst : partition port budgets and outlines
+.. ============================================================================
+
+===================================
+Buchite-PMC Partition Budgets
+===================================
+
+Every partition port of Buchite-PMC is registered on both sides, so each
+boundary path is one register, a wire across the top and one register. A
+partition keeps at most 250 ps of the 909 ps cycle on its side and the top gets
+the rest. All port delays count from the mean clock arrival at the registers.
+
+1 Port Budgets
+==============
+
+1.1 Partition side
+------------------
+
+Each partition port gets an input or output delay of 909 - 250 = 659 ps, with
+a minimum of 0 ps. After 30 ps of setup uncertainty the partition has 220 ps
+for a flop, its clock-to-output or setup, and the buffers to the pin. Ports
+that fan out widely inside a partition (``rst_n``) must be registered on
+arrival to fit.
+
+1.2 Top side
+------------
+
+The top side is sized for the far copies, ``u_bank0`` and ``u_bank3``. Wire is
+taken at 1.0 ps/um at SS with repeaters, as read on the placed top (a
+buffered path of about 480 um took 497 ps). Flop clock-to-output is 55 ps and
+setup 25 ps, and 5% derate is added. The need of each bank port group is given
+below.
+
+==========  ===========================  ========  =======  ======  ======
+Group       Top end                      Distance  Wire     Cells   Need
+==========  ===========================  ========  =======  ======  ======
+``req_*``   issue register, north band   222 um    222 ps   80 ps   317 ps
+``rsp_*``   read crossbar, far cluster   413 um    413 ps   130 ps  570 ps
+``mem_*``   miss arbiter, south band     217 um    217 ps   120 ps  354 ps
+ctl, sts    register file, south-west    440 um    440 ps   80 ps   546 ps
+==========  ===========================  ========  =======  ======  ======
+
+The need of each translator port group, from the middle of the row, is given
+below.
+
+==========  ===========================  ========  =======  ======  ======
+Group       Top end                      Distance  Wire     Cells   Need
+==========  ===========================  ========  =======  ======  ======
+``req_*``   request arbiter, north band  40 um     40 ps    80 ps   126 ps
+``res_*``   issue register, north band   40 um     40 ps    105 ps  152 ps
+``mem_*``   miss arbiter, south band     40 um     40 ps    120 ps  168 ps
+ctl, sts    register file, south-west    274 um    274 ps   80 ps   372 ps
+==========  ===========================  ========  =======  ======  ======
+
+The top has 659 - 30 = 629 ps for each path. The bank response to the far
+cluster binds, with 59 ps to spare. The budgets are to be revised once from
+flat timing with extracted parasitics.
+
+1.3 Scan ports
+--------------
+
+Scan ports carry no data in functional mode and keep only 50 ps outside there. In
+shift mode (10 ns) scan inputs and outputs have 5 ns outside.
+
+2 Outlines
+==========
+
+2.1 Partitions
+--------------
+
+A partition's height is set by its macros and its width by its cell area. The
+width is the free area needed at 54% utilization, plus the macros and their
+halos, over the height. The free area counts the synthesized cell area, scan
+(0.073 um2 a flop, SDFHx1 over DFFHQNx1) and 8% for placement repair. The
+constants are given below.
+
+=============  ========  =============================================  ========
+Partition      Height    Macros and halos                               Halo
+=============  ========  =============================================  ========
+``pmc_bank``   174.96    4 x 16.72 x 84.0, 4 x 14.63 x 6.0 (1,066 um2)  2.0 um
+``pmc_xlate``  149.94    6 x 16.72 x 42.0 (745 um2)                     2.0 um
+=============  ========  =============================================  ========
+
+The bank's height holds two stacked data macros (168 um) and a strip of port
+registers under the north edge. The translator's holds two chain macros and a
+handle macro (126 um) with the same strip.
+
+2.2 Top
+-------
+
+The top's height is the south band (25 um), the bank height and the north band
+(35 um). Its width is the partition row with 12 um channels and 2 um at each
+edge, or twice the height where that is wider. The translator is aligned to
+the banks' north edge, where its request and result pins meet the arbiter and
+the issue stage.
+
+3 Results
+=========
+
+The outlines and placed utilization of the last runs are given below. The
+top is held only to a utilization of at most 54%, since its outline follows
+from the partition row.
+
+=============  ================  ========================  ======
+Level          Outline (um)      Placed utilization        Run
+=============  ================  ========================  ======
+``pmc_bank``   94.6 x 175.0      52.8% of 9,494 um2 free   R12
+``pmc_xlate``  75.9 x 149.9      52.8% of 6,409 um2 free   R13
+``pmc_top``    506.1 x 235.2     25.1% of 36,000 um2 free  R14
+=============  ================  ========================  ======

@@ -1,0 +1,69 @@
+# =============================================================================
+# pmc_top.tcl : top level floorplan and flow settings
+# =============================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The outline follows from the partition row and the two bands. Height is the
+# south band, the bank height and the north band. Width is the row with 12 um
+# channels, or twice the height where that is wider, and then the channels
+# stay at 12 um and the row is centred.
+set south_band         25.0
+set north_band         35.0
+set channel            12.0
+set edge_min           2.0
+set row_order          {u_bank0 u_bank1 u_xlate u_bank2 u_bank3}
+set util_limit         0.54
+set macro_halo         2.0
+set scan_growth        0.0729
+set repair_growth      0.08
+
+set lef_units    [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set bank_master  [[ord::get_db] findMaster pmc_bank]
+set xlate_master [[ord::get_db] findMaster pmc_xlate]
+set bank_width   [expr {[$bank_master getWidth] / $lef_units}]
+set bank_height  [expr {[$bank_master getHeight] / $lef_units}]
+set xlate_width  [expr {[$xlate_master getWidth] / $lef_units}]
+set xlate_height [expr {[$xlate_master getHeight] / $lef_units}]
+
+set row_height   0.27
+set core_height  [expr {ceil(($south_band + $bank_height + $north_band) / $row_height) * $row_height}]
+set row_width    [expr {4 * $bank_width + $xlate_width + 4 * $channel}]
+set fixed_width  [expr {max(2.0 * $core_height, $row_width + 2 * $edge_min)}]
+set edge         [expr {($fixed_width - $row_width) / 2.0}]
+
+# Layers
+set signal_layers      M1-M7
+set pin_layers_hor     {M4 M6}
+set pin_layers_ver     {M5 M7}
+set max_routing_layer  M7
+set max_supply_layer   M9
+
+# Pin edges, checked after placement
+set pin_sides {
+  cl[0-3]_*  north
+  pm_*       south
+  clk        south
+  rst_n      south
+  apb_*      west
+  scan_*     west
+}
+
+# Taps
+set tap_distance       25
+
+# Scan chains 20 to 23 on clk and 24 on apb_clk; 0 to 19 run through the
+# partitions.
+set scan_groups        {clk 4 apb_clk 1}
+set scan_first_chain   20
+set sync_first_stage   *stage1*
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density      0.55
+set wns_goal           -45
+
+# Power grid
+set grid_style top

@@ -1,0 +1,65 @@
+# =============================================================================
+# pmc_xlate.tcl : translator partition floorplan and flow settings
+# =============================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Height holds two stacked chain macros and a handle macro (126 um) with the
+# hop logic between the columns and port registers under the north edge.
+set core_height        149.94
+set target_util        0.54
+set scan_growth        0.0729
+set repair_growth      0.08
+set macro_halo         2.0
+set port_strip         8.0
+
+# Layers
+set signal_layers      M1-M5
+set pin_layers_hor     M4
+set pin_layers_ver     {M3 M5}
+set max_routing_layer  M5
+set max_supply_layer   M5
+
+# Pin edges, checked after placement
+set pin_sides {
+  req_*      north
+  res_*      north
+  mem_*      south
+  ctl_*      south
+  sts_*      south
+  rst_n      south
+  clk        south
+  scan_en    west
+  scan_in*   west
+  scan_out*  east
+}
+
+# Taps
+set tap_distance       25
+
+# Scan chains by clock port, and the names of synchronizer first stages
+set scan_groups        {clk 4}
+set sync_first_stage   *stage1*
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density      0.62
+set wns_goal           -45
+
+# ---------------------------------------------------------------------------
+# Macro sizes and their halos
+# ---------------------------------------------------------------------------
+set sram_width   16.72
+set sram_height  42.0
+set chain_macros *g_chain_way*
+set handle_macros *g_handle_way*
+
+# Each column (two chain macros and a handle macro, all flush with the edge)
+# loses a halo strip on its inner side and round the handle macro.
+set halo_area [expr {2 * ($macro_halo * 2 * $sram_height + ($sram_width + $macro_halo) * $macro_halo
+                   + ($macro_halo * ($sram_height + 2 * $macro_halo)) + ($sram_width + $macro_halo) * 2 * $macro_halo)}]
+
+# Power grid
+set grid_style partition

@@ -1,0 +1,15 @@
+# =============================================================================
+# setup.tcl : libraries and threads for a stage
+# =============================================================================
+
+set level    $::env(LEVEL)
+set out_dir  $::env(OUT_DIR)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# Slow corner only, memories and partition views last
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+
+set platform_dir $::env(PLATFORM_DIR)

@@ -1,0 +1,15 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,synth_cells,slvt_pct,record
+R01,pmc_bank,placed,-94.3,-142269,9.7,0,n/a,4019.6,20091,18503,15.7,R01_bank_reset_fanout.rst
+R02,pmc_xlate,placed,-114.3,-198930,11.6,0,n/a,3455.1,21816,19592,17.4,
+R03,pmc_bank,placed,-101.8,-138746,8.3,n/r,n/a,4009.8,19959,18413,14.7,R01_bank_reset_fanout.rst
+R04,pmc_top,placed,-147.7,-2562.5,16.8,0,n/a,9020.5,52058,32164,16.6,R04_top_first_placement.rst
+R05,pmc_bank,placed,36.1,0,2.5,0,n/a,4958.7,23795,21535,6.6,R01_bank_reset_fanout.rst
+R06,pmc_xlate,placed,-82.5,-164883,11.6,0,n/a,3495.7,21136,19210,16.6,
+R07,pmc_top,placed,-0.1,-0.5,-9.5,0,n/a,8796.5,49491,30224,13.0,R04_top_first_placement.rst
+R08,pmc_top,placed,-71.6,-24212,-9.5,2,n/a,8794.4,49881,29747,11.9,
+R09,pmc_bank,placed,36.1,0,2.5,0,n/a,4958.7,23795,21535,6.6,
+R10,pmc_xlate,placed,-79.2,-168021,11.7,0,n/a,3498.9,21159,19210,16.8,
+R11,pmc_top,placed,-26.8,-77.0,-9.0,0,n/a,8788.7,49789,29699,8.3,
+R12,pmc_bank,placed,36.1,0,2.5,0,n/a,4958.7,23795,21535,6.6,
+R13,pmc_xlate,placed,36.2,0,-4.6,0,n/a,3344.3,21252,19684,10.5,
+R14,pmc_top,placed,5.4,0,-9.0,1,n/a,8804.5,50739,30865,8.4,
