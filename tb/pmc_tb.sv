@@ -1,0 +1,1805 @@
+// =============================================================================
+// pmc_tb.sv : self-checking top-level testbench of Buchite-PMC
+// =============================================================================
+
+module pmc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pmc_ref_pkg::*;
+
+  // ===========================================================================
+  // Registers and constants
+  // ===========================================================================
+
+  localparam logic [11:0] CTRL        = 12'h000;
+  localparam logic [11:0] STATUS      = 12'h004;
+  localparam logic [11:0] HANDLE_BASE = 12'h008;
+  localparam logic [11:0] LINK_BASE   = 12'h00C;
+  localparam logic [11:0] COMMAND     = 12'h010;
+  localparam logic [11:0] ERRORS      = 12'h014;
+  localparam logic [11:0] WB_ADDRESS  = 12'h018;
+  localparam logic [11:0] PARITY_LOG  = 12'h01C;
+  localparam logic [11:0] INJECT      = 12'h020;
+  localparam logic [11:0] ID          = 12'h024;
+
+  localparam logic [31:0] ID_VALUE    = 32'h504D_4301;
+  localparam longint      SWEEP_CYCLES = 256;
+  localparam longint      WATCHDOG_CYCLES = 40000;
+
+  localparam logic [1:0]  SLVERR = 2'b10;
+  localparam logic [1:0]  DECERR = 2'b11;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real  period_ns;
+  logic clk;
+  logic apb_clk;
+  logic rst_n;
+  logic apb_rst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts off the fabric edges so that the two stay unrelated
+  initial begin
+    apb_clk = 1'b0;
+    #3.3;
+    forever #5.0 apb_clk = ~apb_clk;
+  end
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+
+  logic         cl_req_valid  [4];
+  logic         cl_req_ready  [4];
+  logic [15:0]  cl_req_handle [4];
+  logic [15:0]  cl_req_offset [4];
+  logic [7:0]   cl_req_length [4];
+  logic         cl_req_write  [4];
+  logic [7:0]   cl_req_tag    [4];
+  logic [255:0] cl_req_wdata  [4];
+  logic [31:0]  cl_req_wstrb  [4];
+  logic         cl_rsp_valid  [4];
+  logic         cl_rsp_ready  [4];
+  logic [255:0] cl_rsp_data   [4];
+  logic [7:0]   cl_rsp_tag    [4];
+  logic         cl_rsp_last   [4];
+  logic         cl_rsp_error  [4];
+
+  logic         pm_awvalid;
+  logic         pm_awready;
+  logic [5:0]   pm_awid;
+  logic [31:0]  pm_awaddr;
+  logic [7:0]   pm_awlen;
+  logic [2:0]   pm_awsize;
+  logic [1:0]   pm_awburst;
+  logic         pm_wvalid;
+  logic         pm_wready;
+  logic [255:0] pm_wdata;
+  logic [31:0]  pm_wstrb;
+  logic         pm_wlast;
+  logic         pm_bvalid;
+  logic         pm_bready;
+  logic [5:0]   pm_bid;
+  logic [1:0]   pm_bresp;
+  logic         pm_arvalid;
+  logic         pm_arready;
+  logic [5:0]   pm_arid;
+  logic [31:0]  pm_araddr;
+  logic [7:0]   pm_arlen;
+  logic [2:0]   pm_arsize;
+  logic [1:0]   pm_arburst;
+  logic         pm_rvalid;
+  logic         pm_rready;
+  logic [5:0]   pm_rid;
+  logic [255:0] pm_rdata;
+  logic [1:0]   pm_rresp;
+  logic         pm_rlast;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en;
+  logic [24:0]  scan_in;
+  logic [24:0]  scan_out;
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  pmc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+
+    .cl0_req_valid  (cl_req_valid[0]),
+    .cl0_req_ready  (cl_req_ready[0]),
+    .cl0_req_handle (cl_req_handle[0]),
+    .cl0_req_offset (cl_req_offset[0]),
+    .cl0_req_length (cl_req_length[0]),
+    .cl0_req_write  (cl_req_write[0]),
+    .cl0_req_tag    (cl_req_tag[0]),
+    .cl0_req_wdata  (cl_req_wdata[0]),
+    .cl0_req_wstrb  (cl_req_wstrb[0]),
+    .cl0_rsp_valid  (cl_rsp_valid[0]),
+    .cl0_rsp_ready  (cl_rsp_ready[0]),
+    .cl0_rsp_data   (cl_rsp_data[0]),
+    .cl0_rsp_tag    (cl_rsp_tag[0]),
+    .cl0_rsp_last   (cl_rsp_last[0]),
+    .cl0_rsp_error  (cl_rsp_error[0]),
+
+    .cl1_req_valid  (cl_req_valid[1]),
+    .cl1_req_ready  (cl_req_ready[1]),
+    .cl1_req_handle (cl_req_handle[1]),
+    .cl1_req_offset (cl_req_offset[1]),
+    .cl1_req_length (cl_req_length[1]),
+    .cl1_req_write  (cl_req_write[1]),
+    .cl1_req_tag    (cl_req_tag[1]),
+    .cl1_req_wdata  (cl_req_wdata[1]),
+    .cl1_req_wstrb  (cl_req_wstrb[1]),
+    .cl1_rsp_valid  (cl_rsp_valid[1]),
+    .cl1_rsp_ready  (cl_rsp_ready[1]),
+    .cl1_rsp_data   (cl_rsp_data[1]),
+    .cl1_rsp_tag    (cl_rsp_tag[1]),
+    .cl1_rsp_last   (cl_rsp_last[1]),
+    .cl1_rsp_error  (cl_rsp_error[1]),
+
+    .cl2_req_valid  (cl_req_valid[2]),
+    .cl2_req_ready  (cl_req_ready[2]),
+    .cl2_req_handle (cl_req_handle[2]),
+    .cl2_req_offset (cl_req_offset[2]),
+    .cl2_req_length (cl_req_length[2]),
+    .cl2_req_write  (cl_req_write[2]),
+    .cl2_req_tag    (cl_req_tag[2]),
+    .cl2_req_wdata  (cl_req_wdata[2]),
+    .cl2_req_wstrb  (cl_req_wstrb[2]),
+    .cl2_rsp_valid  (cl_rsp_valid[2]),
+    .cl2_rsp_ready  (cl_rsp_ready[2]),
+    .cl2_rsp_data   (cl_rsp_data[2]),
+    .cl2_rsp_tag    (cl_rsp_tag[2]),
+    .cl2_rsp_last   (cl_rsp_last[2]),
+    .cl2_rsp_error  (cl_rsp_error[2]),
+
+    .cl3_req_valid  (cl_req_valid[3]),
+    .cl3_req_ready  (cl_req_ready[3]),
+    .cl3_req_handle (cl_req_handle[3]),
+    .cl3_req_offset (cl_req_offset[3]),
+    .cl3_req_length (cl_req_length[3]),
+    .cl3_req_write  (cl_req_write[3]),
+    .cl3_req_tag    (cl_req_tag[3]),
+    .cl3_req_wdata  (cl_req_wdata[3]),
+    .cl3_req_wstrb  (cl_req_wstrb[3]),
+    .cl3_rsp_valid  (cl_rsp_valid[3]),
+    .cl3_rsp_ready  (cl_rsp_ready[3]),
+    .cl3_rsp_data   (cl_rsp_data[3]),
+    .cl3_rsp_tag    (cl_rsp_tag[3]),
+    .cl3_rsp_last   (cl_rsp_last[3]),
+    .cl3_rsp_error  (cl_rsp_error[3]),
+
+    .pm_awvalid     (pm_awvalid),
+    .pm_awready     (pm_awready),
+    .pm_awid        (pm_awid),
+    .pm_awaddr      (pm_awaddr),
+    .pm_awlen       (pm_awlen),
+    .pm_awsize      (pm_awsize),
+    .pm_awburst     (pm_awburst),
+    .pm_wvalid      (pm_wvalid),
+    .pm_wready      (pm_wready),
+    .pm_wdata       (pm_wdata),
+    .pm_wstrb       (pm_wstrb),
+    .pm_wlast       (pm_wlast),
+    .pm_bvalid      (pm_bvalid),
+    .pm_bready      (pm_bready),
+    .pm_bid         (pm_bid),
+    .pm_bresp       (pm_bresp),
+    .pm_arvalid     (pm_arvalid),
+    .pm_arready     (pm_arready),
+    .pm_arid        (pm_arid),
+    .pm_araddr      (pm_araddr),
+    .pm_arlen       (pm_arlen),
+    .pm_arsize      (pm_arsize),
+    .pm_arburst     (pm_arburst),
+    .pm_rvalid      (pm_rvalid),
+    .pm_rready      (pm_rready),
+    .pm_rid         (pm_rid),
+    .pm_rdata       (pm_rdata),
+    .pm_rresp       (pm_rresp),
+    .pm_rlast       (pm_rlast),
+
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Testbench components
+  // ===========================================================================
+
+  pmc_tb_axi u_memory (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pm_awvalid (pm_awvalid),
+    .pm_awready (pm_awready),
+    .pm_awid    (pm_awid),
+    .pm_awaddr  (pm_awaddr),
+    .pm_awlen   (pm_awlen),
+    .pm_awsize  (pm_awsize),
+    .pm_awburst (pm_awburst),
+    .pm_wvalid  (pm_wvalid),
+    .pm_wready  (pm_wready),
+    .pm_wdata   (pm_wdata),
+    .pm_wstrb   (pm_wstrb),
+    .pm_wlast   (pm_wlast),
+    .pm_bvalid  (pm_bvalid),
+    .pm_bready  (pm_bready),
+    .pm_bid     (pm_bid),
+    .pm_bresp   (pm_bresp),
+    .pm_arvalid (pm_arvalid),
+    .pm_arready (pm_arready),
+    .pm_arid    (pm_arid),
+    .pm_araddr  (pm_araddr),
+    .pm_arlen   (pm_arlen),
+    .pm_arsize  (pm_arsize),
+    .pm_arburst (pm_arburst),
+    .pm_rvalid  (pm_rvalid),
+    .pm_rready  (pm_rready),
+    .pm_rid     (pm_rid),
+    .pm_rdata   (pm_rdata),
+    .pm_rresp   (pm_rresp),
+    .pm_rlast   (pm_rlast)
+  );
+
+  pmc_tb_apb u_apb (
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_cluster
+    pmc_tb_cluster u_cluster (
+      .clk        (clk),
+      .req_valid  (cl_req_valid[c]),
+      .req_ready  (cl_req_ready[c]),
+      .req_handle (cl_req_handle[c]),
+      .req_offset (cl_req_offset[c]),
+      .req_length (cl_req_length[c]),
+      .req_write  (cl_req_write[c]),
+      .req_tag    (cl_req_tag[c]),
+      .req_wdata  (cl_req_wdata[c]),
+      .req_wstrb  (cl_req_wstrb[c]),
+      .rsp_ready  (cl_rsp_ready[c])
+    );
+  end
+
+  // ===========================================================================
+  // Run state
+  // ===========================================================================
+
+  pmc_ref       model;
+  string        test_name;
+  int           seed;
+  longint       cycle;
+  longint       failures;
+  longint       rst_rise_cycle;
+  longint       enable_start_cycle;
+  longint       enable_done_cycle;
+  longint       first_accept_cycle;
+  bit           enable_written;
+  bit           reset_seen;
+  pmc_expect    last_done [4];
+  longint       read_beats;
+
+  pmc_packet    packets [$];
+  bit           pointer_used [bit [23:0]];
+  bit           link_group_used [bit [20:0]];
+  bit           handle_used [bit [15:0]];
+  bit [15:0]    unknown_handles [$];
+  bit           traffic_stop;
+  bit           commands_stop;
+  bit           ports_closed;
+  bit           trace;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ===========================================================================
+  // Cluster access
+  // ===========================================================================
+
+  function automatic void cluster_push(int c, request_t request);
+    case (c)
+      0: g_cluster[0].u_cluster.push(request);
+      1: g_cluster[1].u_cluster.push(request);
+      2: g_cluster[2].u_cluster.push(request);
+      default: g_cluster[3].u_cluster.push(request);
+    endcase
+  endfunction
+
+  function automatic int cluster_waiting(int c);
+    case (c)
+      0: return g_cluster[0].u_cluster.waiting();
+      1: return g_cluster[1].u_cluster.waiting();
+      2: return g_cluster[2].u_cluster.waiting();
+      default: return g_cluster[3].u_cluster.waiting();
+    endcase
+  endfunction
+
+  function automatic void cluster_flow(int c, int valid_percent, int ready_percent);
+    case (c)
+      0: begin
+        g_cluster[0].u_cluster.valid_percent = valid_percent;
+        g_cluster[0].u_cluster.ready_percent = ready_percent;
+      end
+      1: begin
+        g_cluster[1].u_cluster.valid_percent = valid_percent;
+        g_cluster[1].u_cluster.ready_percent = ready_percent;
+      end
+      2: begin
+        g_cluster[2].u_cluster.valid_percent = valid_percent;
+        g_cluster[2].u_cluster.ready_percent = ready_percent;
+      end
+      default: begin
+        g_cluster[3].u_cluster.valid_percent = valid_percent;
+        g_cluster[3].u_cluster.ready_percent = ready_percent;
+      end
+    endcase
+  endfunction
+
+  function automatic void cluster_flush_all();
+    g_cluster[0].u_cluster.flush();
+    g_cluster[1].u_cluster.flush();
+    g_cluster[2].u_cluster.flush();
+    g_cluster[3].u_cluster.flush();
+  endfunction
+
+  // ===========================================================================
+  // Monitor
+  // ===========================================================================
+
+  logic         held_rsp_valid [4];
+  logic [265:0] held_rsp_fields [4];
+  logic         previous_ready [4];
+  logic         previous_valid [4];
+  int           grants_while_waiting [4];
+  longint       idle_readies;
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (rst_n) begin
+      // Responses first: a write acknowledged in this cycle is ordered
+      // before any request accepted in the same cycle.
+      for (int c = 0; c < 4; c++) begin
+        if (cl_rsp_valid[c] === 1'b1 && cl_rsp_ready[c] === 1'b1) begin
+          string     message;
+          pmc_expect finished;
+          if (trace)
+            $display("%0d: cluster %0d beat tag %02h last %0d error %0d data %h", cycle, c,
+                     cl_rsp_tag[c], cl_rsp_last[c], cl_rsp_error[c], cl_rsp_data[c][31:0]);
+          message = model.check_beat(c, cl_rsp_data[c], cl_rsp_tag[c], cl_rsp_last[c],
+                                     cl_rsp_error[c], cycle, finished);
+          if (message != "")
+            fail(message);
+          if (finished != null) begin
+            if (!finished.request.write && finished.result == RESULT_OK)
+              read_beats += longint'(finished.beats);
+            last_done[c] = finished;
+          end
+        end
+      end
+
+      for (int c = 0; c < 4; c++) begin
+        if (cl_req_valid[c] === 1'b1 && cl_req_ready[c] === 1'b1) begin
+          request_t request;
+          request.cluster = c;
+          request.handle = cl_req_handle[c];
+          request.offset = cl_req_offset[c];
+          request.length = cl_req_length[c];
+          request.write = cl_req_write[c];
+          request.tag = cl_req_tag[c];
+          request.wdata = cl_req_wdata[c];
+          request.wstrb = cl_req_wstrb[c];
+          model.accept(request, cycle);
+          if (first_accept_cycle < 0)
+            first_accept_cycle = cycle;
+          if (trace)
+            $display("%0d: cluster %0d accept tag %02h handle %04h offset %04h length %0d write %0d strb %08h -> %s",
+                     cycle, c, request.tag, request.handle, request.offset, request.length,
+                     request.write, request.wstrb, model.outstanding[c][$].result.name());
+        end
+      end
+    end
+
+    // Quiet outputs
+    for (int c = 0; c < 4; c++) begin
+      if (reset_seen && $isunknown({cl_req_ready[c], cl_rsp_valid[c]}))
+        fail($sformatf("cluster %0d: unknown value on req_ready or rsp_valid", c));
+      if (!rst_n && (cl_req_ready[c] !== 1'b0 || cl_rsp_valid[c] !== 1'b0) && reset_seen)
+        fail($sformatf("cluster %0d: req_ready or rsp_valid high while rst_n is low", c));
+      if (rst_n && cl_req_ready[c] === 1'b1 && !enable_written)
+        fail($sformatf("cluster %0d: req_ready before CTRL.ENABLE was written", c));
+      if (rst_n && cl_req_ready[c] === 1'b1 && cycle < rst_rise_cycle + SWEEP_CYCLES)
+        fail($sformatf("cluster %0d: req_ready %0d cycles after reset, before the sweeps can end",
+                       c, cycle - rst_rise_cycle));
+      if (rst_n && cl_req_ready[c] === 1'b1 && previous_ready[c] === 1'b1)
+        fail($sformatf("cluster %0d: req_ready high in two consecutive cycles", c));
+      previous_ready[c] = rst_n ? cl_req_ready[c] : 1'b0;
+
+      // Response handshake
+      if (rst_n && held_rsp_valid[c] &&
+          (cl_rsp_valid[c] !== 1'b1 ||
+           {cl_rsp_data[c], cl_rsp_tag[c], cl_rsp_last[c], cl_rsp_error[c]} !== held_rsp_fields[c]))
+        fail($sformatf("cluster %0d: rsp_valid dropped or fields changed before rsp_ready", c));
+      held_rsp_valid[c] = rst_n && cl_rsp_valid[c] === 1'b1 && cl_rsp_ready[c] !== 1'b1;
+      held_rsp_fields[c] = {cl_rsp_data[c], cl_rsp_tag[c], cl_rsp_last[c], cl_rsp_error[c]};
+    end
+
+    if (rst_n && ((cl_req_ready[0] === 1'b1) + (cl_req_ready[1] === 1'b1) +
+                  (cl_req_ready[2] === 1'b1) + (cl_req_ready[3] === 1'b1)) > 1)
+      fail("more than one cluster port ready in one cycle");
+
+    // Round robin: a waiting cluster sees at most three grants to others
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && cl_req_ready[c] === 1'b1 && previous_valid[c] !== 1'b1)
+        idle_readies++;
+      if (!rst_n || cl_req_valid[c] !== 1'b1 || cl_req_ready[c] === 1'b1 || previous_valid[c] !== 1'b1)
+        grants_while_waiting[c] = 0;
+      else
+        for (int other = 0; other < 4; other++)
+          if (other != c && cl_req_ready[other] === 1'b1)
+            grants_while_waiting[c]++;
+      if (grants_while_waiting[c] > 3)
+        fail($sformatf("cluster %0d: waited through more than three grants to other clusters", c));
+    end
+    for (int c = 0; c < 4; c++)
+      previous_valid[c] = cl_req_valid[c];
+    for (int c = 0; c < 4; c++)
+      if (rst_n && ports_closed && cl_req_ready[c] === 1'b1)
+        fail($sformatf("cluster %0d: req_ready after CTRL.ENABLE was cleared", c));
+
+    if (reset_seen && $isunknown({pm_awvalid, pm_wvalid, pm_arvalid}))
+      fail("unknown value on an AXI valid");
+    if (!rst_n && reset_seen && (pm_awvalid !== 1'b0 || pm_wvalid !== 1'b0 || pm_arvalid !== 1'b0))
+      fail("AXI valid high while rst_n is low");
+    if (rst_n && !enable_written && (pm_awvalid === 1'b1 || pm_wvalid === 1'b1 || pm_arvalid === 1'b1))
+      fail("AXI valid before CTRL.ENABLE was written");
+    if (reset_seen && !scan_en && scan_out !== '0)
+      fail($sformatf("scan_out %07h not 0 in functional mode", scan_out));
+
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("BENCH FAIL: watchdog after %0d cycles in %s", cycle, test_name);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    enable_written = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      held_rsp_valid[c] = 1'b0;
+      previous_ready[c] = 1'b0;
+    end
+  end
+
+  always @(posedge rst_n)
+    rst_rise_cycle = cycle;
+
+  // ===========================================================================
+  // Memory image and tables
+  // ===========================================================================
+
+  function automatic void poke(bit [31:0] address, logic [63:0] value, int count);
+    model.memory.write_bytes(address, value, count);
+    u_memory.store.write_bytes(address, value, count);
+  endfunction
+
+  function automatic void write_handle_entry(bit [15:0] handle, bit [23:0] head, int length, bit valid);
+    poke(model.handle_entry_address(handle), {valid, 23'h0, 16'(length), head}, 8);
+  endfunction
+
+  function automatic void write_link_entry(bit [23:0] pointer, bit [23:0] next, bit valid);
+    poke(model.link_entry_address(pointer), {32'h0, valid, 7'h0, next}, 4);
+  endfunction
+
+  // Segment pointers stay clear of both tables, the wrapped handle table included
+  function automatic bit [23:0] new_pointer(int set = -1, bit own_link_beat = 1'b0);
+    bit [23:0] pointer;
+    do begin
+      pointer = 24'($urandom_range(24'h00_1000, 24'hDF_FFFF));
+      if (set >= 0)
+        pointer[5:0] = 6'(set);
+    end while (pointer_used.exists(pointer) ||
+               (own_link_beat && link_group_used.exists(pointer[23:3])));
+    pointer_used[pointer] = 1'b1;
+    link_group_used[pointer[23:3]] = 1'b1;
+    return pointer;
+  endfunction
+
+  function automatic bit [15:0] new_handle(bit own_table_beat = 1'b0);
+    bit [15:0] handle;
+    bit        clash;
+    do begin
+      handle = 16'($urandom());
+      clash = handle_used.exists(handle);
+      if (own_table_beat)
+        for (int i = 0; i < 4; i++)
+          clash |= handle_used.exists({handle[15:2], 2'(i)});
+    end while (clash);
+    handle_used[handle] = 1'b1;
+    return handle;
+  endfunction
+
+  function automatic void write_packet_tables(pmc_packet packet);
+    write_handle_entry(packet.handle, packet.segments[0], packet.length, 1'b1);
+    for (int i = 0; i < packet.segments.size(); i++)
+      if (i + 1 < packet.segments.size())
+        write_link_entry(packet.segments[i], packet.segments[i + 1], 1'b1);
+      else
+        write_link_entry(packet.segments[i], 24'h0, 1'b0);
+  endfunction
+
+  function automatic bit [63:0] sets_of(int first, int second = -1, int third = -1);
+    bit [63:0] mask;
+    mask = '0;
+    mask[first] = 1'b1;
+    if (second >= 0)
+      mask[second] = 1'b1;
+    if (third >= 0)
+      mask[third] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic int pick_set(bit [63:0] sets);
+    int choice;
+    if (sets == '0)
+      return -1;
+    do
+      choice = $urandom_range(63);
+    while (!sets[choice]);
+    return choice;
+  endfunction
+
+  // A packet of the given segments; a non-zero set mask packs its segments
+  // into those bank sets.
+  function automatic pmc_packet make_packet(int segments, bit [63:0] sets = '0, int length = -1,
+                                            bit own_table_beats = 1'b0);
+    pmc_packet packet;
+    packet = new();
+    packet.handle = new_handle(own_table_beats);
+    for (int i = 0; i < segments; i++)
+      packet.segments.push_back(new_pointer(pick_set(sets), own_table_beats));
+    packet.length = (length > 0) ? length : (segments - 1) * 256 + 1 + $urandom_range(255);
+    write_packet_tables(packet);
+    packets.push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic bit [15:0] make_unknown_handle();
+    bit [15:0] handle;
+    handle = new_handle();
+    write_handle_entry(handle, 24'h0, 0, 1'b0);
+    unknown_handles.push_back(handle);
+    return handle;
+  endfunction
+
+  // ===========================================================================
+  // Requests
+  // ===========================================================================
+
+  function automatic request_t read_request(int c, bit [15:0] handle, int offset, int length,
+                                            bit [7:0] tag);
+    request_t request;
+    request.cluster = c;
+    request.handle = handle;
+    request.offset = 16'(offset);
+    request.length = 8'(length);
+    request.write = 1'b0;
+    request.tag = tag;
+    request.wdata = '0;
+    request.wstrb = '0;
+    return request;
+  endfunction
+
+  function automatic request_t write_request(int c, bit [15:0] handle, int offset, int length,
+                                             bit [7:0] tag, logic [255:0] data, logic [31:0] strb);
+    request_t request;
+    request = read_request(c, handle, offset, length, tag);
+    request.write = 1'b1;
+    request.wdata = data;
+    request.wstrb = strb;
+    return request;
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] data;
+    for (int i = 0; i < 8; i++)
+      data[32*i +: 32] = $urandom();
+    return data;
+  endfunction
+
+  // Bytes that another cluster is still writing are taken out of the byte
+  // enables, because the order of two such writes is not visible at the pins.
+  function automatic bit issue(request_t request);
+    bit [23:0] pointer;
+    bit [26:0] beat_address;
+    if (request.write && request.wstrb != '0 && model.classify(request, pointer) == RESULT_OK) begin
+      beat_address = {pointer, request.offset[7:5]};
+      request.wstrb &= ~model.blocked_bytes(beat_address, request.cluster);
+      if (request.wstrb == '0)
+        return 1'b0;
+      model.reserve(beat_address, request.cluster, request.wstrb);
+    end
+    cluster_push(request.cluster, request);
+    return 1'b1;
+  endfunction
+
+  task automatic issue_wait(request_t request);
+    void'(issue(request));
+    wait_cluster(request.cluster);
+  endtask
+
+  task automatic wait_cluster(int c, longint limit = 10000);
+    longint start;
+    start = cycle;
+    while (cluster_waiting(c) > 0 || model.outstanding[c].size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("cluster %0d: %0d requests still open after %0d cycles", c,
+                       model.outstanding[c].size() + cluster_waiting(c), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(longint limit = 10000);
+    for (int c = 0; c < 4; c++)
+      wait_cluster(c, limit);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Random request
+  function automatic request_t random_request(int c, int write_percent, int error_percent,
+                                              int release_percent);
+    pmc_packet packet;
+    int        segment;
+    int        offset;
+    int        length;
+    int        last_byte;
+    bit [7:0]  tag;
+
+    packet = packets[$urandom_range(packets.size() - 1)];
+    tag = 8'($urandom());
+    segment = $urandom_range(packet.segments.size() - 1);
+
+    if ($urandom_range(99) < error_percent) begin
+      case ($urandom_range(3))
+        0: if (unknown_handles.size() > 0)
+             return read_request(c, unknown_handles[$urandom_range(unknown_handles.size() - 1)],
+                                 0, 31, tag);
+        1: return read_request(c, packet.handle, packet.length - 1 - $urandom_range(3), 4 + $urandom_range(60), tag);
+        2: return read_request(c, packet.handle, segment * 256 + 200 + $urandom_range(55), 100, tag);
+        default: return write_request(c, packet.handle, segment * 256 + 20, 20, tag, random_data(), '1);
+      endcase
+    end
+
+    if ($urandom_range(99) < release_percent)
+      return write_request(c, packet.handle, 0, 0, tag, '0, '0);
+
+    last_byte = (segment == packet.segments.size() - 1) ? (packet.length - 1) % 256 : 255;
+    if ($urandom_range(99) < write_percent) begin
+      logic [31:0] strb;
+      int          beat;
+      beat = $urandom_range(last_byte / 32);
+      offset = segment * 256 + beat * 32 + $urandom_range(7);
+      length = $urandom_range(31 - (offset % 32));
+      if (offset + length > packet.length - 1)
+        length = packet.length - 1 - offset;
+      if (length < 0) begin
+        offset = segment * 256 + beat * 32;
+        length = 0;
+      end
+      case ($urandom_range(3))
+        0: strb = '1;
+        1: strb = 32'hFF << (8 * $urandom_range(3));
+        default: strb = $urandom();
+      endcase
+      if (strb == '0)
+        strb = 32'h1;
+      return write_request(c, packet.handle, offset, length, tag, random_data(), strb);
+    end
+
+    if ($urandom_range(1) == 1) begin
+      offset = segment * 256;
+      length = last_byte;
+    end else begin
+      offset = segment * 256 + $urandom_range(last_byte);
+      length = $urandom_range(last_byte - offset % 256);
+    end
+    return read_request(c, packet.handle, offset, length, tag);
+  endfunction
+
+  task automatic traffic_process(int c, int per_cluster, int write_percent, int error_percent,
+                                 int release_percent, int depth);
+    int issued;
+    issued = 0;
+    while (issued < per_cluster && !traffic_stop) begin
+      if (cluster_waiting(c) < depth) begin
+        if (issue(random_request(c, write_percent, error_percent, release_percent)))
+          issued++;
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic run_traffic(int per_cluster, int write_percent, int error_percent,
+                             int release_percent, int depth = 4);
+    traffic_stop = 1'b0;
+    fork
+      traffic_process(0, per_cluster, write_percent, error_percent, release_percent, depth);
+      traffic_process(1, per_cluster, write_percent, error_percent, release_percent, depth);
+      traffic_process(2, per_cluster, write_percent, error_percent, release_percent, depth);
+      traffic_process(3, per_cluster, write_percent, error_percent, release_percent, depth);
+    join
+    wait_idle();
+  endtask
+
+  // Read-back of written beats
+  task automatic read_back();
+    int        c;
+    bit [23:0] pointer;
+    request_t  request;
+    c = 0;
+    foreach (model.written_at[beat_address]) begin
+      request = read_request(c, model.written_at[beat_address][31:16],
+                             int'(model.written_at[beat_address][15:0]), 31, 8'hB0 + 8'(c));
+      if (model.classify(request, pointer) != RESULT_OK || {pointer, request.offset[7:5]} != beat_address) begin
+        request.length = 0;
+        if (model.classify(request, pointer) != RESULT_OK || {pointer, request.offset[7:5]} != beat_address)
+          continue;
+      end
+      while (cluster_waiting(c) >= 4)
+        @(posedge clk);
+      void'(issue(request));
+      c = (c + 1) % 4;
+    end
+    wait_idle();
+  endtask
+
+  // ===========================================================================
+  // Register access and bring-up
+  // ===========================================================================
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
+                                 string what);
+    logic [31:0] value;
+    u_apb.read_register(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
+                     what, address, value, expected, mask));
+  endtask
+
+  // A read that starts while the fabric side still leaves reset may end with
+  // pslverr, because the bridge's reset release is synchronized.
+  task automatic wait_ready();
+    logic [31:0] status;
+    bit          slverr;
+    bit          completed;
+    int          polls;
+    polls = 0;
+    do begin
+      u_apb.access(1'b0, STATUS, '0, status, slverr, completed);
+      if (slverr && cycle > rst_rise_cycle + 200)
+        fail($sformatf("STATUS read ended with pslverr %0d cycles after rst_n rose",
+                       cycle - rst_rise_cycle));
+      if (slverr || !completed)
+        status = '0;
+      if (status[0] && cycle < rst_rise_cycle + SWEEP_CYCLES)
+        fail($sformatf("STATUS.READY read as 1 only %0d cycles after rst_n rose",
+                       cycle - rst_rise_cycle));
+      polls++;
+    end while (!status[0] && polls < 200);
+    if (!status[0])
+      fail("STATUS.READY did not rise");
+  endtask
+
+  task automatic wait_command();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      u_apb.read_register(STATUS, status);
+      polls++;
+    end while (status[1] && polls < 200);
+    if (status[1])
+      fail("STATUS.BUSY did not fall");
+  endtask
+
+  task automatic command(logic [1:0] kind, logic [23:0] argument);
+    u_apb.write_register(COMMAND, {argument, 6'h0, kind});
+    wait_command();
+  endtask
+
+  task automatic enable(logic [31:0] handle_base, logic [31:0] link_base);
+    wait_ready();
+    expect_register(ID, '1, ID_VALUE, "ID");
+    u_apb.write_register(HANDLE_BASE, handle_base);
+    u_apb.write_register(LINK_BASE, link_base);
+    expect_register(HANDLE_BASE, '1, {handle_base[31:3], 3'b0}, "HANDLE_BASE");
+    expect_register(LINK_BASE, '1, {link_base[31:2], 2'b0}, "LINK_BASE");
+    model.handle_base = handle_base;
+    model.link_base = link_base;
+    u_memory.handle_base = handle_base;
+    u_memory.link_base = link_base;
+    enable_written = 1'b1;
+    first_accept_cycle = -1;
+    enable_start_cycle = cycle;
+    u_apb.write_register(CTRL, 32'h1);
+    enable_done_cycle = cycle;
+    expect_register(CTRL, '1, 32'h1, "CTRL");
+  endtask
+
+  task automatic power_on(logic [31:0] handle_base = 32'hF000_0000,
+                          logic [31:0] link_base = 32'hE000_0000);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    reset_seen = 1'b1;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    apb_rst_n = 1'b1;
+    rst_n = 1'b1;
+    enable(handle_base, link_base);
+  endtask
+
+  // ===========================================================================
+  // Summary
+  // ===========================================================================
+
+  task automatic finish_run();
+    wait_idle();
+    if (u_memory.violations > 0 || u_apb.violations > 0)
+      fail("protocol violations at the AXI or APB port");
+    if (model.outstanding_count() != 0)
+      fail("requests left without a response");
+    $display("SUMMARY test %s: requests %0d (reads %0d, writes %0d), beats %0d, error responses %0d",
+             test_name, model.requests, model.read_requests, model.write_requests,
+             model.beats_checked, model.error_responses);
+    $display("SUMMARY AXI: fills %0d, write-backs %0d, table reads %0d, error responses %0d; APB transfers %0d",
+             u_memory.fills, u_memory.write_backs, u_memory.table_reads,
+             u_memory.error_responses, u_apb.transfers);
+    $display("SUMMARY cycles %0d, bytes compared %0d, ready without valid in the cycle before %0d",
+             cycle, model.bytes_checked, idle_readies);
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // workload: four clusters stream whole segments on hits
+  // ===========================================================================
+
+  task automatic stream(pmc_packet packet, int c, int passes);
+    for (int pass = 0; pass < passes; pass++)
+      for (int segment = 0; segment < packet.segments.size(); segment++) begin
+        while (cluster_waiting(c) >= 6)
+          @(posedge clk);
+        void'(issue(read_request(c, packet.handle, segment * 256, 255, 8'(c))));
+      end
+  endtask
+
+  task automatic test_workload();
+    pmc_packet stream_packets [4];
+    int        set;
+    longint    start_beats;
+    longint    first_cycle;
+    longint    first_beats;
+    longint    last_cycle;
+    longint    last_beats;
+    longint    total;
+
+    power_on();
+
+    // Forty segments per cluster
+    set = 0;
+    for (int c = 0; c < 4; c++) begin
+      stream_packets[c] = new();
+      stream_packets[c].handle = new_handle();
+      for (int i = 0; i < 40; i++) begin
+        stream_packets[c].segments.push_back(new_pointer(set));
+        set = (set + 1) % 64;
+      end
+      stream_packets[c].length = 40 * 256;
+      write_packet_tables(stream_packets[c]);
+      packets.push_back(stream_packets[c]);
+    end
+
+    // Warm the caches
+    fork
+      stream(stream_packets[0], 0, 1);
+      stream(stream_packets[1], 1, 1);
+      stream(stream_packets[2], 2, 1);
+      stream(stream_packets[3], 3, 1);
+    join
+    wait_idle();
+
+    // Measure over the middle 80% of the beats
+    start_beats = read_beats;
+    total = 4 * 3 * 40 * 8;
+    fork
+      stream(stream_packets[0], 0, 3);
+      stream(stream_packets[1], 1, 3);
+      stream(stream_packets[2], 2, 3);
+      stream(stream_packets[3], 3, 3);
+      begin
+        wait (read_beats - start_beats >= total / 10);
+        first_cycle = cycle;
+        first_beats = read_beats;
+        wait (read_beats - start_beats >= total * 9 / 10);
+        last_cycle = cycle;
+        last_beats = read_beats;
+      end
+    join
+    wait_idle();
+
+    $display("FIGURE read_bits_per_cycle %0d",
+             ((last_beats - first_beats) * 256 + (last_cycle - first_cycle) / 2) /
+             (last_cycle - first_cycle));
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // latency: first beat of cursor and cache hits, and chain hops
+  // ===========================================================================
+
+  // First-beat latency of a lone read
+  task automatic timed_read(int c, bit [15:0] handle, int offset, int length, bit [7:0] tag,
+                            int delay, output longint latency, output int phase);
+    repeat (delay) @(posedge clk);
+    void'(issue(read_request(c, handle, offset, length, tag)));
+    wait_cluster(c);
+    latency = last_done[c].first_beat_cycle - last_done[c].accept_cycle;
+    phase = int'(last_done[c].accept_cycle % 2);
+  endtask
+
+  task automatic test_latency();
+    pmc_packet chain_packets [4];
+    longint    latency;
+    longint    worst_hit;
+    longint    walk [2][8];
+    int        phase;
+    int        seen_phase [2];
+    int        hop;
+    int        worst_hop;
+
+    power_on();
+    for (int c = 0; c < 4; c++)
+      chain_packets[c] = make_packet(8, '0, 8 * 256);
+
+    // Warm data, chain and handle caches
+    for (int c = 0; c < 4; c++)
+      for (int segment = 0; segment < 8; segment++)
+        issue_wait(read_request(c, chain_packets[c].handle, segment * 256, 255, 8'h10));
+    wait_idle();
+
+    // Hits offered in both phases
+    worst_hit = 0;
+    seen_phase = '{0, 0};
+    for (int c = 0; c < 4; c++) begin
+      timed_read(c, chain_packets[c].handle, 0, 255, 8'(c), 20, latency, phase);
+      for (int segment = 0; segment < 8; segment++)
+        for (int repeat_read = 0; repeat_read < 2; repeat_read++) begin
+          timed_read(c, chain_packets[c].handle, segment * 256 + 32 * repeat_read, 31, 8'(c),
+                     24 + repeat_read + segment % 2, latency, phase);
+          seen_phase[phase]++;
+          if (latency > worst_hit)
+            worst_hit = latency;
+        end
+    end
+    $display("latency: hits accepted in even cycles %0d, odd cycles %0d", seen_phase[0], seen_phase[1]);
+    $display("FIGURE hit_first_beat_cycles %0d", worst_hit);
+
+    // A new tag in the same context misses the cursor, so each read walks from the head
+    for (int p = 0; p < 2; p++)
+      for (int segment = 0; segment < 8; segment++) begin
+        timed_read(0, chain_packets[0].handle, segment * 256, 31, {5'(1 + segment + 8 * p), 3'b000},
+                   24 + p, latency, phase);
+        walk[p][segment] = latency;
+      end
+    worst_hop = 0;
+    for (int p = 0; p < 2; p++)
+      for (int segment = 1; segment < 8; segment++) begin
+        hop = int'((walk[p][segment] - walk[p][0] + longint'(segment) - 1) / longint'(segment));
+        if (hop > worst_hop)
+          worst_hop = hop;
+      end
+    $display("latency: walk from head %0d %0d %0d %0d %0d %0d %0d %0d cycles",
+             walk[0][0], walk[0][1], walk[0][2], walk[0][3], walk[0][4], walk[0][5],
+             walk[0][6], walk[0][7]);
+    $display("FIGURE chain_hop_cycles %0d", worst_hop);
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // misses: dirty victims on every bank under four-cluster load
+  // ===========================================================================
+
+  task automatic test_misses();
+    longint start_cycle;
+    longint start_bits;
+
+    power_on();
+    u_memory.delay_min = 2;
+    u_memory.delay_max = 40;
+    u_memory.r_valid_percent = 70;
+    u_memory.b_valid_percent = 70;
+
+    // Twelve segments per bank set
+    repeat (12)
+      void'(make_packet(3, sets_of(5, 6, 7)));
+    repeat (2)
+      void'(make_unknown_handle());
+
+    start_cycle = cycle;
+    start_bits = model.read_bits;
+    run_traffic(70, 40, 3, 0, 6);
+    $display("FIGURE miss_read_bits_per_cycle %0d", (model.read_bits - start_bits) / (cycle - start_cycle));
+    for (int bank = 0; bank < 4; bank++)
+      if (u_memory.write_backs_by_bank[bank] == 0)
+        fail($sformatf("misses: bank %0d wrote no dirty victim back", bank));
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // writes: partial writes and requests that meet
+  // ===========================================================================
+
+  // Reads the same line of other segments in one set until the given dirty
+  // line is seen leaving as a write-back
+  task automatic evict(pmc_packet set_packets [$], int offset, bit [25:0] line, output bit evicted);
+    evicted = 1'b0;
+    for (int i = 1; i < set_packets.size() && !evicted; i++) begin
+      issue_wait(read_request(i % 4, set_packets[i].handle, offset, 63, 8'h61));
+      repeat (20) begin
+        @(posedge clk);
+        if (u_memory.write_outstanding.exists(line))
+          evicted = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic test_writes();
+    pmc_packet    packet;
+    pmc_packet    set_packets [$];
+    bit [23:0]    victim;
+    bit           evicted;
+
+    power_on();
+    u_memory.delay_min = 2;
+    u_memory.delay_max = 20;
+
+    // Partial write, then read
+    packet = make_packet(4);
+    for (int i = 0; i < 24; i++) begin
+      int c;
+      int offset;
+      c = i % 4;
+      offset = $urandom_range(packet.length - 1) & ~31;
+      void'(issue(write_request(c, packet.handle, offset, 31, 8'(i), random_data(),
+                                $urandom() & $urandom())));
+      void'(issue(read_request(c, packet.handle, offset, 31, 8'(i + 1))));
+    end
+    wait_idle();
+
+    // Two clusters on one beat
+    for (int i = 0; i < 8; i++) begin
+      void'(issue(write_request(0, packet.handle, 64 + 32 * (i % 2), 31, 8'h20, random_data(), 32'h0000_FFFF)));
+      void'(issue(write_request(1, packet.handle, 64 + 32 * (i % 2), 31, 8'h21, random_data(), 32'hFFFF_0000)));
+      void'(issue(read_request(2, packet.handle, 64, 63, 8'h22)));
+      void'(issue(write_request(0, packet.handle, 64, 31, 8'h23, random_data(), 32'h0000_00FF)));
+      void'(issue(read_request(0, packet.handle, 64, 63, 8'h24)));
+    end
+    wait_idle();
+    issue_wait(write_request(2, packet.handle, 96, 31, 8'h25, random_data(), '1));
+    issue_wait(read_request(3, packet.handle, 96, 31, 8'h26));
+
+    // Two misses to one line from different clusters
+    packet = make_packet(2);
+    for (int c = 0; c < 4; c++)
+      void'(issue(read_request(c, packet.handle, 128 + 32 * (c % 2), 31, 8'h30)));
+    wait_idle();
+
+    // Eight dirty lines in one set
+    for (int i = 0; i < 8; i++) begin
+      set_packets.push_back(make_packet(1, sets_of(9), 256));
+      void'(issue(write_request(i % 4, set_packets[i].handle, 64 * (i % 4) + 8, 7, 8'h40,
+                                random_data(), 32'h0000_FF00)));
+    end
+    wait_idle();
+    for (int i = 0; i < 8; i++)
+      void'(issue(read_request(i % 4, set_packets[i].handle, 0, 255, 8'h41)));
+    wait_idle();
+
+    // More misses than buffer entries
+    for (int i = 0; i < 8; i++)
+      void'(issue(read_request(i % 4, make_packet(1, sets_of(12), 256).handle, 64, 63, 8'h50)));
+    wait_idle();
+
+    // Fill of a line still in the write-back buffer: its write response is held
+    // back while other lines of the set evict it, then the line is read again.
+    set_packets.delete();
+    for (int i = 0; i < 8; i++)
+      set_packets.push_back(make_packet(1, sets_of(17), 256));
+    victim = set_packets[0].segments[0];
+    issue_wait(write_request(0, set_packets[0].handle, 128, 31, 8'h60, random_data(), '1));
+    u_memory.write_delay[{victim, 2'd2}] = 300;
+    evict(set_packets, 128, {victim, 2'd2}, evicted);
+    if (!evicted)
+      fail("writes: the dirty line was not written back after seven fills of its set");
+    issue_wait(read_request(1, set_packets[0].handle, 128, 63, 8'h62));
+    u_memory.write_delay.delete();
+    wait_idle();
+
+    // A hit under a miss to the same set, and a miss whose victim is read
+    // right behind it while the victim's write-back is slowed down
+    set_packets.delete();
+    for (int i = 0; i < 6; i++)
+      set_packets.push_back(make_packet(1, sets_of(25), 256));
+    for (int i = 0; i < 4; i++)
+      issue_wait(write_request(i, set_packets[i].handle, 0, 31, 8'h70, random_data(), 32'h00FF_00FF));
+    for (int i = 0; i < 4; i++)
+      u_memory.write_delay[{set_packets[i].segments[0], 2'd0}] = 80;
+    void'(issue(read_request(0, set_packets[4].handle, 0, 63, 8'h71)));
+    for (int i = 0; i < 4; i++)
+      void'(issue(read_request((i + 1) % 4, set_packets[i].handle, 0, 63, 8'h72)));
+    void'(issue(read_request(1, set_packets[5].handle, 0, 63, 8'h73)));
+    wait_idle();
+    u_memory.write_delay.delete();
+
+    // Random partial writes
+    repeat (6)
+      void'(make_packet(2, sets_of(20, 21)));
+    run_traffic(40, 60, 0, 0, 4);
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // backpressure: random rsp_ready and AXI handshakes
+  // ===========================================================================
+
+  task automatic test_backpressure();
+    power_on();
+    u_memory.ar_ready_percent = 40;
+    u_memory.aw_ready_percent = 40;
+    u_memory.w_ready_percent = 50;
+    u_memory.r_valid_percent = 50;
+    u_memory.b_valid_percent = 50;
+    u_memory.delay_min = 1;
+    u_memory.delay_max = 30;
+    for (int c = 0; c < 4; c++)
+      cluster_flow(c, 30 + 20 * c, 25 + 20 * c);
+    repeat (10)
+      void'(make_packet(3, sets_of(3, 4, 40)));
+    run_traffic(60, 35, 2, 0, 4);
+    for (int c = 0; c < 4; c++)
+      cluster_flow(c, 100, 100);
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // errors: request errors, parity, AXI errors
+  // ===========================================================================
+
+  task automatic test_errors();
+    pmc_packet    packet;
+    pmc_packet    evictors [2];
+    pmc_packet    set_packets [$];
+    bit [15:0]    unknown;
+    bit [23:0]    pointer;
+    bit [25:0]    line;
+    logic [31:0]  value;
+    bit           evicted;
+
+    // The handle table wraps past 2**32 for handles from 1000h up
+    power_on(32'hFFFF_8000, 32'hE000_0000);
+
+    // Request checks
+    packet = make_packet(3, '0, 2 * 256 + 100);
+    unknown = make_unknown_handle();
+    issue_wait(read_request(0, unknown, 0, 31, 8'h01));
+    issue_wait(write_request(0, unknown, 0, 3, 8'h02, random_data(), '1));
+    issue_wait(write_request(0, unknown, 0, 0, 8'h03, '0, '0));
+    issue_wait(read_request(1, packet.handle, 2 * 256 + 90, 20, 8'h04));
+    issue_wait(read_request(1, packet.handle, 2 * 256 + 99, 0, 8'h05));
+    issue_wait(write_request(1, packet.handle, 2 * 256 + 96, 4, 8'h06, random_data(), '1));
+    issue_wait(read_request(2, packet.handle, 200, 56, 8'h07));
+    issue_wait(read_request(2, packet.handle, 200, 55, 8'h08));
+    issue_wait(write_request(2, packet.handle, 40, 24, 8'h09, random_data(), '1));
+    issue_wait(write_request(2, packet.handle, 40, 23, 8'h0A, random_data(), '1));
+
+    // End of chain before the packet length
+    packet = make_packet(2, '0, 3 * 256);
+    write_link_entry(packet.segments[1], 24'h0, 1'b0);
+    issue_wait(read_request(3, packet.handle, 2 * 256, 31, 8'h0B));
+
+    // Past the length on a cursor hit after the handle entry was evicted
+    packet = make_packet(4, '0, 3 * 256 + 100);
+    for (int segment = 0; segment < 4; segment++)
+      issue_wait(read_request(0, packet.handle, segment * 256, segment == 3 ? 99 : 255, 8'h0C));
+    for (int i = 0; i < 2; i++) begin
+      evictors[i] = new();
+      evictors[i].handle = {8'(i + 1) ^ packet.handle[15:8], packet.handle[7:0]};
+      handle_used[evictors[i].handle] = 1'b1;
+      evictors[i].segments.push_back(new_pointer());
+      evictors[i].length = 256;
+      write_packet_tables(evictors[i]);
+      issue_wait(read_request(1, evictors[i].handle, 0, 31, 8'h0D + 8'(i)));
+    end
+    issue_wait(read_request(0, packet.handle, 3 * 256 + 64, 36, 8'h0C));
+    issue_wait(read_request(0, packet.handle, 3 * 256 + 64, 35, 8'h0C));
+
+    // Tag parity. Only bank 2 looks its line up again, so it logs the first error.
+    u_apb.write_register(ERRORS, 32'h1F);
+    expect_register(ERRORS, '1, 32'h0, "ERRORS after clear");
+    packet = make_packet(1, '0, 256);
+    pointer = packet.segments[0];
+    u_apb.write_register(INJECT, 32'h1);
+    expect_register(INJECT, '1, 32'h0, "INJECT reads 0");
+    issue_wait(read_request(0, packet.handle, 0, 255, 8'h10));
+    repeat (20) @(posedge clk);
+    issue_wait(read_request(1, packet.handle, 128, 31, 8'h11));
+    repeat (40) @(posedge clk);
+    expect_register(ERRORS, 32'h1F, 32'h01, "ERRORS after tag parity");
+    expect_register(PARITY_LOG, 32'h0FF, {22'h0, 2'b00, pointer[5:0], 2'd2}, "PARITY_LOG bank and set");
+    issue_wait(read_request(2, packet.handle, 0, 255, 8'h12));
+
+    // Handle parity
+    u_apb.write_register(ERRORS, 32'h1F);
+    packet = make_packet(2, '0, 512);
+    u_apb.write_register(INJECT, 32'h2);
+    issue_wait(read_request(0, packet.handle, 0, 31, 8'h13));
+    repeat (20) @(posedge clk);
+    issue_wait(read_request(1, packet.handle, 256, 31, 8'h14));
+    repeat (20) @(posedge clk);
+    expect_register(ERRORS, 32'h1F, 32'h02, "ERRORS after handle parity");
+
+    // Chain parity
+    u_apb.write_register(ERRORS, 32'h1F);
+    packet = make_packet(4, '0, 4 * 256);
+    u_apb.write_register(INJECT, 32'h4);
+    issue_wait(read_request(0, packet.handle, 3 * 256, 31, 8'h15));
+    repeat (40) @(posedge clk);
+    for (int segment = 1; segment < 4; segment++)
+      issue_wait(read_request(segment, packet.handle, segment * 256, 31, 8'h16));
+    repeat (20) @(posedge clk);
+    expect_register(ERRORS, 32'h1F, 32'h04, "ERRORS after chain parity");
+    u_apb.write_register(ERRORS, 32'h1F);
+
+    // Fill errors with merged requests
+    for (int kind = 0; kind < 2; kind++) begin
+      packet = make_packet(1, '0, 256);
+      line = {packet.segments[0], 2'd1};
+      u_memory.fill_response[line] = (kind == 1) ? DECERR : SLVERR;
+      u_memory.read_delay[{line, 1'b0}] = 60;
+      model.fill_error_line[line] = 1'b1;
+      void'(issue(write_request(0, packet.handle, 64 + 4, 3, 8'h20, random_data(), '1)));
+      void'(issue(read_request(1, packet.handle, 64, 63, 8'h21)));
+      void'(issue(read_request(2, packet.handle, 0, 255, 8'h22)));
+      wait_idle();
+      u_memory.fill_response.delete();
+      u_memory.read_delay.delete();
+      model.fill_error_line.delete();
+      issue_wait(read_request(3, packet.handle, 64, 63, 8'h23));
+    end
+
+    // Write-back error
+    for (int i = 0; i < 8; i++)
+      set_packets.push_back(make_packet(1, sets_of(33), 256));
+    line = {set_packets[0].segments[0], 2'd3};
+    issue_wait(write_request(0, set_packets[0].handle, 192, 31, 8'h30, random_data(), '1));
+    u_memory.write_response[line] = SLVERR;
+    u_memory.write_delay[line] = 300;
+    evict(set_packets, 192, line, evicted);
+    if (evicted) begin
+      model.fill_error_line[line] = 1'b1;
+      issue_wait(read_request(2, set_packets[0].handle, 192, 63, 8'h32));
+      model.fill_error_line.delete();
+    end else begin
+      fail("errors: the dirty line was not written back after seven fills of its set");
+    end
+    wait_idle();
+    u_memory.write_response.delete();
+    u_memory.write_delay.delete();
+    expect_register(ERRORS, 32'h1F, 32'h08, "ERRORS after write-back error");
+    expect_register(WB_ADDRESS, '1, {line, 6'h0}, "WB_ADDRESS");
+    // The refused write-back leaves the old line in memory
+    for (int b = 0; b < 2; b++)
+      model.memory.beats[{line, 1'(b)}] = u_memory.store.read_beat({line, 1'(b)});
+    issue_wait(read_request(3, set_packets[0].handle, 192, 63, 8'h33));
+    u_apb.write_register(ERRORS, 32'h1F);
+
+    // Table read errors
+    packet = make_packet(3, '0, 3 * 256, 1'b1);
+    value = model.handle_entry_address(packet.handle);
+    u_memory.table_response[value[31:5]] = SLVERR;
+    model.table_error_beat[value[31:5]] = 1'b1;
+    issue_wait(read_request(0, packet.handle, 0, 31, 8'h40));
+    u_memory.table_response.delete();
+    model.table_error_beat.delete();
+    issue_wait(read_request(0, packet.handle, 0, 31, 8'h41));
+
+    packet = make_packet(3, '0, 3 * 256, 1'b1);
+    value = model.link_entry_address(packet.segments[1]);
+    u_memory.table_response[value[31:5]] = DECERR;
+    model.table_error_beat[value[31:5]] = 1'b1;
+    issue_wait(read_request(1, packet.handle, 2 * 256, 31, 8'h42));
+    repeat (40) @(posedge clk);
+    expect_register(ERRORS, 32'h10, 32'h00, "TABLE_ERROR after errors with requests waiting");
+
+    // Failed next-pointer read
+    issue_wait(read_request(2, packet.handle, 256, 31, 8'h43));
+    repeat (60) @(posedge clk);
+    expect_register(ERRORS, 32'h10, 32'h10, "TABLE_ERROR after a failed next-pointer read");
+    issue_wait(read_request(2, packet.handle, 2 * 256, 31, 8'h43));
+    u_memory.table_response.delete();
+    model.table_error_beat.delete();
+    issue_wait(read_request(2, packet.handle, 2 * 256, 31, 8'h44));
+    u_apb.write_register(ERRORS, 32'h1F);
+    expect_register(ERRORS, '1, 32'h0, "ERRORS after clear");
+
+    // Register map errors
+    u_apb.write_register(12'h028, 32'h0, 1'b1);
+    u_apb.write_register(ID, 32'h0, 1'b1);
+    u_apb.write_register(STATUS, 32'h0, 1'b1);
+    u_apb.write_register(WB_ADDRESS, 32'h0, 1'b1);
+    u_apb.write_register(PARITY_LOG, 32'h0, 1'b1);
+    u_apb.write_register(12'h00A, 32'h0, 1'b1);
+    expect_register(ID, '1, ID_VALUE, "ID after a refused write");
+    expect_register(HANDLE_BASE, '1, model.handle_base, "HANDLE_BASE after a misaligned write");
+    expect_register(COMMAND, '1, 32'h0, "COMMAND reads 0");
+    begin
+      logic [31:0] rdata;
+      bit          slverr;
+      bit          completed;
+      u_apb.access(1'b0, 12'h025, '0, rdata, slverr, completed);
+      if (!slverr)
+        fail("read of a misaligned address ended without pslverr");
+      u_apb.access(1'b0, 12'h400, '0, rdata, slverr, completed);
+      if (!slverr)
+        fail("read of an address outside the map ended without pslverr");
+    end
+    u_apb.write_register(COMMAND, 32'h0);
+    expect_register(STATUS, 32'h3, 32'h1, "STATUS after a command of kind 0");
+
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // invalidate: releases, APB commands and table rewrites
+  // ===========================================================================
+
+  task automatic wait_table_read(logic [31:0] address, bit required = 1'b1);
+    int waited;
+    waited = 0;
+    while (!u_memory.read_outstanding(address) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < 200)
+      return;
+    if (required)
+      fail($sformatf("no table read of %08h was issued", address));
+    else
+      $display("note: no table read of %08h was seen", address);
+  endtask
+
+  task automatic test_invalidate();
+    pmc_packet   packet;
+    pmc_packet   background [$];
+    bit [23:0]   reused;
+    bit [23:0]   fresh;
+    logic [31:0] value;
+
+    power_on();
+    for (int i = 0; i < 4; i++)
+      background.push_back(make_packet(3));
+
+    // Release and reuse
+    packet = make_packet(3, '0, 3 * 256);
+    for (int segment = 0; segment < 3; segment++)
+      issue_wait(read_request(0, packet.handle, segment * 256, 255, 8'h01));
+    issue_wait(write_request(0, packet.handle, 0, 0, 8'h01, '0, '0));
+    reused = packet.segments[1];
+    fresh = new_pointer();
+    packet.segments.delete();
+    packet.segments = {new_pointer(), reused, fresh};
+    write_packet_tables(packet);
+    for (int segment = 0; segment < 3; segment++)
+      issue_wait(read_request(0, packet.handle, segment * 256, 255, 8'h01));
+    issue_wait(read_request(1, packet.handle, 2 * 256, 255, 8'h02));
+
+    // Invalidates with a table read held back
+    for (int kind = 1; kind <= 3; kind++) begin
+      packet = make_packet(3, '0, 3 * 256, 1'b1);
+      value = (kind == 2) ? model.link_entry_address(packet.segments[0])
+                          : model.handle_entry_address(packet.handle);
+      u_memory.read_delay[value[31:5]] = 150;
+      void'(issue(read_request(kind, packet.handle, (kind == 2) ? 256 : 0, 31, 8'h10)));
+      wait_table_read(value);
+      u_apb.write_register(COMMAND, (kind == 2) ? {packet.segments[0], 6'h0, 2'(kind)}
+                                                : {8'h0, packet.handle, 6'h0, 2'(kind)});
+      wait_command();
+      wait_idle();
+      u_memory.read_delay.delete();
+      issue_wait(read_request(kind, packet.handle, 2 * 256, 31, 8'h11));
+    end
+
+    // Late next-pointer read
+    packet = make_packet(6, '0, 6 * 256, 1'b1);
+    for (int segment = 0; segment < 3; segment++)
+      issue_wait(read_request(1, packet.handle, segment * 256, 255, 8'h21));
+    value = model.link_entry_address(packet.segments[3]);
+    u_memory.read_delay[value[31:5]] = 200;
+    issue_wait(read_request(1, packet.handle, 3 * 256, 255, 8'h21));
+    wait_table_read(value, 1'b0);
+    issue_wait(read_request(1, packet.handle, 0, 255, 8'h21));
+    if (!u_memory.read_outstanding(value))
+      $display("invalidate: the late next-pointer read returned before segment 0 was read again");
+    repeat (220) @(posedge clk);
+    issue_wait(read_request(1, packet.handle, 256, 255, 8'h21));
+    issue_wait(read_request(1, packet.handle, 2 * 256, 255, 8'h21));
+    u_memory.read_delay.delete();
+
+    // Background traffic
+    traffic_stop = 1'b0;
+    fork
+      while (!traffic_stop) begin
+        for (int c = 2; c < 4; c++)
+          if (cluster_waiting(c) < 2) begin
+            pmc_packet other;
+            int        segment;
+            other = background[$urandom_range(background.size() - 1)];
+            segment = $urandom_range(other.segments.size() - 1);
+            void'(issue(read_request(c, other.handle, 256 * segment,
+                                     (segment == other.segments.size() - 1) ? (other.length - 1) % 256 : 255,
+                                     8'(c))));
+          end
+        @(posedge clk);
+      end
+    join_none
+
+    // Link invalidate against cursors
+    packet = make_packet(4, '0, 4 * 256);
+    for (int segment = 0; segment < 4; segment++)
+      issue_wait(read_request(0, packet.handle, segment * 256, 255, 8'h30));
+    issue_wait(read_request(0, packet.handle, 256, 255, 8'h30));
+    issue_wait(read_request(1, packet.handle, 2 * 256, 255, 8'h31));
+    fresh = new_pointer();
+    write_link_entry(fresh, packet.segments[3], 1'b1);
+    write_link_entry(packet.segments[1], fresh, 1'b1);
+    packet.segments[2] = fresh;
+    command(2'd2, packet.segments[1]);
+    issue_wait(read_request(0, packet.handle, 2 * 256, 255, 8'h30));
+    issue_wait(read_request(1, packet.handle, 2 * 256, 255, 8'h31));
+    issue_wait(read_request(1, packet.handle, 3 * 256, 255, 8'h31));
+
+    // Live handle rewrite
+    packet.length = 2 * 256 + 10;
+    write_handle_entry(packet.handle, packet.segments[0], packet.length, 1'b1);
+    command(2'd1, {8'h0, packet.handle});
+    issue_wait(read_request(0, packet.handle, 2 * 256, 10, 8'h30));
+    issue_wait(read_request(0, packet.handle, 2 * 256, 9, 8'h30));
+
+    // Invalidate all, then a second command
+    u_apb.write_register(COMMAND, {24'h0, 6'h0, 2'd3});
+    begin
+      logic [31:0] rdata;
+      bit          slverr;
+      bit          completed;
+      u_apb.access(1'b1, COMMAND, {8'h0, packet.handle, 6'h0, 2'd1}, rdata, slverr, completed);
+      $display("invalidate: COMMAND written while invalidate-all ran: pslverr %0d", slverr);
+    end
+    wait_command();
+    issue_wait(read_request(0, packet.handle, 0, 255, 8'h30));
+
+    traffic_stop = 1'b1;
+    wait_idle();
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // fabric_reset: rst_n alone in mid-traffic
+  // ===========================================================================
+
+  task automatic hold_requests();
+    for (int c = 0; c < 4; c++) begin
+      pmc_packet packet;
+      packet = packets[c];
+      void'(issue(read_request(c, packet.handle, 0, 255, 8'hE0 + 8'(c))));
+    end
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          completed;
+
+    power_on();
+    repeat (8)
+      void'(make_packet(3, sets_of(2, 3)));
+
+    // Reset in mid-traffic
+    fork
+      run_traffic(200, 40, 2, 0, 4);
+      begin
+        repeat (1500) @(posedge clk);
+        #(period_ns * 0.37);
+        traffic_stop = 1'b1;
+        rst_n = 1'b0;
+        cluster_flush_all();
+        model.abandon(u_memory.store);
+        repeat (3) @(posedge apb_clk);
+        u_apb.access(1'b1, HANDLE_BASE, 32'h1234_5678, rdata, slverr, completed);
+        if (!slverr)
+          fail("APB write during fabric reset completed without pslverr");
+        repeat (2) @(posedge clk);
+        #(period_ns * 0.41);
+        rst_n = 1'b1;
+      end
+    join
+    cluster_flush_all();
+    model.abandon(u_memory.store);
+
+    // Reset values, requests held
+    hold_requests();
+    wait_ready();
+    expect_register(CTRL, '1, 32'h0, "CTRL after reset");
+    expect_register(HANDLE_BASE, '1, 32'h0, "HANDLE_BASE after reset");
+    expect_register(LINK_BASE, '1, 32'h0, "LINK_BASE after reset");
+    expect_register(ERRORS, '1, 32'h0, "ERRORS after reset");
+
+    // Short reset pulse during a CTRL write
+    u_apb.write_register(HANDLE_BASE, model.handle_base);
+    u_apb.write_register(LINK_BASE, model.link_base);
+    fork
+      u_apb.access(1'b1, CTRL, 32'h1, rdata, slverr, completed);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #2.0;
+        rst_n = 1'b0;
+        #1.5;
+        rst_n = 1'b1;
+      end
+    join
+    if (!completed || !slverr)
+      fail($sformatf("APB write to CTRL cut by a reset pulse: completed %0d, pslverr %0d",
+                     completed, slverr));
+    model.abandon(u_memory.store);
+    wait_ready();
+    expect_register(CTRL, '1, 32'h0, "CTRL after a write cut by reset");
+    repeat (100) @(posedge clk);
+
+    // Held requests after ENABLE
+    enable(model.handle_base, model.link_base);
+    wait_idle();
+    if (first_accept_cycle < 0)
+      fail("no held request was accepted after CTRL.ENABLE was set");
+    else
+      $display("fabric_reset: first held request accepted %0d cycles after the enable write started (it took %0d)",
+               first_accept_cycle - enable_start_cycle, enable_done_cycle - enable_start_cycle);
+    run_traffic(40, 40, 2, 0, 4);
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // apb_reset: apb_rst_n alone in mid-traffic
+  // ===========================================================================
+
+  task automatic test_apb_reset();
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          completed;
+
+    power_on();
+    repeat (8)
+      void'(make_packet(3, sets_of(2, 3, 50)));
+    fork
+      run_traffic(160, 40, 2, 0, 4);
+      begin
+        repeat (600) @(posedge clk);
+        fork
+          u_apb.access(1'b1, HANDLE_BASE, model.handle_base, rdata, slverr, completed);
+          begin
+            @(posedge apb_clk);
+            #4.0;
+            apb_rst_n = 1'b0;
+          end
+        join
+        repeat (4) @(posedge apb_clk);
+        #3.0;
+        apb_rst_n = 1'b1;
+        u_apb.access(1'b0, ID, '0, rdata, slverr, completed, 1'b1);
+        if (!completed || slverr || rdata !== ID_VALUE)
+          fail($sformatf("first APB read after apb_rst_n: completed %0d pslverr %0d data %08h",
+                         completed, slverr, rdata));
+        expect_register(CTRL, '1, 32'h1, "CTRL after APB reset");
+        expect_register(HANDLE_BASE, '1, model.handle_base, "HANDLE_BASE after APB reset");
+        expect_register(LINK_BASE, '1, model.link_base, "LINK_BASE after APB reset");
+
+        // Second APB reset, no transfer open
+        repeat (100) @(posedge clk);
+        apb_rst_n = 1'b0;
+        repeat (3) @(posedge apb_clk);
+        #6.0;
+        apb_rst_n = 1'b1;
+        u_apb.access(1'b0, STATUS, '0, rdata, slverr, completed, 1'b1);
+        if (!completed || slverr || rdata[0] !== 1'b1)
+          fail($sformatf("first APB read after the second apb_rst_n: pslverr %0d STATUS %08h",
+                         slverr, rdata));
+      end
+    join
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // random: mixed traffic with releases and APB invalidates
+  // ===========================================================================
+
+  task automatic test_random();
+    power_on(32'hFFFF_8000, 32'hE000_0000);
+    u_memory.delay_min = 1;
+    u_memory.delay_max = 25;
+    u_memory.ar_ready_percent = 70;
+    u_memory.r_valid_percent = 80;
+    for (int c = 0; c < 4; c++)
+      cluster_flow(c, 60 + 10 * c, 70 + 10 * c);
+    begin
+      bit [63:0] sets;
+      sets = sets_of($urandom_range(63), $urandom_range(63));
+      repeat (10)
+        void'(make_packet(1 + $urandom_range(3), sets));
+    end
+    repeat (3)
+      void'(make_unknown_handle());
+
+    commands_stop = 1'b0;
+    fork
+      begin
+        run_traffic(90, 35, 4, 3, 4);
+        commands_stop = 1'b1;
+      end
+
+      // ENABLE cleared in mid-traffic
+      repeat (3) begin
+        repeat (700) @(posedge clk);
+        u_apb.write_register(CTRL, 32'h0);
+        ports_closed = 1'b1;
+        begin
+          int waited;
+          waited = 0;
+          while (model.outstanding_count() > 0 && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited >= 3000)
+            fail("accepted requests did not finish after CTRL.ENABLE was cleared");
+        end
+        repeat (50) @(posedge clk);
+        ports_closed = 1'b0;
+        u_apb.write_register(CTRL, 32'h1);
+      end
+
+      while (!commands_stop) begin
+        pmc_packet packet;
+        repeat ($urandom_range(100, 400)) @(posedge clk);
+        packet = packets[$urandom_range(packets.size() - 1)];
+        case ($urandom_range(2))
+          0: command(2'd1, {8'h0, packet.handle});
+          1: command(2'd2, packet.segments[$urandom_range(packet.segments.size() - 1)]);
+          default: command(2'd3, 24'h0);
+        endcase
+      end
+    join
+    for (int c = 0; c < 4; c++)
+      cluster_flow(c, 100, 100);
+    read_back();
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+
+  initial begin
+    model = new();
+    cycle = 0;
+    failures = 0;
+    rst_rise_cycle = 0;
+    enable_start_cycle = 0;
+    enable_done_cycle = 0;
+    first_accept_cycle = 0;
+    enable_written = 1'b0;
+    reset_seen = 1'b0;
+    ports_closed = 1'b0;
+    traffic_stop = 1'b0;
+    commands_stop = 1'b0;
+    read_beats = 0;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int c = 0; c < 4; c++) begin
+      held_rsp_valid[c] = 1'b0;
+      previous_ready[c] = 1'b0;
+      previous_valid[c] = 1'b0;
+      grants_while_waiting[c] = 0;
+    end
+    idle_readies = 0;
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    case (test_name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "misses":        test_misses();
+      "writes":        test_writes();
+      "backpressure":  test_backpressure();
+      "errors":        test_errors();
+      "invalidate":    test_invalidate();
+      "fabric_reset":  test_fabric_reset();
+      "apb_reset":     test_apb_reset();
+      "random":        test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
