@@ -139,7 +139,25 @@ check-floorplan-bad-case: $(call stamp,pmc_bank,place)
 model:
 	$(MAKE) -C model model
 
+# ---------------------------------------------------------------------------
+# Checks run on every landing
+# ---------------------------------------------------------------------------
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function/$*
+
+early-pmc_bank early-pmc_xlate early-pmc_top: early-%: place-%
+	signoff run signoff/$*.toml --early build/$*/place/$*.def --out build/ci/early/$*
+
+test:
+	$(MAKE) -j 3 function-pmc_bank function-pmc_xlate function-pmc_top
+	$(MAKE) ci-flow equiv-pmc_bank check-floorplan-bad-case
+	$(MAKE) place-pmc_xlate place-pmc_top check-floorplan-pmc_xlate check-floorplan-pmc_top
+	$(MAKE) -j 3 early-pmc_bank early-pmc_xlate early-pmc_top
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
-.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean
+.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test
