@@ -104,7 +104,8 @@ and the translator clears both of its caches and all cursors (256 cycles).
 ``STATUS.READY`` then rises. All fabric registers return to their reset values;
 ``CTRL.ENABLE`` is 0 and both table bases are 0. No cluster port is ready and
 the AXI port issues nothing until ``STATUS.READY`` is 1 and software has set
-``CTRL.ENABLE``. The enable takes effect in the fabric domain before
+``CTRL.ENABLE``. Clearing ``CTRL.ENABLE`` later closes only the cluster
+ports: requests already accepted, with their fills and write-backs, complete. The enable takes effect in the fabric domain before
 ``apb_pready`` completes the write, so a cluster request can be accepted in
 the first ``clk`` cycle after that APB transfer ends.
 
@@ -217,8 +218,9 @@ otherwise free.
 ``clN_req_ready`` is 1 only in the cycles from which an accepted request
 reaches the issue stage at the start of a two-cycle slot, so every other
 cycle at most, and in each such cycle at most one cluster is made ready:
-the one that the round-robin arbiter picks among the clusters whose
-``clN_req_valid`` is 1. Ready may therefore depend on valid. A read that hits the cursor and the data cache, with its bank
+the one that the round-robin arbiter picked among the clusters whose
+``clN_req_valid`` was 1 in the cycle before. Ready is driven from a register
+and does not depend on valid in the same cycle. A read that hits the cursor and the data cache, with its bank
 and response port free, has ``clN_rsp_valid`` high on its first beat 12
 cycles after the cycle in which it was accepted, whatever the cycle of
 acceptance. Each chain hop adds 2 cycles.
@@ -321,6 +323,11 @@ write-back                     AW, ``awlen`` = 1, two W beats with ``wlast`` on 
 handle or link table read      AR, ``arlen`` = 0, address of the 32-byte beat that holds the entry
 =============================  ===============================================
 
+A line whose write-back is answered with an AXI error is lost: the error is
+logged in ``ERRORS.WB_ERROR`` and ``WB_ADDRESS``, a fill of that line that
+waited for the write-back is answered with ``rsp_error``, and a later miss on
+the line reads whatever packet memory holds, without an error.
+
 W beats are sent in AW order. Responses may return in any order across IDs,
 and R beats of different IDs may interleave. A response other than OKAY
 (``SLVERR``, ``DECERR``) is an AXI error. The block never issues a fill and a
@@ -372,7 +379,9 @@ Address    Name             Access  Reset     Fields
 ``0x024``  ``ID``           RO      0x504D4301
 =========  ===============  ======  ========  ===================================================
 
-``COMMAND`` and ``INJECT`` read as 0. ``COMMAND`` starts an invalidate. A write while ``STATUS.BUSY`` is 1 completes
+``COMMAND`` and ``INJECT`` read as 0. An address with ``paddr[1:0]`` not
+zero is not in the map. ``COMMAND`` starts an invalidate; kind 0 does nothing
+and does not set ``STATUS.BUSY``. A write while ``STATUS.BUSY`` is 1 completes
 with ``apb_pslverr`` and is ignored. The kinds are given below. ``STATUS.BUSY``
 is 1 from the write until the command has finished, including every cursor and
 walk it touches.
@@ -388,7 +397,7 @@ Kind  Command                 Argument
 
 The bits of ``ERRORS`` are set by the events below and cleared by writing 1.
 ``WB_ADDRESS`` and ``PARITY_LOG`` capture the first event after their bit was
-clear.
+clear; of events in the same cycle, the lowest bank's is captured.
 
 ===  ====================  ====================================================
 Bit  Name                  Set by

@@ -373,3 +373,88 @@ verifiers with ``cc -O2 -mcx16`` and runs them, each with a limit of five
 minutes. It writes only under ``build/model/`` and exits non-zero on any
 error, time-out or unreached cover. ``make -C model replay RULE=NAME`` runs
 a model with one rule of section 5 removed and prints its counterexample.
+
+10 Rules in the RTL
+===================
+
+The bank RTL (``rtl/pmc_bank.sv``) differs from the models in two choices that
+settle most of the rules. A lookup never takes as victim a way that a busy
+fill entry names, so a way is installed or invalidated before it can be
+evicted. The write-back entry of a dirty victim is allocated at lookup, not
+when the victim moves, so a fill that must wait names its write-back entry
+from the start. No rule was found to be violated, and the RTL was not
+changed. The table below shows how each rule is met and which directed test
+of ``tests/cases/pmc_bank_unit_tb.sv`` shows it.
+
+=========================  ===================================================================  ==============================
+Rule                       How the RTL meets it                                                 Unit test
+=========================  ===================================================================  ==============================
+RULE_DATA_VALID_HIT        A hit on a way with a busy fill entry records that entry in its      ``hit_failed_fill``,
+                           slot (``slot_fill``, ``slot_dep_valid``). A failure of the fill      ``stale_dependency``
+                           sets the error of every such hit, and a hit looked up after the
+                           failure is answered with ``rsp_error`` (``k_error``). The record
+                           is cleared when the entry is freed, which delivery does before it
+                           reaches the hit.
+RULE_DATA_VALID_VICTIM     A way with a busy fill entry is never a victim, so every dirty       ``dirty_victim_failed_fill``
+                           victim has been installed. A failed fill clears its tag before
+                           its entry is freed.
+RULE_TAG_OWNER             No owner flag is needed. Because no later lookup can take the        ``failed_fill_reused_way``
+                           way of a pending fill, a failed fill still owns the tag that it
+                           invalidates.
+RULE_WAIT_AT_LOOKUP        The wait and its write-back entry (``fill_wait_entry``) are          ``ar_held``
+                           decided at lookup against every busy write-back entry, moved or
+                           not. The AR is sent without a second address check.
+RULE_FILL_LAST_BEAT        ``fill_done`` is set only by the beat with ``rlast``, and the        ``first_beat_error``
+                           entry is freed by delivery after that.
+RULE_SAME_CYCLE_WAIT       A B response in the cycle of the lookup is bypassed into the wait    ``same_cycle_writeback``,
+                           decision (``line_waits``, ``line_fails``). A victim is never         ``same_cycle_victim``
+                           dropped, and its move does not change the entry that a fill waits
+                           for.
+held failed-fill entry     Delivery waits in ``DELIVER_INVALIDATE`` for a cycle in which both   ``two_failed_fills``,
+                           lookup stages are empty and frees the fill entry in the cycle of     ``same_cycle_victim``
+                           the tag write. Delivery is serial, so a second failed install
+                           waits behind the first.
+=========================  ===================================================================  ==============================
+
+The tests run in sequence by default, and ``+test=NAME`` runs one of them
+after the hit latency and throughput checks. Each test sets its expected
+outcome per request (no error, error, or either), and every read answered
+without error is compared with the reference line. The tests, the sequences
+of section 6 that they follow, and the break of the RTL that each was seen to
+catch in a copy of the RTL are listed below.
+
+============================  ========  =================================================================
+Test                          Sequence  Break caught
+============================  ========  =================================================================
+``hit_failed_fill``           6.1       no error for a hit before the failure, or for one after it
+``dirty_victim_failed_fill``  6.2       pending ways allowed as victims
+``failed_fill_reused_way``    6.3       pending ways allowed as victims
+``ar_held``                   6.4       no wait for a write-back of the same line
+``first_beat_error``          6.5       ``fill_done`` set on an error beat without ``rlast``
+``same_cycle_victim``         6.6       invalidate not held for the tag port, or no error for a late hit
+``same_cycle_writeback``      6.6       no bypass of a B response in the lookup cycle (hang)
+``two_failed_fills``          none      invalidate not held for the tag port
+``stale_dependency``          none      hit dependency not cleared when its fill entry is freed
+``grant_back_to_back``        none      write-back grants counted in a single flag (hang at 4 entries)
+============================  ========  =================================================================
+
+The section 6 sequences are written for the top level and are applied at the
+bank ports here. Where a sequence asks for a later miss to take a pending way,
+the RTL picks another way, and the test checks the same outcome. In
+``ar_held`` the AR is held back by keeping the AR credits. In
+``same_cycle_victim`` the second read of A may hit the failed way before its
+invalidate and is then answered with ``rsp_error`` (section 5.3). It must be
+answered without error when it is accepted after the write to A has been
+answered. Over the sweep (fill latency of B 2 to 9 cycles, acceptance 0 to 7
+slots after B) 24 of 64 reads hit the failed way and 40 missed.
+``same_cycle_writeback`` sweeps the B delay from 1 to 4 cycles and the
+acceptance from 0 to 15 slots, with OKAY and with SLVERR, and 4 misses were
+decided in the cycle of their write-back's B response. ``stale_dependency``
+holds the response credits so that a hit waits while its fill entry is freed
+and taken by a miss whose fill fails. ``grant_back_to_back`` holds grants until
+``BUFFER_ENTRIES`` write-backs are open and then pulses one per cycle.
+
+The bank returns ``req_credit`` at lookup and bounds the lookahead by
+``BUFFER_ENTRIES`` + 1 operations that were looked up and not yet answered.
+Section 7 notes that the models do not cover this, so only the random test
+checks it.

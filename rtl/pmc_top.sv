@@ -792,7 +792,7 @@ module pmc_top
     .mem_r_id             (source_r_id),
     .mem_r_data           (source_r_data),
     .mem_r_error          (source_r_error),
-    .ctl_enable           (ctl_enable),
+    .ctl_enable           (memory_enable_q),
     .ctl_handle_base      (ctl_handle_base),
     .ctl_link_base        (ctl_link_base),
     .ctl_command_valid    (ctl_command_valid),
