@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=random +seed=4",
       "+test=random +seed=5"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/pmc_ref.sv",

@@ -63,7 +63,8 @@
       "+test=random +seed=4",
       "+test=random +seed=5"
     ],
-    "instance": "dut.u_xlate"
+    "instance": "dut.u_xlate",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/pmc_ref.sv",

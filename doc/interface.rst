@@ -219,8 +219,9 @@ otherwise free.
 reaches the issue stage at the start of a two-cycle slot, so every other
 cycle at most, and in each such cycle at most one cluster is made ready:
 the one that the round-robin arbiter picked among the clusters whose
-``clN_req_valid`` was 1 in the cycle before. Ready is driven from a register
-and does not depend on valid in the same cycle. A read that hits the cursor and the data cache, with its bank
+``clN_req_valid`` was 1 in the cycle before, or, when none was, the next
+cluster in turn. Ready is driven from a register and does not depend on valid
+in the same cycle. A read that hits the cursor and the data cache, with its bank
 and response port free, has ``clN_rsp_valid`` high on its first beat 12
 cycles after the cycle in which it was accepted, whatever the cycle of
 acceptance. Each chain hop adds 2 cycles.

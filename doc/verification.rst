@@ -37,10 +37,11 @@ no hierarchical reference into ``dut``.
 1.2 Running
 -----------
 
-A run is selected by plusargs, listed below. The same sources run in
-Verilator (``--binary --timing``) and in the project's four-state simulator,
-whose command is given in ``tools/README.rst``. Runs start from the project
-root.
+A run is selected by plusargs, listed below. The same sources, in the order
+of ``tb/files.f``, run in Verilator (``--binary --timing``) and in the
+project's four-state simulator (``tools/README.rst``). The RTL files carry no
+timescale, so both are given ``1ns/1ps`` as the default. Runs start from the
+project root.
 
 ==================  ==========================================================
 Plusarg             Use

@@ -672,12 +672,23 @@ module pmc_tb;
     wait_cluster(request.cluster);
   endtask
 
+  function automatic void report_open_requests();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < model.outstanding[c].size(); i++)
+        $display("open: cluster %0d tag %02h handle %04h offset %04h %s accepted in cycle %0d",
+                 c, model.outstanding[c][i].request.tag, model.outstanding[c][i].request.handle,
+                 model.outstanding[c][i].request.offset,
+                 model.outstanding[c][i].request.write ? "write" : "read",
+                 model.outstanding[c][i].accept_cycle);
+  endfunction
+
   task automatic wait_cluster(int c, longint limit = 10000);
     longint start;
     start = cycle;
     while (cluster_waiting(c) > 0 || model.outstanding[c].size() > 0) begin
       @(posedge clk);
       if (cycle - start > limit) begin
+        report_open_requests();
         fail($sformatf("cluster %0d: %0d requests still open after %0d cycles", c,
                        model.outstanding[c].size() + cluster_waiting(c), limit));
         break;
@@ -1723,8 +1734,10 @@ module pmc_tb;
             @(posedge clk);
             waited++;
           end
-          if (waited >= 3000)
+          if (waited >= 3000) begin
+            report_open_requests();
             fail("accepted requests did not finish after CTRL.ENABLE was cleared");
+          end
         end
         repeat (50) @(posedge clk);
         ports_closed = 1'b0;

@@ -162,6 +162,9 @@ module pmc_tb_axi (
   // Channel rules and bookkeeping
   // ---------------------------------------------------------------------------
 
+  always @(posedge clk)
+    cycle++;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads.delete();
@@ -188,8 +191,6 @@ module pmc_tb_axi (
       pm_bid <= '0;
       pm_bresp <= '0;
     end else begin
-      cycle++;
-
       if (pm_rready !== 1'b1 || pm_bready !== 1'b1)
         violation("pm_rready and pm_bready must be 1 at all times");
 
