@@ -5,7 +5,7 @@
 package pmc_pkg;
 
   // Sizing
-  localparam int BUFFER_ENTRIES   = 4;
+  localparam int BUFFER_ENTRIES   = 2;
   localparam int BANK_QUEUE_DEPTH = 4;
   localparam int XLATE_QUEUE_DEPTH = 3;
   localparam int RESULT_CREDITS   = 3;

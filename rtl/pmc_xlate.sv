@@ -52,10 +52,21 @@ module pmc_xlate
 );
 
   // ===========================================================================
+  // Local reset
+  // ===========================================================================
+
+  // rst_n is registered once here so that its fanout tree gets a whole cycle
+  // instead of what is left of the cycle at a partition input.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ===========================================================================
   // Port registers
   // ===========================================================================
 
-  logic        enable;
   logic [28:0] handle_base;
   logic [29:0] link_base;
   logic        res_credit_in;
@@ -65,15 +76,13 @@ module pmc_xlate
   logic        chain_install;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enable              <= 1'b0;
+    if (!reset_n) begin
       handle_base         <= '0;
       link_base           <= '0;
       res_credit_in       <= 1'b0;
       inject_handle_armed <= 1'b0;
       inject_chain_armed  <= 1'b0;
     end else begin
-      enable        <= ctl_enable;
       handle_base   <= ctl_handle_base[31:3];
       link_base     <= ctl_link_base[31:2];
       res_credit_in <= res_credit;
@@ -100,7 +109,7 @@ module pmc_xlate
   logic        command_gated_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       command_pending <= 1'b0;
     end else if (ctl_command_valid) begin
       command_pending <= 1'b1;
@@ -111,13 +120,13 @@ module pmc_xlate
 
   pmc_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (ctl_command_valid | ~rst_n),
+    .enable      (ctl_command_valid | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (command_gated_clk)
   );
 
   always_ff @(posedge command_gated_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       command_kind     <= '0;
       command_argument <= '0;
     end else begin
@@ -126,10 +135,12 @@ module pmc_xlate
     end
   end
 
-  // Scan chains are stitched after synthesis
+  // Scan chains are stitched after synthesis. Table reads are not gated by
+  // CTRL.ENABLE, because only accepted requests start them and those must
+  // finish after the enable is cleared.
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in, req_write, ctl_handle_base[2:0], ctl_link_base[1:0]};
+  assign unused_inputs = ^{scan_in, req_write, ctl_enable, ctl_handle_base[2:0], ctl_link_base[1:0]};
   assign scan_out      = '0;
 
   // ===========================================================================
@@ -148,7 +159,7 @@ module pmc_xlate
 
   pmc_xlate_queue u_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .in_valid     (req_valid),
     .in_cluster   (req_cluster),
@@ -192,9 +203,8 @@ module pmc_xlate
   logic [23:0] cursor_next;
   logic        cursor_known;
 
+  logic        cursor_write_enable;
   logic        cursor_write;
-  logic        cursor_pending;
-  logic [4:0]  cursor_pending_context;
   logic [15:0] cursor_write_length;
   logic [23:0] cursor_write_pointer;
   logic        next_write;
@@ -207,7 +217,7 @@ module pmc_xlate
 
   pmc_xlate_cursors u_cursors (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .read_context        (context_id),
     .read_valid          (cursor_valid),
@@ -218,15 +228,14 @@ module pmc_xlate
     .read_pointer        (cursor_pointer),
     .read_next           (cursor_next),
     .read_known          (cursor_known),
-    .write_enable        (cursor_write),
+    .write_enable        (cursor_write_enable),
+    .write_apply         (cursor_write),
     .write_context       (context_id),
     .write_handle        (head_handle),
     .write_tag           (head_tag),
     .write_length        (cursor_write_length),
     .write_index         (target),
     .write_pointer       (cursor_write_pointer),
-    .write_pending         (cursor_pending),
-    .write_pending_context (cursor_pending_context),
     .next_enable         (next_write),
     .next_context        (next_context),
     .next_key            (next_key),
@@ -278,7 +287,6 @@ module pmc_xlate
   logic        wait_data_valid;
   logic [23:0] wait_pointer;
   logic [15:0] wait_length;
-  logic        complete_valid;
   logic        complete_install;
   logic        complete_grant;
   logic        complete_fire;
@@ -292,9 +300,8 @@ module pmc_xlate
 
   pmc_xlate_reads u_reads (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
-    .enable                 (enable),
     .handle_base            (handle_base),
     .link_base              (link_base),
     .alloc_enable           (alloc_enable),
@@ -321,7 +328,6 @@ module pmc_xlate
     .wait_data_valid        (wait_data_valid),
     .wait_pointer           (wait_pointer),
     .wait_length            (wait_length),
-    .complete_valid         (complete_valid),
     .complete_install       (complete_install),
     .complete_grant         (complete_grant),
     .complete_fire          (complete_fire),
@@ -420,7 +426,7 @@ module pmc_xlate
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       chain_read_last <= 1'b0;
     end else begin
       chain_read_last <= chain_read;
@@ -430,14 +436,14 @@ module pmc_xlate
   // Read register, the first half of the two-cycle chain hop
   pmc_clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (chain_read_last | ~rst_n),
+    .enable      (chain_read_last | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (chain_gated_clk)
   );
 
   always_ff @(posedge chain_gated_clk) begin
     for (int w = 0; w < 4; w++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         chain_entry[w] <= '0;
       end else begin
         chain_entry[w] <= chain_read_data[w][41:0];
@@ -481,20 +487,8 @@ module pmc_xlate
   // Prefetch
   // ===========================================================================
 
-  logic        prefetch_possible;
-  logic        prefetch_load;
-  logic [4:0]  prefetch_load_context;
-  logic [23:0] prefetch_load_key;
-  logic [7:0]  prefetch_load_index;
-  logic [15:0] prefetch_load_length;
-  logic        prefetch_pending;
-  logic [4:0]  prefetch_context;
-  logic [23:0] prefetch_key;
-  logic [7:0]  prefetch_index;
-  logic [15:0] prefetch_length;
+  logic        prefetch_direct;
   logic        prefetch_useful;
-  logic        prefetch_issue;
-  logic        prefetch_gated_clk;
   logic        prefetch_read_valid;
   logic [4:0]  prefetch_read_context;
   logic [23:0] prefetch_read_key;
@@ -503,8 +497,7 @@ module pmc_xlate
   logic        prefetch_alloc;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefetch_pending         <= 1'b0;
+    if (!reset_n) begin
       prefetch_read_valid      <= 1'b0;
       prefetch_read_context    <= '0;
       prefetch_read_key        <= '0;
@@ -512,45 +505,18 @@ module pmc_xlate
       prefetch_compare_context <= '0;
       prefetch_compare_key     <= '0;
     end else begin
-      if (prefetch_load) begin
-        prefetch_pending <= 1'b1;
-      end else if (prefetch_issue || !prefetch_useful) begin
-        prefetch_pending <= 1'b0;
-      end
-
-      prefetch_read_valid      <= prefetch_issue;
-      prefetch_read_context    <= prefetch_context;
-      prefetch_read_key        <= prefetch_key;
+      prefetch_read_valid      <= prefetch_direct;
+      prefetch_read_context    <= context_id;
+      prefetch_read_key        <= finish_pointer;
       prefetch_compare_valid   <= prefetch_read_valid;
       prefetch_compare_context <= prefetch_read_context;
       prefetch_compare_key     <= prefetch_read_key;
     end
   end
 
-  pmc_clock_gate u_prefetch_gate (
-    .clk         (clk),
-    .enable      (prefetch_possible | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (prefetch_gated_clk)
-  );
-
-  always_ff @(posedge prefetch_gated_clk) begin
-    if (!rst_n) begin
-      prefetch_context <= '0;
-      prefetch_key     <= '0;
-      prefetch_index   <= '0;
-      prefetch_length  <= '0;
-    end else if (prefetch_load) begin
-      prefetch_context <= prefetch_load_context;
-      prefetch_key     <= prefetch_load_key;
-      prefetch_index   <= prefetch_load_index;
-      prefetch_length  <= prefetch_load_length;
-    end
-  end
-
   // The packet must have a segment after this one.
-  assign prefetch_useful = ({1'b0, prefetch_index} + 9'd1)
-                         < ({1'b0, prefetch_length[15:8]} + 9'(prefetch_length[7:0] != 8'd0));
+  assign prefetch_useful = ({1'b0, target} + 9'd1)
+                         < ({1'b0, finish_length[15:8]} + 9'(finish_length[7:0] != 8'd0));
 
   // ===========================================================================
   // Engine
@@ -617,6 +583,7 @@ module pmc_xlate
   logic [1:0]  result_status;
   logic [1:0]  result_credits;
   logic        result_credit_free;
+  logic [2:0]  result_credits_available;
   logic        result_gated_clk;
 
   // Per-cycle actions
@@ -643,13 +610,11 @@ module pmc_xlate
   assign head_segments = {1'b0, wait_length[15:8]} + 9'(wait_length[7:0] != 8'd0);
   assign walk_last_hop = (walk_index == target_before);
 
-  // The count lags a result by a cycle, so the result in flight is taken off here.
-  assign result_credit_free = (result_credits != 2'd0) & ~((result_credits == 2'd1) & res_valid);
-  assign dispatch      = (state == DISPATCH)
-                       & ~command_pending
-                       & head_valid
-                       & result_credit_free
-                       & ~(cursor_pending & (cursor_pending_context == context_id));
+  // The count lags the port registers by a cycle, so the result in flight is
+  // taken off here and a credit in the input register is counted at once.
+  assign result_credits_available = {1'b0, result_credits} + 3'(res_credit_in) - 3'(res_valid);
+  assign result_credit_free       = (result_credits_available != 3'd0);
+  assign dispatch = (state == DISPATCH) & ~command_pending & head_valid & result_credit_free;
 
   always_comb begin
     state_next              = state;
@@ -671,7 +636,7 @@ module pmc_xlate
     result_fire             = 1'b0;
     result_pointer          = '0;
     result_status           = STATUS_OK;
-    finish_valid               = 1'b0;
+    finish_valid            = 1'b0;
     finish_pointer          = walk_pointer;
     finish_length           = walk_length;
     finish_known            = 1'b0;
@@ -733,11 +698,14 @@ module pmc_xlate
           if (head_release) begin
             state_next = RELEASE_HANDLE;
           end else if (cursor_hit) begin
+            // The cursor moves on a next-pointer hit even when the request is
+            // out of range. The segment is in the chain and every hit checks
+            // the range again, and it keeps the length adder off the write.
             result_fire    = 1'b1;
             result_status  = cursor_range ? STATUS_RANGE : STATUS_OK;
             result_pointer = finish_pointer;
-            finish_valid      = 1'b1;
-            cursor_write   = ~cursor_range & ~cursor_here;
+            finish_valid   = 1'b1;
+            cursor_write   = cursor_ahead;
           end else if (cursor_walk && cursor_range) begin
             result_fire   = 1'b1;
             result_status = STATUS_RANGE;
@@ -781,11 +749,12 @@ module pmc_xlate
           result_status = STATUS_RANGE;
           state_next    = DISPATCH;
         end else if (walk_index == target) begin
-          result_fire    = 1'b1;
-          result_pointer = walk_pointer;
+          chain_engine_read = 1'b1;
+          result_fire       = 1'b1;
+          result_pointer    = walk_pointer;
           finish_valid      = 1'b1;
-          cursor_write   = 1'b1;
-          state_next     = DISPATCH;
+          cursor_write      = 1'b1;
+          state_next        = DISPATCH;
         end else begin
           chain_engine_read = 1'b1;
           state_next        = WALK_DATA;
@@ -800,12 +769,14 @@ module pmc_xlate
         chain_compare_engine = 1'b1;
         walk_load            = 1'b1;
         if (chain_hit && walk_last_hop) begin
-          result_fire    = 1'b1;
-          result_pointer = chain_next;
-          finish_valid      = 1'b1;
-          finish_pointer = chain_next;
-          cursor_write   = 1'b1;
-          state_next     = DISPATCH;
+          chain_engine_read    = 1'b1;
+          chain_engine_address = chain_next[7:0];
+          result_fire          = 1'b1;
+          result_pointer       = chain_next;
+          finish_valid         = 1'b1;
+          finish_pointer       = chain_next;
+          cursor_write         = 1'b1;
+          state_next           = DISPATCH;
         end else if (chain_hit) begin
           chain_engine_read    = 1'b1;
           chain_engine_address = chain_next[7:0];
@@ -1029,7 +1000,7 @@ module pmc_xlate
                          | (state == RELEASE_COMPARE);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state         <= SWEEP;
       sweep_index   <= '0;
       sweep_command <= 1'b0;
@@ -1057,13 +1028,13 @@ module pmc_xlate
 
   pmc_clock_gate u_walk_gate (
     .clk         (clk),
-    .enable      (walk_load | ~rst_n),
+    .enable      (walk_load | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (walk_gated_clk)
   );
 
   always_ff @(posedge walk_gated_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       walk_pointer       <= '0;
       walk_link          <= '0;
       walk_length        <= '0;
@@ -1090,33 +1061,21 @@ module pmc_xlate
   // Cursor update and next-pointer prefetch
   // ===========================================================================
 
+  assign cursor_write_enable  = dispatch | (state == WALK_START) | (state == WALK_COMPARE);
   assign cursor_write_length  = finish_length;
   assign cursor_write_pointer = finish_pointer;
 
-  // Prefetches only follow a dispatch or a walk, which opens the gate before
-  // the compare result is known.
-  assign prefetch_possible     = dispatch | (state == WALK_START) | (state == WALK_COMPARE);
-  assign prefetch_load         = finish_valid & ~finish_known;
-  assign prefetch_load_context = context_id;
-  assign prefetch_load_key     = finish_pointer;
-  assign prefetch_load_index   = target;
-  assign prefetch_load_length  = finish_length;
+  // Every translation reads the chain cache at the segment it returns, in the
+  // dispatch cycle (a hit) or with the last hop (a walk). That read is taken
+  // as the prefetch of the cursor's next pointer, so it needs no chain slot of
+  // its own, and the pointer is in the cursor 4 cycles after the translation.
+  assign prefetch_direct = finish_valid
+                         & ~finish_known
+                         & ~command_pending
+                         & ~((state == DISPATCH) & cursor_range)
+                         & prefetch_useful;
 
-  // Prefetch is held off while a command or release owns the caches.
-  logic prefetch_allowed;
   logic chain_engine_claim;
-
-  assign prefetch_allowed = ~command_pending
-                          & (state != SWEEP)
-                          & (state != RELEASE_HANDLE)
-                          & (state != RELEASE_CLEAR)
-                          & (state != RELEASE_READ)
-                          & (state != RELEASE_DATA)
-                          & (state != RELEASE_COMPARE)
-                          & (state != INVALIDATE_START)
-                          & (state != INVALIDATE_LINK_DATA)
-                          & (state != INVALIDATE_LINK_COMPARE)
-                          & ~(((state == READ_ALLOC) | (state == READ_WAIT)) & head_release);
 
   // The engine claims the chain port by state alone, so that the compare
   // results stay off the arbitration paths.
@@ -1130,19 +1089,17 @@ module pmc_xlate
                             | ((state == INVALIDATE_START) & (command_kind == COMMAND_LINK))
                             | (state == INVALIDATE_LINK_COMPARE);
 
-  assign complete_grant = ~chain_engine_claim;
-  assign prefetch_issue = prefetch_pending
-                        & prefetch_useful
-                        & prefetch_allowed
-                        & ~chain_engine_claim
-                        & ~(complete_valid & complete_install);
+  // An install from memory also waits while a prefetch compare runs, so that
+  // the two never meet at the cursor port and the prefetch hit is not lost.
+  assign complete_grant = ~chain_engine_claim & ~prefetch_compare_valid;
 
-  // Prefetch compare
+  // Prefetch compare, dropped while a command owns the caches
   logic prefetch_hit;
 
-  assign prefetch_hit   = prefetch_compare_valid & chain_hit;
+  assign prefetch_hit   = prefetch_compare_valid & chain_hit & ~command_pending;
   assign prefetch_alloc = prefetch_compare_valid
                         & ~chain_hit
+                        & ~command_pending
                         & free_two
                         & ~query_pending
                         & (state != READ_ALLOC);
@@ -1178,7 +1135,7 @@ module pmc_xlate
     end
   end
 
-  // A next pointer from memory takes the cursor port ahead of a prefetch hit.
+  // Next pointer from memory or from a prefetch hit
   always_comb begin
     if (complete_fire && complete_install && complete_cursor_update) begin
       next_write   = 1'b1;
@@ -1244,12 +1201,21 @@ module pmc_xlate
 
   // Chain ways
   always_comb begin
-    chain_enable     = '0;
-    chain_write      = 1'b0;
-    chain_address    = chain_engine_address;
-    chain_write_data = '0;
-    chain_read       = 1'b0;
-    chain_install    = 1'b0;
+    chain_enable  = '0;
+    chain_write   = 1'b0;
+    chain_address = chain_engine_address;
+    chain_read    = 1'b0;
+
+    // Data and install follow the port owner alone, which is known from the
+    // state, so the walk compare stays off the write data.
+    if (chain_engine_claim) begin
+      chain_install    = chain_engine_install;
+      chain_write_data = chain_engine_install ? chain_engine_entry : 64'd0;
+    end else begin
+      chain_install    = complete_fire & complete_install;
+      chain_write_data = chain_complete_entry;
+    end
+
     if (state == SWEEP) begin
       chain_enable  = 4'b1111;
       chain_write   = 1'b1;
@@ -1258,20 +1224,12 @@ module pmc_xlate
       chain_enable = 4'b1111;
       chain_read   = 1'b1;
     end else if (chain_engine_write) begin
-      chain_enable     = chain_engine_ways;
-      chain_write      = 1'b1;
-      chain_install    = chain_engine_install;
-      chain_write_data = chain_engine_install ? chain_engine_entry : 64'd0;
+      chain_enable = chain_engine_ways;
+      chain_write  = 1'b1;
     end else if (complete_fire && complete_install) begin
-      chain_enable     = 4'b0001 << complete_victim;
-      chain_write      = 1'b1;
-      chain_address    = complete_key[7:0];
-      chain_write_data = chain_complete_entry;
-      chain_install    = 1'b1;
-    end else if (prefetch_issue) begin
-      chain_enable  = 4'b1111;
-      chain_address = prefetch_key[7:0];
-      chain_read    = 1'b1;
+      chain_enable  = 4'b0001 << complete_victim;
+      chain_write   = 1'b1;
+      chain_address = complete_key[7:0];
     end
   end
 
@@ -1280,7 +1238,7 @@ module pmc_xlate
   // ===========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       result_credits    <= 2'(RESULT_CREDITS);
       res_valid         <= 1'b0;
       sts_ready         <= 1'b0;
@@ -1311,7 +1269,7 @@ module pmc_xlate
 
   pmc_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_possible | ~rst_n),
+    .enable      (result_possible | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (result_gated_clk)
   );
@@ -1319,7 +1277,7 @@ module pmc_xlate
   // The pointer and status follow every cycle that may give a result and are
   // read only with res_valid.
   always_ff @(posedge result_gated_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       res_pointer <= '0;
       res_status  <= STATUS_OK;
     end else begin
@@ -1332,14 +1290,14 @@ module pmc_xlate
   // Checks
   // ===========================================================================
 
-  result_credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  result_credit_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(res_credit_in && result_credits == 2'(RESULT_CREDITS) && !res_valid));
 
-  claim_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  claim_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !((chain_engine_read || chain_engine_write) && !chain_engine_claim));
 
   // The engine and a prefetch never share the compare stage.
-  compare_owner_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  compare_owner_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(chain_compare_engine && prefetch_compare_valid));
 
 endmodule

@@ -18,16 +18,16 @@ module pmc_xlate_cursors (
   output logic [23:0] read_next,
   output logic        read_known,
 
-  // Translation write, applied in the next cycle
+  // Translation write, at the end of this cycle. The enable is known early,
+  // and apply says late in the cycle whether the cursor takes the new values.
   input  logic        write_enable,
+  input  logic        write_apply,
   input  logic [4:0]  write_context,
   input  logic [15:0] write_handle,
   input  logic [7:0]  write_tag,
   input  logic [15:0] write_length,
   input  logic [7:0]  write_index,
   input  logic [23:0] write_pointer,
-  output logic        write_pending,
-  output logic [4:0]  write_pending_context,
 
   // Next-pointer write, applied in the next cycle while the cursor still
   // holds next_key
@@ -73,19 +73,11 @@ module pmc_xlate_cursors (
   assign read_known   = selected.known;
 
   // ---------------------------------------------------------------------------
-  // Write stages
+  // Next-pointer stage
   // ---------------------------------------------------------------------------
 
-  // Both writes are registered first, so that the compare results of the
-  // engine reach flop inputs only. The engine holds back a dispatch of the
-  // context whose write is still pending.
-  logic        stage_write;
-  logic [4:0]  stage_write_context;
-  logic [15:0] stage_handle;
-  logic [7:0]  stage_tag;
-  logic [15:0] stage_length;
-  logic [7:0]  stage_index;
-  logic [23:0] stage_pointer;
+  // The next-pointer write is registered first, so that the chain compare
+  // reaches flop inputs only.
   logic        stage_next;
   logic [4:0]  stage_next_context;
   logic [23:0] stage_next_key;
@@ -94,59 +86,43 @@ module pmc_xlate_cursors (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_write         <= 1'b0;
-      stage_write_context <= '0;
-      stage_handle        <= '0;
-      stage_tag           <= '0;
-      stage_length        <= '0;
-      stage_index         <= '0;
-      stage_pointer       <= '0;
-      stage_next          <= 1'b0;
-      stage_next_context  <= '0;
-      stage_next_key      <= '0;
-      stage_next_pointer  <= '0;
+      stage_next         <= 1'b0;
+      stage_next_context <= '0;
+      stage_next_key     <= '0;
+      stage_next_pointer <= '0;
     end else begin
-      stage_write         <= write_enable;
-      stage_write_context <= write_context;
-      stage_handle        <= write_handle;
-      stage_tag           <= write_tag;
-      stage_length        <= write_length;
-      stage_index         <= write_index;
-      stage_pointer       <= write_pointer;
-      stage_next          <= next_enable;
-      stage_next_context  <= next_context;
-      stage_next_key      <= next_key;
-      stage_next_pointer  <= next_pointer;
+      stage_next         <= next_enable;
+      stage_next_context <= next_context;
+      stage_next_key     <= next_key;
+      stage_next_pointer <= next_pointer;
     end
   end
 
-  assign write_pending         = stage_write;
-  assign write_pending_context = stage_write_context;
-
-  // A translation write to the same cursor in this cycle replaces the
-  // segment, so the late next pointer is dropped.
   assign next_match = stage_next
                     & valid[stage_next_context]
-                    & (cursor[stage_next_context].pointer == stage_next_key)
-                    & ~(stage_write & (stage_write_context == stage_next_context));
+                    & (cursor[stage_next_context].pointer == stage_next_key);
 
   // ---------------------------------------------------------------------------
   // Cursors
   // ---------------------------------------------------------------------------
 
+  // A translation write that applies in the same cycle replaces the segment,
+  // so it wins over a late next pointer for the old one.
   for (genvar i = 0; i < CURSORS; i++) begin : g_cursor
     logic    write_here;
+    logic    apply_here;
     logic    next_here;
     logic    gated_clk;
     cursor_t value;
 
-    assign write_here = stage_write & (stage_write_context == 5'(i));
+    assign write_here = write_enable & (write_context == 5'(i));
+    assign apply_here = write_here & write_apply;
     assign next_here  = next_match & (stage_next_context == 5'(i));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[i] <= 1'b0;
-      end else if (write_here) begin
+      end else if (apply_here) begin
         valid[i] <= 1'b1;
       end else if (clear_all) begin
         valid[i] <= 1'b0;
@@ -165,14 +141,14 @@ module pmc_xlate_cursors (
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (write_here) begin
-        value.handle  <= stage_handle;
-        value.tag     <= stage_tag;
-        value.length  <= stage_length;
-        value.index   <= stage_index;
-        value.pointer <= stage_pointer;
+      end else if (apply_here) begin
+        value.handle  <= write_handle;
+        value.tag     <= write_tag;
+        value.length  <= write_length;
+        value.index   <= write_index;
+        value.pointer <= write_pointer;
         value.known   <= 1'b0;
-      end else begin
+      end else if (next_here) begin
         value.next  <= stage_next_pointer;
         value.known <= 1'b1;
       end
@@ -187,6 +163,6 @@ module pmc_xlate_cursors (
 
   // Clears and translation writes never meet in one cycle.
   clear_write_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(stage_write && (clear_all || clear_handle_enable)));
+    !(write_enable && (clear_all || clear_handle_enable)));
 
 endmodule

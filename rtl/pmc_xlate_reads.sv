@@ -9,7 +9,6 @@ module pmc_xlate_reads
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         enable,
   input  logic [28:0]  handle_base,
   input  logic [29:0]  link_base,
 
@@ -46,7 +45,6 @@ module pmc_xlate_reads
   output logic [15:0]  wait_length,
 
   // Completion of the other reads
-  output logic         complete_valid,
   output logic         complete_install,
   input  logic         complete_grant,
   output logic         complete_fire,
@@ -190,7 +188,7 @@ module pmc_xlate_reads
     end
   end
 
-  assign issue           = enable & issue_found & (ar_credits != 2'd0);
+  assign issue           = issue_found & (ar_credits != 2'd0);
   assign handle_sum      = handle_base + 29'(request[address_id].key[15:0]);
   assign link_sum        = link_base + 30'(request[address_id].key);
   assign issue_addr      = request[address_id].link ? {link_sum[29:3], 5'd0} : {handle_sum[28:2], 5'd0};
@@ -291,7 +289,6 @@ module pmc_xlate_reads
                                 & returned[complete_id]
                                 & ~(wait_valid & (wait_id == complete_id));
   assign complete_request       = request[complete_id];
-  assign complete_valid         = complete_found;
   assign complete_install       = complete_request.link
                                 & complete_request.install
                                 & content[complete_id].valid

@@ -10,6 +10,7 @@ module pmc_xlate_unit_tb;
 
   localparam logic [31:0] HANDLE_BASE = 32'h1000_0008;
   localparam logic [31:0] LINK_BASE   = 32'h2000_0004;
+  localparam int          STREAM_SEGMENTS = 16;
 
   // ===========================================================================
   // Device under test
@@ -193,6 +194,27 @@ module pmc_xlate_unit_tb;
     end
   endfunction
 
+  // Segment i of the packet sits in chain-cache set first_set + i.
+  function automatic void build_packet_at(int handle, int segments, int first_set);
+    int pointer;
+    int next;
+    handle_entry_t entry;
+    pointer      = new_pointer(first_set);
+    entry.valid  = 1'b1;
+    entry.head   = 24'(pointer);
+    entry.length = 16'(segments * 256);
+    handle_table[handle] = entry;
+    for (int i = 0; i < segments; i++) begin
+      if (i == segments - 1) begin
+        link_table[pointer] = {1'b0, 7'd0, 24'd0};
+      end else begin
+        next = new_pointer(first_set + i + 1);
+        link_table[pointer] = {1'b1, 7'd0, 24'(next)};
+        pointer = next;
+      end
+    end
+  endfunction
+
   function automatic void reference(int handle, int offset, int length, output logic [1:0] status,
                                     output logic [23:0] pointer);
     int segment;
@@ -342,6 +364,9 @@ module pmc_xlate_unit_tb;
   int          chain_parity_events;
   int          table_error_events;
   int          fast_credit;
+  int          send_gap = 2;
+  int          latency_log [$];
+  int          result_cycle_log [$];
 
   always @(posedge clk) begin
     request_t request;
@@ -377,6 +402,8 @@ module pmc_xlate_unit_tb;
           results = results + 1;
           last_latency      = cycle - send_cycles.pop_front();
           last_result_cycle = cycle;
+          latency_log.push_back(last_latency);
+          result_cycle_log.push_back(cycle);
           status_count[res_status] = status_count[res_status] + 1;
           if (!((res_status == request.status && (res_status != STATUS_OK || res_pointer == request.pointer))
              || (request.either && res_status == request.new_status
@@ -429,7 +456,7 @@ module pmc_xlate_unit_tb;
 
   task automatic send(int cluster, int tag, int handle, int offset, int length, bit release_flag);
     request_t request;
-    while (request_credits == 0 || cycle - last_send < 2) begin
+    while (request_credits == 0 || cycle - last_send < send_gap) begin
       @(negedge clk);
     end
     request.handle       = handle;
@@ -529,6 +556,12 @@ module pmc_xlate_unit_tb;
   int handle_walk_latency;
   int stream_cycles;
   int stream_requests;
+  int stream_handle [4];
+  int four_stream_cycles;
+  int four_stream_requests;
+  int four_stream_worst;
+  int pair_worst;
+  int pair_failures;
 
   task automatic random_request();
     int context_id;
@@ -730,6 +763,87 @@ module pmc_xlate_unit_tb;
         $error("stream lost results");
       end
     end
+
+    // ---------------------------------------------------------------------------
+    // Four contexts, each streaming the segments of its own packet
+    // ---------------------------------------------------------------------------
+
+    for (int c = 0; c < 4; c++) begin
+      do begin
+        stream_handle[c] = int'({8'($urandom_range(0, 255)), 8'(8'h20 + c)});
+      end while (handle_table.exists(stream_handle[c]));
+      build_packet_at(stream_handle[c], STREAM_SEGMENTS, 8'hc0 + STREAM_SEGMENTS * c);
+    end
+
+    // Warm both caches, then put every cursor back on the head segment
+    for (int segment = 0; segment < STREAM_SEGMENTS; segment++) begin
+      for (int c = 0; c < 4; c++) begin
+        send(c, c, stream_handle[c], segment * 256, 255, 1'b0);
+      end
+    end
+    drain();
+    for (int c = 0; c < 4; c++) begin
+      send(c, c, stream_handle[c], 0, 255, 1'b0);
+    end
+    drain();
+    idle(20);
+
+    // Every request is the next segment of its context
+    begin
+      int first_cycle;
+      latency_log.delete();
+      four_stream_requests = 4 * (STREAM_SEGMENTS - 1);
+      first_cycle          = cycle;
+      for (int segment = 1; segment < STREAM_SEGMENTS; segment++) begin
+        for (int c = 0; c < 4; c++) begin
+          send(c, c, stream_handle[c], segment * 256, 255, 1'b0);
+        end
+      end
+      drain();
+      four_stream_cycles = last_result_cycle - first_cycle;
+      four_stream_worst  = 0;
+      foreach (latency_log[i]) begin
+        if (latency_log[i] > four_stream_worst) begin
+          four_stream_worst = latency_log[i];
+        end
+      end
+    end
+
+    // ---------------------------------------------------------------------------
+    // Back-to-back requests of one context
+    // ---------------------------------------------------------------------------
+
+    // The first request of a pair is a hit on the next pointer or a walk from
+    // the head, and the second reads the same segment. The second must take 2
+    // cycles, unless it waited behind the first and follows its result at once.
+    pair_worst    = 0;
+    pair_failures = 0;
+    for (int gap = 1; gap <= 4; gap++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        int segment;
+        if (kind == 0) begin
+          send(0, 0, stream_handle[0], 0, 31, 1'b0);
+          drain();
+          idle(20);
+        end
+        segment = (kind == 0) ? 1 : 0;
+        latency_log.delete();
+        result_cycle_log.delete();
+        send(0, 0, stream_handle[0], segment * 256, 31, 1'b0);
+        send_gap = gap;
+        send(0, 0, stream_handle[0], segment * 256 + 64, 31, 1'b0);
+        send_gap = 2;
+        drain();
+        if (!(latency_log[1] == 2 || result_cycle_log[1] == result_cycle_log[0] + 1)
+            || (kind == 0 && latency_log[0] != 2)) begin
+          pair_failures = pair_failures + 1;
+          $error("gap %0d kind %0d: latencies %0d and %0d", gap, kind, latency_log[0], latency_log[1]);
+        end
+        if (result_cycle_log[1] != result_cycle_log[0] + 1 && latency_log[1] > pair_worst) begin
+          pair_worst = latency_log[1];
+        end
+      end
+    end
     fast_credit = 0;
 
     // ---------------------------------------------------------------------------
@@ -831,6 +945,9 @@ module pmc_xlate_unit_tb;
     $display("walk from handle, 3 hops  %0d cycles", handle_walk_latency);
     $display("cycles per hop            %0d", (hop_latency_long - hop_latency_short) / 3);
     $display("cursor-hit stream         %0d results in %0d cycles", stream_requests, stream_cycles);
+    $display("four-context stream       %0d results in %0d cycles, worst latency %0d",
+             four_stream_requests, four_stream_cycles, four_stream_worst);
+    $display("back-to-back, one context worst latency %0d, %0d failed", pair_worst, pair_failures);
     $display("results %0d: ok %0d, unknown %0d, range %0d, table error %0d",
              results, status_count[0], status_count[1], status_count[2], status_count[3]);
     $display("table reads %0d, commands %0d, parity events %0d handle %0d chain, table error events %0d",
@@ -844,6 +961,9 @@ module pmc_xlate_unit_tb;
     end
     if (stream_cycles > 2 * stream_requests + 4) begin
       $error("cursor-hit stream took %0d cycles", stream_cycles);
+    end
+    if (four_stream_cycles > 2 * four_stream_requests + 4 || four_stream_worst != 2) begin
+      $error("four-context stream took %0d cycles, worst latency %0d", four_stream_cycles, four_stream_worst);
     end
     if (errors != 0 || in_flight.size() != 0) begin
       $error("%0d mismatches", errors);
