@@ -9,7 +9,7 @@ package pmc_pkg;
   localparam int BANK_QUEUE_DEPTH = 4;
   localparam int XLATE_QUEUE_DEPTH = 3;
   localparam int RESULT_CREDITS   = 3;
-  localparam int RSP_CREDITS      = 6;
+  localparam int RSP_CREDITS      = 7;
   localparam int MEM_AR_CREDITS   = 2;
   localparam int MEM_AW_CREDITS   = 2;
 
