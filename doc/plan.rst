@@ -33,7 +33,7 @@ the locked limits, the constraints and the flow, and must not change.
 =====================  ==============  ======================  ===============  ======================================
 Level                  Module          Instances               Planned cells    Macros
 =====================  ==============  ======================  ===============  ======================================
-Top                    ``pmc_top``     one                     15,000 own       none
+Top                    ``pmc_top``     one                     30,000 own       none
 Translator partition   ``pmc_xlate``   ``u_xlate``             18,000           6 x ``fakeram_256x64``
 Bank partition         ``pmc_bank``    ``u_bank0`` to          20,000 each      4 x ``fakeram_256x128``,
                                        ``u_bank3``                              4 x ``fakeram7_64x28``
@@ -65,11 +65,27 @@ the value that brings the total nearest 113,000. The placed count is used
 because repeaters for the crossbars and the cells added by repair appear only
 after synthesis.
 
-The top's own flops take most of its planned cells. The receive queues hold
-6,216 flops (6 beats of 259 bits for each bank), the port request registers
-1,356, the write-data queue 1,152 (4 entries of 288 bits) and the port response
-registers 1,068. If the top comes out near 20,000 cells, the rule above gives
-``BUFFER_ENTRIES`` = 3.
+The first counts are given below (runs R01, R02 and R04 to R14 of the run
+table, at ``BUFFER_ENTRIES`` = 4).
+
+==============  ===============  ===============  ====================
+Level           First synthesis  First placement  Placed, latest RTL
+==============  ===============  ===============  ====================
+``pmc_bank``    18,503           20,091           23,795
+``pmc_xlate``   19,592           21,816           21,252
+``pmc_top``     32,164           52,058           50,739
+==============  ===============  ===============  ====================
+
+With four banks the placed total is 167,171 at ``BUFFER_ENTRIES`` = 4. A step
+of ``BUFFER_ENTRIES`` moves the bank by about 2,500 synthesized cells, so 2
+entries (about 145,000 placed in all) is the value nearest 113,000, and
+``rtl/pmc_pkg.sv`` sets 2. The top is far above its planned 15,000 cells, and
+its planned size is restated as about 30,000 synthesized and 50,000 placed
+cells. Its own flops alone are about 14,000: the receive queues (7 beats of
+259 bits for each bank), the port request and response registers, the
+write-data queue and the AXI registers. Placement adds about 20,000 repeaters
+and repair cells on the 256-bit buses that cross the 500 um die. No function
+is cut to close the gap.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -242,8 +258,9 @@ Parameter              Value  Loop                                              
                               so 4 cycles                                         reservation without stopping the translator
 ``BANK_QUEUE_DEPTH``   4      spent at issue in 5, freed when the data read       3 cover the loop, the fourth lets the request behind a missing
                               starts in 8, pulse back in 10, so 5 cycles          head be looked up, so with it 4 misses can overlap
-``RSP_CREDITS``        6      spent for both beats in 8, second beat freed from   one beat per cycle over 6 cycles needs 6
-                              the receive queue in 12, pulse back in 14
+``RSP_CREDITS``        7      spent for both beats in 8, second beat freed from   one beat per cycle over 7 cycles needs 7; the workload run
+                              the receive queue in 12, pulse back and counted     gave 878 bits per cycle with 6 and 1,013 with 7 to 12
+                              in 15
 ``MEM_AR_CREDITS``     2      spent in ``c``, freed at the AXI register in        one two-beat fill every 2 cycles, the rate of the R channel,
                               ``c+2``, pulse back in ``c+4``                      needs 2
 ``MEM_AW_CREDITS``     2      as ``MEM_AR_CREDITS``                               one two-beat write-back every 2 cycles, the rate of the W
@@ -279,8 +296,11 @@ so the check still works after the handle entry has been evicted.
 5.2 Prefetch and walk
 ---------------------
 
-After each translation the translator uses the chain-cache slot that the
-translation left idle to look up the cursor's next pointer. A thread that reads
+Every translation reads the chain cache for the segment it lands on, at
+dispatch for a cursor hit or on the last hop of a walk, and that read serves as
+the lookup of the cursor's next pointer. No separate prefetch slot is needed,
+so back-to-back translations of different contexts never overwrite one
+another's prefetch. A thread that reads
 a packet segment by segment then hits the cursor every time. A request whose
 segment index is below the cursor's, or whose handle or tag differs, walks from
 the head pointer in the handle cache. Misses read the handle table (8 bytes per
