@@ -1,0 +1,177 @@
+# =============================================================================
+# checks.mk : project checks beside sign-off
+# =============================================================================
+
+CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+CHECK_THREADS    ?= 4
+CHECK_DIR        := build/checks
+CHECK_LEVELS     := pmc_bank pmc_xlate pmc_top
+CHECK_PARTITIONS := pmc_bank pmc_xlate
+
+CHECK_PNR      = THREADS=$(CHECK_THREADS) laypnr -exit
+CHECK_SIM      = poppy sim --threads $(CHECK_THREADS)
+CHECK_SIM_GATE = $(CHECK_SIM) -nospecify
+
+# Run a check into its log and print its result lines, or the log's tail
+# when it printed none.
+run_check = $(1) > $(2) 2>&1; status=$$?; \
+  grep -E '$(3)' $(2) || tail -5 $(2); exit $$status
+
+# A bad case must fail, and with the line named, not for another reason.
+expect_failure = $(1) > $(2) 2>&1; status=$$?; \
+  grep -E '$(3)' $(2) | head -20; \
+  if [ $$status -eq 0 ]; then echo "bad case passed the check"; exit 1; fi; \
+  if ! grep -qE '$(3)' $(2); then echo "bad case failed without the expected line"; tail -5 $(2); exit 1; fi; \
+  echo "bad case rejected as expected"
+
+# ---------------------------------------------------------------------------
+# Four-state simulation after reset
+# ---------------------------------------------------------------------------
+XCHECK_SOURCES     = $(filter-out tb/pmc_%,$(shell grep -v -e '^//' -e '^$$' tb/files.f))
+XCHECK_BAD_FILE    = rtl/pmc_top_miss_arbiter.sv
+XCHECK_BAD_SOURCES = $(patsubst $(XCHECK_BAD_FILE),$(CHECK_DIR)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE)),$(XCHECK_SOURCES))
+XCHECK_RESULTS     = ^xcheck  (unknown control|AXI requests)|^ERROR|Scope:
+
+check-xcheck:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@$(call run_check,$(CHECK_SIM) $(XCHECK_SOURCES) tests/cases/pmc_xcheck_tb.sv --top pmc_xcheck_tb,\
+	  $(CHECK_DIR)/xcheck/sim.log,$(XCHECK_RESULTS))
+
+check-xcheck-bad-case:
+	@mkdir -p $(CHECK_DIR)/xcheck_bad
+	@sed -f tests/cases/xcheck_valid_without_reset.sed $(XCHECK_BAD_FILE) \
+	  > $(CHECK_DIR)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE))
+	@! cmp -s $(XCHECK_BAD_FILE) $(CHECK_DIR)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE)) || \
+	  { echo "bad case: the edit matched nothing"; exit 1; }
+	@$(call expect_failure,$(CHECK_SIM) $(XCHECK_BAD_SOURCES) tests/cases/pmc_xcheck_tb.sv --top pmc_xcheck_tb,\
+	  $(CHECK_DIR)/xcheck_bad/sim.log,unknown control samples.*FAIL)
+
+# ---------------------------------------------------------------------------
+# Scan shift through the placed netlists
+# ---------------------------------------------------------------------------
+SCAN_RESULTS = ^scan flush|^ERROR
+
+$(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
+	@python3 scripts/check_scan_flush.py $* $(CHECK_DIR)/scan/$*
+	@$(call run_check,$(CHECK_SIM_GATE) -f $(CHECK_DIR)/scan/$*/sources.f --top pmc_scan_flush_tb,\
+	  $(CHECK_DIR)/scan/$*/sim.log,$(SCAN_RESULTS))
+
+check-scan-bad-case:
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	@sed -f tests/cases/scan_enable_tied_low.sed build/pmc_bank/place/pmc_bank.v > $(CHECK_DIR)/scan_bad/pmc_bank.v
+	@! cmp -s build/pmc_bank/place/pmc_bank.v $(CHECK_DIR)/scan_bad/pmc_bank.v || \
+	  { echo "bad case: the edit matched nothing"; exit 1; }
+	@python3 scripts/check_scan_flush.py pmc_bank $(CHECK_DIR)/scan_bad --netlist pmc_bank=$(CHECK_DIR)/scan_bad/pmc_bank.v
+	@$(call expect_failure,$(CHECK_SIM_GATE) -f $(CHECK_DIR)/scan_bad/sources.f --top pmc_scan_flush_tb,\
+	  $(CHECK_DIR)/scan_bad/sim.log,chain.*FAIL)
+
+# ---------------------------------------------------------------------------
+# Placed partitions and top outline
+# ---------------------------------------------------------------------------
+$(addprefix check-utilization-,$(CHECK_PARTITIONS)): check-utilization-%:
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_check,LEVEL=$* DB=build/$*/place/$*.odb $(CHECK_PNR) scripts/check_utilization.tcl,\
+	  $(CHECK_DIR)/utilization_$*.log,^utilization)
+
+check-utilization-bad-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,LEVEL=pmc_bank DB=build/pmc_bank/place/pmc_bank.odb \
+	  CHECK_CASE=tests/cases/utilization_low.tcl $(CHECK_PNR) scripts/check_utilization.tcl,\
+	  $(CHECK_DIR)/utilization_bad.log,^utilization.*FAIL)
+
+check-outline:
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_check,DB=build/pmc_top/place/pmc_top.odb $(CHECK_PNR) scripts/check_outline.tcl,\
+	  $(CHECK_DIR)/outline.log,^outline)
+
+check-outline-bad-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,DB=build/pmc_top/place/pmc_top.odb CHECK_CASE=tests/cases/outline_wide_channel.tcl \
+	  $(CHECK_PNR) scripts/check_outline.tcl,$(CHECK_DIR)/outline_bad.log,channel u_bank1. u_xlate +18.*FAIL)
+
+# ---------------------------------------------------------------------------
+# Threshold mix and placed cells
+# ---------------------------------------------------------------------------
+PLACED_DEFS = $(foreach level,$(CHECK_LEVELS),--def $(level)=build/$(level)/place/$(level).def)
+
+check-slvt:
+	@python3 scripts/check_cells.py slvt $(PLACED_DEFS)
+
+check-slvt-bad-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,python3 scripts/check_cells.py slvt $(PLACED_DEFS) --def pmc_bank=tests/cases/cells_slvt_heavy.def,\
+	  $(CHECK_DIR)/slvt_bad.log,^slvt  pmc_bank.*FAIL)
+
+check-cell-total:
+	@python3 scripts/check_cells.py total $(PLACED_DEFS)
+
+check-cell-total-bad-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,python3 scripts/check_cells.py total $(PLACED_DEFS) --def pmc_bank=tests/cases/cells_truncated.def,\
+	  $(CHECK_DIR)/cell_total_bad.log,cannot be read.*FAIL)
+
+# ---------------------------------------------------------------------------
+# Flat clock insertion and skew
+# ---------------------------------------------------------------------------
+CLOCK_LIBS        = $(SLOW_LIBS) $(foreach level,$(CHECK_PARTITIONS),$(call macro_libs,$(level)))
+CLOCK_NETLIST     = build/$(1)/final/$(1).v
+CLOCK_SPEF        = build/$(1)/final/$(1).spef
+CLOCK_STAGE      ?= place
+ESTIMATED_NETLIST = $(CHECK_DIR)/clock/$(1).v
+ESTIMATED_SPEF    = $(CHECK_DIR)/clock/$(1).spef
+
+clock_inputs = LIBS="$(CLOCK_LIBS)" SDC=constraints/pmc_top.func.sdc \
+               NETLISTS="$(call $(1),pmc_bank) $(call $(1),pmc_xlate) $(call $(1),pmc_top)" \
+               TOP_SPEF=$(call $(2),pmc_top) BANK_SPEF=$(call $(2),pmc_bank) XLATE_SPEF=$(call $(2),pmc_xlate)
+
+check-clock:
+	@mkdir -p $(CHECK_DIR)/clock
+	@$(call run_check,$(call clock_inputs,CLOCK_NETLIST,CLOCK_SPEF) $(CHECK_PNR) scripts/check_clock_tree.tcl,\
+	  $(CHECK_DIR)/clock/final.log,^clock)
+
+# Estimated parasitics of an earlier stage stand in until the levels are routed
+check-clock-estimates:
+	@mkdir -p $(CHECK_DIR)/clock
+	@for level in $(CHECK_LEVELS); do \
+	  LIBS="$(CLOCK_LIBS)" DB=build/$$level/$(CLOCK_STAGE)/$$level.odb SDC=constraints/$$level.func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(CHECK_DIR)/clock/$$level.spef NETLIST=$(CHECK_DIR)/clock/$$level.v \
+	    $(CHECK_PNR) scripts/check_clock_estimate.tcl > $(CHECK_DIR)/clock/estimate_$$level.log 2>&1 || \
+	    { tail -5 $(CHECK_DIR)/clock/estimate_$$level.log; exit 1; }; \
+	done
+
+check-clock-estimated: check-clock-estimates
+	@$(call run_check,$(call clock_inputs,ESTIMATED_NETLIST,ESTIMATED_SPEF) $(CHECK_PNR) scripts/check_clock_tree.tcl,\
+	  $(CHECK_DIR)/clock/estimated.log,^clock)
+
+check-clock-bad-case: check-clock-estimates
+	@$(call expect_failure,$(call clock_inputs,ESTIMATED_NETLIST,ESTIMATED_SPEF) BANK_SPEF=tests/cases/clock_no_nets.spef \
+	  $(CHECK_PNR) scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock/bad.log,nets without parasitics +[1-9].*FAIL)
+
+# ---------------------------------------------------------------------------
+# IR drop of the levels against the rail
+# ---------------------------------------------------------------------------
+check-ir-split:
+	@python3 scripts/check_ir_split.py
+
+check-ir-split-bad-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,python3 scripts/check_ir_split.py $(foreach level,$(CHECK_LEVELS),--report $(level)=tests/cases/ir_split/$(level).json),\
+	  $(CHECK_DIR)/ir_split_bad.log,^ir  rail.*FAIL)
+
+# ---------------------------------------------------------------------------
+# All checks, and every bad case
+# ---------------------------------------------------------------------------
+checks: check-xcheck $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
+        check-outline check-slvt check-cell-total check-clock check-ir-split
+
+check-bad-cases: check-xcheck-bad-case check-scan-bad-case check-utilization-bad-case check-outline-bad-case \
+                 check-slvt-bad-case check-cell-total-bad-case check-clock-bad-case check-ir-split-bad-case
+
+.PHONY: checks check-bad-cases check-xcheck check-xcheck-bad-case check-scan-bad-case \
+        $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
+        check-utilization-bad-case check-outline check-outline-bad-case check-slvt check-slvt-bad-case \
+        check-cell-total check-cell-total-bad-case check-clock check-clock-estimates check-clock-estimated \
+        check-clock-bad-case check-ir-split check-ir-split-bad-case
+
+.DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
