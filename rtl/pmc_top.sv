@@ -180,14 +180,11 @@ module pmc_top
   (* keep *) logic       xlate_reset_n;
   (* keep *) logic [3:0] bank_reset_n;
 
+  // A plain copy, so an unknown synchronizer output stays unknown here in
+  // four-state simulation instead of releasing the partitions early.
   always_ff @(posedge clk) begin
-    if (!fabric_reset_n) begin
-      xlate_reset_n <= 1'b0;
-      bank_reset_n  <= 4'b0;
-    end else begin
-      xlate_reset_n <= 1'b1;
-      bank_reset_n  <= 4'b1111;
-    end
+    xlate_reset_n <= fabric_reset_n;
+    bank_reset_n  <= {4{fabric_reset_n}};
   end
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,160 @@
+.. ============================================================================
+.. checks.rst : project checks beside sign-off
+.. ============================================================================
+
+==========================
+Buchite-PMC Project Checks
+==========================
+
+Sign-off judges each level on its own. The checks below cover the figures of
+the specification that it leaves out, mostly those that span both levels or
+come from the plan rather than the locked limits. Each check prints one line
+per figure with its limit and PASS or FAIL, and exits non-zero on a failure
+or when an input is missing. The cell total is the one exception, because it
+reports its difference from the plan and fails only when a count cannot be
+read.
+
+The targets are defined in ``tools/checks.mk``, which uses the Makefile's
+variables. It is read as ``make -f Makefile -f tools/checks.mk TARGET`` or
+through an include line in the Makefile. ``make -k checks`` runs every check,
+and ``make check-bad-cases`` shows each one failing on its bad input. Logs and
+scratch files are written to ``build/checks/``.
+
+1 Checks
+========
+
+The checks, their limits and the documents that set them are listed below.
+Section numbers refer to the Buchite-PMC Design Specification unless another
+document is named.
+
+=====================  ============================================  ===============================  ==============================
+Check                  Limit                                         Source                           Target
+=====================  ============================================  ===============================  ==============================
+Four-state reset       no control output unknown after reset, no     section 2.2, Design Review L5    ``check-xcheck``
+                       AXI request while idle
+Scan shift             every chain passes a pattern at its length    section 11, Interface            ``check-scan-LEVEL``
+                       and polarity                                  Specification section 6
+Partition utilization  54% of free area, within 3 points             section 8.1                      ``check-utilization-PARTITION``
+Top outline            aspect ratio 2.0 within 10%, long edges N     sections 8.1 and 8.2,            ``check-outline``
+                       and S, pin edges and cluster order,           Integration Notes section 2
+                       channels at most 12 um
+SLVT share             at most 28% of cells, per level and for the   section 9.4                      ``check-slvt``
+                       whole design
+Cell total             reported against 113,000                      section 1.1                      ``check-cell-total``
+Clock insertion, skew  at most 595 ps to every flop and macro        section 9.3, Integration         ``check-clock``
+                       clock pin, at most 100 ps of skew             Notes section 3
+IR drop split          top 2%, each partition 1%, top and worst      section 10, Integration Notes    ``check-ir-split``
+                       partition together 3%                         section 6
+=====================  ============================================  ===============================  ==============================
+
+The inputs of each check are listed below.
+
+=====================  ==================================================================================
+Check                  Reads
+=====================  ==================================================================================
+Four-state reset       the RTL and cell models of ``tb/files.f``, ``tests/cases/pmc_xcheck_tb.sv``
+Scan shift             ``build/LEVEL/place/LEVEL.v`` and ``scan_chains.txt`` of each level, the kit's
+                       cell models, ``tests/cases/pmc_scan_flush_tb.sv``
+Partition utilization  ``build/PARTITION/place/PARTITION.odb``
+Top outline            ``build/pmc_top/place/pmc_top.odb``
+SLVT share             ``build/LEVEL/place/LEVEL.def`` of all three levels
+Cell total             ``build/LEVEL/place/LEVEL.def`` of all three levels
+Clock insertion, skew  ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all three levels, slow corner
+                       Liberty, ``constraints/pmc_top.func.sdc``
+IR drop split          ``build/signoff/LEVEL/report.json`` of all three levels, ``signoff/*.limits.toml``
+=====================  ==================================================================================
+
+2 Method
+========
+
+2.1 Four-state reset
+--------------------
+
+The testbench holds ``rst_n`` low from time zero, releases it, waits for the
+sweeps, sets ``CTRL.ENABLE`` and runs 200 more cycles with no request. Control
+outputs are sampled on every falling edge of their clock. Every ready input is
+held low, because a handshake would otherwise clear a valid flop that reset
+left unknown. The simulator's exit status also counts every assertion of the
+RTL.
+
+2.2 Scan shift
+--------------
+
+With ``scan_en`` at 1, a pseudo-random pattern is shifted into every chain for
+its length plus 64 cycles, and the 64 bits that have passed the whole chain
+are compared at ``scan_out``. A chain of odd length inverts, because each scan
+flop stores its scan input and drives only ``QN``. At the top, chains 0 to 19
+run through the partitions' own placed netlists. The kit ships RVT cell models
+only, so LVT and SLVT copies are made at run time by renaming.
+
+2.3 Partition utilization
+-------------------------
+
+Free area is the core less each macro grown by its 2 um halo and clipped to
+the core, with overlapping halos counted once. Cell area counts every standard
+cell with its taps and without fill and decap. The outline is rounded to a
+site and its repair growth of 8% is a plan figure, so 3 points either side of
+54% are allowed.
+
+2.4 Clock insertion and skew
+----------------------------
+
+The three final netlists are linked flat at the slow corner, the bank's SPEF
+is read once for each of the four copies and the translator's under
+``u_xlate``. Insertion is the late rise arrival of ``clk`` at each flop and
+macro clock pin, with the constraint file's derates. Skew is the spread of
+those arrivals over the whole design. A clock net without parasitics fails
+the check, because its wire would otherwise be left out.
+``check-clock-estimated`` runs the same script on netlists and parasitics
+estimated from the databases of ``CLOCK_STAGE`` (``place`` by default) until
+the levels are routed.
+
+2.5 IR drop split
+-----------------
+
+A cell inside a partition sees the top's drop and that partition's, so the
+rail figure is the top's drop plus the worst partition's. The per-level
+figures are read as sign-off reported them, and a level without a figure
+fails.
+
+3 Not Checked
+=============
+
+What each check leaves out is listed below.
+
+=====================  ==================================================================================
+Check                  Not checked
+=====================  ==================================================================================
+Four-state reset       the APB reset alone, any reset in traffic, X inside the design that does not reach
+                       a pin
+Scan shift             capture, shift timing, and a chain whose fault matches the pattern by chance
+Partition utilization  the top, which is held only to an upper limit by the floorplan check
+Top outline            pin layers and spacing, the north and south bands, the order of pins within a group
+SLVT share             the share of area or leakage
+Cell total             nothing, the figure is reported
+Clock insertion, skew  the fast corner, ``apb_clk``, clock gate pins, and hold or setup slack
+IR drop split          current density and drop above the top's pins
+=====================  ==================================================================================
+
+4 Bad Cases
+===========
+
+Each check is shown failing on a bad input kept under ``tests/cases/``, by the
+targets listed below. A bad case passes only if the check fails with the line
+named.
+
+================================  ====================================================  ============================
+Target                            Bad input                                             Line that must fail
+================================  ====================================================  ============================
+``check-xcheck-bad-case``         reset of ``ar_valid_q`` removed from a run-time       unknown control samples
+                                  copy of ``rtl/pmc_top_miss_arbiter.sv``
+``check-scan-bad-case``           scan enable of one bank flop tied low                 the chain that holds it
+``check-utilization-bad-case``    a quarter of the bank's cells removed                 utilization
+``check-outline-bad-case``        ``u_xlate`` moved 6 um east                           channel ``u_bank1``,
+                                                                                        ``u_xlate``
+``check-slvt-bad-case``           a bank layout with 4 SLVT cells in 9                  ``pmc_bank``
+``check-cell-total-bad-case``     a bank layout cut off before its components           count cannot be read
+``check-clock-bad-case``          a bank SPEF with no clock net                         clock nets without
+                                                                                        parasitics
+``check-ir-split-bad-case``       drops of 2.4%, 0.9% and 0.6%                          rail
+================================  ====================================================  ============================
