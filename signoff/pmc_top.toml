@@ -57,3 +57,48 @@ reason = "scan flops are swapped in and stitched by the floorplan and placement 
 scheme = "reset"
 from   = ["rst_n", "apb_rst_n"]
 reason = "asynchronous resets, released through their own synchronizers"
+
+# Port budgets beyond the specification's: resets, scan and shift mode
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "apb_rst_n"
+input_ns  = [0.0, 4.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "cl*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "pm_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Drivers and loads of every port
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
