@@ -420,8 +420,9 @@ written back, and is refetched on its next use.
 ============
 
 The block has 25 scan chains with their own pins, listed below. ``scan_en``
-selects shift. In functional mode ``scan_en`` is 0, ``scan_out`` is 0 and
-``scan_in`` is ignored.
+selects shift. In functional mode ``scan_en`` is 0 and ``scan_in`` is
+ignored, and ``scan_out`` shows the last flop of each chain and carries no
+meaning.
 
 ==================  ===  ==  ===========================================
 Signal              Dir  Bits

@@ -701,6 +701,9 @@ module pmc_top
   logic              xlate_sts_chain_parity;
   logic              xlate_sts_table_error;
 
+  logic              bridge_pready;
+  logic              bridge_pslverr;
+
   pmc_top_apb_bridge u_apb_bridge (
     .apb_clk           (apb_clk),
     .apb_reset_n       (apb_reset_n),
@@ -710,8 +713,8 @@ module pmc_top
     .apb_paddr         (apb_paddr),
     .apb_pwdata        (apb_pwdata),
     .apb_prdata        (apb_prdata),
-    .apb_pready        (apb_pready),
-    .apb_pslverr       (apb_pslverr),
+    .apb_pready        (bridge_pready),
+    .apb_pslverr       (bridge_pslverr),
     .clk               (clk),
     .rst_n             (rst_n),
     .fabric_reset_n    (fabric_reset_n),
@@ -724,6 +727,12 @@ module pmc_top
     .reg_rdata         (reg_rdata),
     .reg_error         (reg_error)
   );
+
+  // The synchronizer's clear is asynchronous, but a simulation that starts
+  // with apb_rst_n already low never sees its edge, so the pin gates the
+  // response as well.
+  assign apb_pready  = bridge_pready && apb_rst_n;
+  assign apb_pslverr = bridge_pslverr && apb_rst_n;
 
   pmc_top_registers u_registers (
     .clk                     (clk),

@@ -131,6 +131,7 @@ package pmc_ref_pkg;
     result_t      result;
     longint       accept_cycle;
     longint       first_beat_cycle;
+    longint       last_beat_cycle;
     int           beats;
     int           received;
     int           pending_id;
@@ -305,6 +306,7 @@ package pmc_ref_pkg;
       expect_item.request = request;
       expect_item.accept_cycle = cycle;
       expect_item.first_beat_cycle = -1;
+      expect_item.last_beat_cycle = -1;
       expect_item.result = classify(request, pointer);
       expect_item.pointer = pointer;
       expect_item.pending_id = -1;
@@ -422,6 +424,7 @@ package pmc_ref_pkg;
       expect_error = (expect_item.result != RESULT_OK) || expect_item.line_error[beat];
 
       if (expect_last) begin
+        expect_item.last_beat_cycle = cycle;
         void'(outstanding[cluster].pop_front());
         finished = expect_item;
         if (expect_item.result != RESULT_OK)

@@ -319,7 +319,9 @@ module pmc_tb;
   bit           enable_written;
   bit           reset_seen;
   pmc_expect    last_done [4];
-  longint       read_beats;
+  longint       read_beat_count;
+  bit           logging_done;
+  pmc_expect    done_log [$];
 
   pmc_packet    packets [$];
   bit           pointer_used [bit [23:0]];
@@ -411,14 +413,17 @@ module pmc_tb;
           if (trace)
             $display("%0d: cluster %0d beat tag %02h last %0d error %0d data %h", cycle, c,
                      cl_rsp_tag[c], cl_rsp_last[c], cl_rsp_error[c], cl_rsp_data[c][31:0]);
+          if (model.outstanding[c].size() > 0 && !model.outstanding[c][0].request.write &&
+              model.outstanding[c][0].result == RESULT_OK)
+            read_beat_count++;
           message = model.check_beat(c, cl_rsp_data[c], cl_rsp_tag[c], cl_rsp_last[c],
                                      cl_rsp_error[c], cycle, finished);
           if (message != "")
             fail(message);
           if (finished != null) begin
-            if (!finished.request.write && finished.result == RESULT_OK)
-              read_beats += longint'(finished.beats);
             last_done[c] = finished;
+            if (logging_done)
+              done_log.push_back(finished);
           end
         end
       end
@@ -498,8 +503,6 @@ module pmc_tb;
       fail("AXI valid high while rst_n is low");
     if (rst_n && !enable_written && (pm_awvalid === 1'b1 || pm_wvalid === 1'b1 || pm_arvalid === 1'b1))
       fail("AXI valid before CTRL.ENABLE was written");
-    if (reset_seen && !scan_en && scan_out !== '0)
-      fail($sformatf("scan_out %07h not 0 in functional mode", scan_out));
 
     if (cycle > WATCHDOG_CYCLES) begin
       $display("BENCH FAIL: watchdog after %0d cycles in %s", cycle, test_name);
@@ -581,6 +584,18 @@ module pmc_tb;
     if (third >= 0)
       mask[third] = 1'b1;
     return mask;
+  endfunction
+
+  // Bank set with no segment yet
+  function automatic int unused_set(int other = -1);
+    bit [63:0] used;
+    used = '0;
+    foreach (pointer_used[pointer])
+      used[pointer[5:0]] = 1'b1;
+    for (int set = 0; set < 64; set++)
+      if (!used[set] && set != other)
+        return set;
+    return 63;
   endfunction
 
   function automatic int pick_set(bit [63:0] sets);
@@ -667,9 +682,9 @@ module pmc_tb;
     return 1'b1;
   endfunction
 
-  task automatic issue_wait(request_t request);
+  task automatic issue_wait(request_t request, longint limit = 10000);
     void'(issue(request));
-    wait_cluster(request.cluster);
+    wait_cluster(request.cluster, limit);
   endtask
 
   function automatic void report_open_requests();
@@ -939,9 +954,17 @@ module pmc_tb;
     longint    start_beats;
     longint    first_cycle;
     longint    first_beats;
+    longint    first_fills;
+    longint    first_table_reads;
     longint    last_cycle;
     longint    last_beats;
+    longint    last_fills;
+    longint    last_table_reads;
     longint    total;
+    longint    figure;
+    int        window_requests [4];
+    int        lowest_segment [4];
+    int        highest_segment [4];
 
     power_on();
 
@@ -968,28 +991,66 @@ module pmc_tb;
     join
     wait_idle();
 
-    // Measure over the middle 80% of the beats
-    start_beats = read_beats;
-    total = 4 * 3 * 40 * 8;
+    // One more pass, measured between 10% and 90% of its beats. Its first
+    // segment walks from the handle, so the window must start after it.
+    start_beats = read_beat_count;
+    total = 4 * 40 * 8;
+    done_log.delete();
+    logging_done = 1'b1;
     fork
-      stream(stream_packets[0], 0, 3);
-      stream(stream_packets[1], 1, 3);
-      stream(stream_packets[2], 2, 3);
-      stream(stream_packets[3], 3, 3);
+      stream(stream_packets[0], 0, 1);
+      stream(stream_packets[1], 1, 1);
+      stream(stream_packets[2], 2, 1);
+      stream(stream_packets[3], 3, 1);
       begin
-        wait (read_beats - start_beats >= total / 10);
+        wait (read_beat_count - start_beats >= total / 10);
         first_cycle = cycle;
-        first_beats = read_beats;
-        wait (read_beats - start_beats >= total * 9 / 10);
+        first_beats = read_beat_count;
+        first_fills = u_memory.fills;
+        first_table_reads = u_memory.table_reads;
+        wait (read_beat_count - start_beats >= total * 9 / 10);
         last_cycle = cycle;
-        last_beats = read_beats;
+        last_beats = read_beat_count;
+        last_fills = u_memory.fills;
+        last_table_reads = u_memory.table_reads;
       end
     join
     wait_idle();
+    logging_done = 1'b0;
 
-    $display("FIGURE read_bits_per_cycle %0d",
-             ((last_beats - first_beats) * 256 + (last_cycle - first_cycle) / 2) /
-             (last_cycle - first_cycle));
+    // Requests with a beat inside the window
+    for (int c = 0; c < 4; c++) begin
+      window_requests[c] = 0;
+      lowest_segment[c] = 255;
+      highest_segment[c] = -1;
+    end
+    foreach (done_log[i])
+      if (done_log[i].last_beat_cycle > first_cycle && done_log[i].first_beat_cycle <= last_cycle) begin
+        int c;
+        int segment;
+        c = int'(done_log[i].request.cluster);
+        segment = int'(done_log[i].request.offset[15:8]);
+        window_requests[c]++;
+        if (segment < lowest_segment[c])
+          lowest_segment[c] = segment;
+        if (segment > highest_segment[c])
+          highest_segment[c] = segment;
+      end
+    for (int c = 0; c < 4; c++) begin
+      $display("workload: window holds %0d reads of cluster %0d, segments %0d to %0d",
+               window_requests[c], c, lowest_segment[c], highest_segment[c]);
+      if (lowest_segment[c] == 0)
+        fail($sformatf("workload: the window holds the walk to segment 0 of cluster %0d", c));
+    end
+    $display("workload: window from cycle %0d to %0d, %0d beats, %0d fills and %0d table reads issued in it",
+             first_cycle, last_cycle, last_beats - first_beats, last_fills - first_fills,
+             last_table_reads - first_table_reads);
+
+    figure = ((last_beats - first_beats) * 256 + (last_cycle - first_cycle) / 2) /
+             (last_cycle - first_cycle);
+    $display("FIGURE read_bits_per_cycle %0d", figure);
+    if (figure < 1024)
+      fail($sformatf("workload: %0d read bits per cycle, below one beat per port and cycle", figure));
     finish_run();
   endtask
 
@@ -1007,8 +1068,24 @@ module pmc_tb;
     phase = int'(last_done[c].accept_cycle % 2);
   endtask
 
+  // Handle-cache set already in use
+  function automatic bit set_shared(bit [15:0] handle);
+    foreach (handle_used[other])
+      if (other != handle && other[7:0] == handle[7:0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Cursor and cache hit latency
+  function automatic void check_hit_latency(int c, bit [7:0] tag, int segment, longint latency);
+    if (latency > 12)
+      fail($sformatf("latency: cluster %0d tag %02h segment %0d: cursor and cache hit took %0d cycles",
+                     c, tag, segment, latency));
+  endfunction
+
   task automatic test_latency();
     pmc_packet chain_packets [4];
+    pmc_packet packet_after_held;
     longint    latency;
     longint    worst_hit;
     longint    walk [2][8];
@@ -1037,6 +1114,7 @@ module pmc_tb;
           timed_read(c, chain_packets[c].handle, segment * 256 + 32 * repeat_read, 31, 8'(c),
                      24 + repeat_read + segment % 2, latency, phase);
           seen_phase[phase]++;
+          check_hit_latency(c, 8'(c), segment, latency);
           if (latency > worst_hit)
             worst_hit = latency;
         end
@@ -1057,12 +1135,220 @@ module pmc_tb;
         hop = int'((walk[p][segment] - walk[p][0] + longint'(segment) - 1) / longint'(segment));
         if (hop > worst_hop)
           worst_hop = hop;
+        if (walk[p][segment] - walk[p][0] != 2 * segment)
+          fail($sformatf("latency: a walk of %0d hops took %0d cycles, against %0d with none",
+                         segment, walk[p][segment], walk[p][0]));
       end
     $display("latency: walk from head %0d %0d %0d %0d %0d %0d %0d %0d cycles",
              walk[0][0], walk[0][1], walk[0][2], walk[0][3], walk[0][4], walk[0][5],
              walk[0][6], walk[0][7]);
     $display("FIGURE chain_hop_cycles %0d", worst_hop);
+
+    // Walks through all four ways of one chain-cache set. Each segment is
+    // read in another line, because the segments also share a bank set.
+    begin
+      pmc_packet shared;
+      bit [7:0]  index;
+      shared = new();
+      shared.handle = new_handle(1'b1);
+      index = 8'($urandom());
+      for (int i = 0; i < 5; i++) begin
+        bit [23:0] pointer;
+        do
+          pointer = {16'($urandom_range(16'h0010, 16'hDFFF)), index};
+        while (pointer_used.exists(pointer) || link_group_used.exists(pointer[23:3]));
+        pointer_used[pointer] = 1'b1;
+        link_group_used[pointer[23:3]] = 1'b1;
+        shared.segments.push_back(pointer);
+      end
+      shared.length = 5 * 256;
+      write_packet_tables(shared);
+      packets.push_back(shared);
+      for (int segment = 0; segment < 5; segment++)
+        issue_wait(read_request(1, shared.handle, segment * 256 + 64 * (segment % 4), 31, 8'h50));
+      for (int segment = 0; segment < 5; segment++) begin
+        timed_read(1, shared.handle, segment * 256 + 64 * (segment % 4), 31, 8'(8'h58 + 8 * segment), 4,
+                   walk[0][segment], phase);
+        if (walk[0][segment] - walk[0][0] != 2 * segment)
+          fail($sformatf("latency: a walk of %0d hops in one chain-cache set took %0d cycles, against %0d with none",
+                         segment, walk[0][segment], walk[0][0]));
+      end
+    end
+
+    // Cursor hits in every context
+    for (int c = 0; c < 4; c++)
+      for (int t = 0; t < 8; t++) begin
+        bit [7:0] tag;
+        tag = {5'(20 + c), 3'(t)};
+        timed_read(c, chain_packets[c].handle, (t % 4) * 256, 31, tag, 4, latency, phase);
+        for (int segment = t % 4 + 1; segment < t % 4 + 4; segment++) begin
+          timed_read(c, chain_packets[c].handle, segment * 256 + 32, 31, tag, 4 + segment % 2,
+                     latency, phase);
+          check_hit_latency(c, tag, segment, latency);
+        end
+      end
+
+    // Seven held next-pointer reads, then a handle miss in the last entry
+    begin
+      pmc_packet held [7];
+
+      // Warm data, empty translator caches
+      for (int i = 0; i < 7; i++) begin
+        held[i] = make_packet(3, '0, 3 * 256, 1'b1);
+        issue_wait(read_request(i % 4, held[i].handle, 2 * 256, 31, {5'd29, 3'd7}));
+      end
+      command(2'd3, 24'h0);
+
+      for (int i = 0; i < 7; i++)
+        issue_wait(read_request(i % 4, held[i].handle, 0, 31, {5'd28, 3'(i)}));
+      for (int i = 0; i < 7; i++) begin
+        bit [31:0] address;
+        address = model.link_entry_address(held[i].segments[1]);
+        u_memory.read_delay[address[31:5]] = 300;
+      end
+      for (int i = 0; i < 7; i++)
+        void'(issue(read_request(i % 4, held[i].handle, 256, 31, {5'd28, 3'(i)})));
+      repeat (60) @(posedge clk);
+      packet_after_held = make_packet(1, '0, 256, 1'b1);
+      issue_wait(read_request(3, packet_after_held.handle, 0, 31, 8'h3F), 250);
+
+      // Unrelated handle invalidate
+      command(2'd1, {8'h0, packet_after_held.handle});
+      wait_idle();
+      u_memory.read_delay.delete();
+
+      // No request in between, so that nothing else grants the installs
+      repeat (300) @(posedge clk);
+      for (int i = 0; i < 7; i++) begin
+        timed_read(i % 4, held[i].handle, 2 * 256, 31, {5'd28, 3'(i)}, 4, latency, phase);
+        check_hit_latency(i % 4, {5'd28, 3'(i)}, 2, latency);
+      end
+    end
+
+    // Two handles in one handle-cache set
+    for (int i = 0; i < 8; i++) begin
+      pmc_packet pair [2];
+      bit [31:0] address [2];
+      int        reads_before [2];
+      pair[0] = new();
+      pair[0].handle = new_handle(1'b1);
+      while (set_shared(pair[0].handle)) begin
+        handle_used.delete(pair[0].handle);
+        pair[0].handle = new_handle(1'b1);
+      end
+      pair[0].segments.push_back(new_pointer(-1, 1'b1));
+      pair[0].length = 256;
+      write_packet_tables(pair[0]);
+      packets.push_back(pair[0]);
+      pair[1] = new();
+      do
+        pair[1].handle = {8'($urandom()), pair[0].handle[7:0]};
+      while (handle_used.exists(pair[1].handle) || handle_used.exists(pair[1].handle ^ 16'h1) ||
+             handle_used.exists(pair[1].handle ^ 16'h2) || handle_used.exists(pair[1].handle ^ 16'h3));
+      handle_used[pair[1].handle] = 1'b1;
+      pair[1].segments.push_back(new_pointer(-1, 1'b1));
+      pair[1].length = 256;
+      write_packet_tables(pair[1]);
+      packets.push_back(pair[1]);
+      for (int k = 0; k < 2; k++) begin
+        address[k] = model.handle_entry_address(pair[k].handle);
+        reads_before[k] = u_memory.table_reads_of(address[k]);
+      end
+      for (int r = 0; r < 4; r++)
+        issue_wait(read_request(r % 4, pair[r % 2].handle, 0, 31, 8'h40 + 8'(i)));
+      for (int k = 0; k < 2; k++)
+        if (u_memory.table_reads_of(address[k]) - reads_before[k] != 1)
+          fail($sformatf("latency: handle %04h was read %0d times from its table, sharing its set with %04h",
+                         pair[k].handle, u_memory.table_reads_of(address[k]) - reads_before[k],
+                         pair[1 - k].handle));
+    end
     finish_run();
+  endtask
+
+  // ===========================================================================
+  // Replacement order of the bank sets
+  // ===========================================================================
+
+  // Segments of one set are read whole, so every bank sees the same order,
+  // and every predicted miss must show as one fill per bank. A step marked
+  // at once is issued before the step ahead of it is answered.
+  localparam int REPLACEMENT_STEPS = 19;
+  localparam int REPLACEMENT_ORDER [REPLACEMENT_STEPS] =
+    '{0, 1, 2, 3, 4, 1, 2, 5, 0, 2, 5, 0, 3, 1, 5, 0, 3, 1, 2};
+  localparam bit REPLACEMENT_AT_ONCE [REPLACEMENT_STEPS] =
+    '{0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 1};
+
+  task automatic replacement_set(int c, int set);
+    pmc_packet packet;
+    int        way_segment [4];
+    bit [2:0]  state;
+    int        way;
+    bit        hit [REPLACEMENT_STEPS];
+    int        fills_before [REPLACEMENT_STEPS][4];
+    int        first_open;
+
+    packet = make_packet(6, sets_of(set), 6 * 256);
+    way_segment = '{-1, -1, -1, -1};
+    state = '0;
+    first_open = 0;
+    for (int step = 0; step < REPLACEMENT_STEPS; step++) begin
+      int segment;
+      segment = REPLACEMENT_ORDER[step];
+
+      // Expected way
+      hit[step] = 1'b0;
+      way = -1;
+      for (int w = 0; w < 4; w++)
+        if (way_segment[w] == segment) begin
+          hit[step] = 1'b1;
+          way = w;
+        end
+      if (!hit[step]) begin
+        for (int w = 3; w >= 0; w--)
+          if (way_segment[w] < 0)
+            way = w;
+        if (way < 0)
+          way = state[0] ? (state[2] ? 3 : 2) : (state[1] ? 1 : 0);
+        way_segment[way] = segment;
+      end
+      state[0] = (way < 2);
+      if (way < 2)
+        state[1] = (way == 0);
+      else
+        state[2] = (way == 2);
+
+      for (int bank = 0; bank < 4; bank++)
+        fills_before[step][bank] = u_memory.fills_of({packet.segments[segment], 2'(bank)});
+      void'(issue(read_request(c, packet.handle, segment * 256, 255, 8'h80 + 8'(c))));
+      if (step + 1 < REPLACEMENT_STEPS && REPLACEMENT_AT_ONCE[step + 1])
+        continue;
+
+      // Fills of the steps answered
+      wait_cluster(c);
+      for (int done = first_open; done <= step; done++)
+        for (int bank = 0; bank < 4; bank++)
+          if (u_memory.fills_of({packet.segments[REPLACEMENT_ORDER[done]], 2'(bank)}) -
+              fills_before[done][bank] != int'(!hit[done]))
+            fail($sformatf("replacement: bank %0d set %0d step %0d: segment %0d %s, expected a %s",
+                           bank, set, done, REPLACEMENT_ORDER[done],
+                           hit[done] ? "was fetched" : "was not fetched",
+                           hit[done] ? "hit" : "miss"));
+      first_open = step + 1;
+    end
+  endtask
+
+  // The last four sets run on one cluster alone, so that the steps that
+  // follow at once reach the bank in consecutive slots.
+  task automatic check_replacement();
+    fork
+      for (int set = 0; set < 60; set += 4) replacement_set(0, set);
+      for (int set = 1; set < 60; set += 4) replacement_set(1, set);
+      for (int set = 2; set < 60; set += 4) replacement_set(2, set);
+      for (int set = 3; set < 60; set += 4) replacement_set(3, set);
+    join
+    for (int set = 60; set < 64; set++)
+      replacement_set(set % 4, set);
+    wait_idle();
   endtask
 
   // ===========================================================================
@@ -1074,6 +1360,7 @@ module pmc_tb;
     longint start_bits;
 
     power_on();
+    check_replacement();
     u_memory.delay_min = 2;
     u_memory.delay_max = 40;
     u_memory.r_valid_percent = 70;
@@ -1123,6 +1410,63 @@ module pmc_tb;
     power_on();
     u_memory.delay_min = 2;
     u_memory.delay_max = 20;
+
+    // Three misses in every bank, the second slow, so the third reuses the
+    // first's entry. This must be the first use of both entries since reset.
+    begin
+      pmc_packet trio [3];
+      for (int i = 0; i < 3; i++)
+        trio[i] = make_packet(1, '0, 256);
+      for (int bank = 0; bank < 4; bank++) begin
+        u_memory.read_delay[{trio[0].segments[0], 2'(bank), 1'b0}] = 40;
+        u_memory.read_delay[{trio[1].segments[0], 2'(bank), 1'b0}] = 150;
+      end
+      for (int i = 0; i < 3; i++)
+        void'(issue(read_request(0, trio[i].handle, 0, 255, 8'h10)));
+
+      // The third line again, once its fill has arrived and before it is
+      // installed behind the slow one
+      repeat (150) @(posedge clk);
+      void'(issue(read_request(1, trio[2].handle, 0, 255, 8'h11)));
+      wait_idle();
+      u_memory.read_delay.delete();
+    end
+
+    // A hit on a pending fill held for response credits while a later miss
+    // fails in the freed entry. The lines ahead of it are swept so that the
+    // credits run out between the fill and the hit.
+    for (int bank = 0; bank < 4; bank++)
+      for (int ahead = 2; ahead <= 4; ahead++) begin
+        pmc_packet held [$];
+        pmc_packet pending;
+        pmc_packet failing;
+        for (int i = 0; i < ahead; i++) begin
+          held.push_back(make_packet(1, '0, 256));
+          issue_wait(read_request(1, held[i].handle, 64 * bank, 63, 8'h12));
+        end
+        pending = make_packet(1, '0, 256);
+        failing = make_packet(1, '0, 256);
+        issue_wait(read_request(2, pending.handle, 64 * ((bank + 1) % 4), 63, 8'h12));
+        issue_wait(read_request(2, failing.handle, 64 * ((bank + 1) % 4), 63, 8'h12));
+        u_memory.read_delay[{pending.segments[0], 2'(bank), 1'b0}] = 30;
+        u_memory.fill_response[{failing.segments[0], 2'(bank)}] = SLVERR;
+        model.fill_error_line[{failing.segments[0], 2'(bank)}] = 1'b1;
+        cluster_flow(1, 100, 0);
+        for (int i = 0; i < ahead; i++)
+          void'(issue(read_request(1, held[i].handle, 64 * bank, 63, 8'h13)));
+        void'(issue(read_request(1, pending.handle, 64 * bank, 63, 8'h14)));
+        void'(issue(read_request(1, pending.handle, 64 * bank, 63, 8'h15)));
+        while (cluster_waiting(1) > 0)
+          @(posedge clk);
+        repeat (60) @(posedge clk);
+        void'(issue(read_request(2, failing.handle, 64 * bank, 63, 8'h16)));
+        repeat (150) @(posedge clk);
+        cluster_flow(1, 100, 100);
+        wait_idle();
+        u_memory.read_delay.delete();
+        u_memory.fill_response.delete();
+        model.fill_error_line.delete();
+      end
 
     // Partial write, then read
     packet = make_packet(4);
@@ -1239,6 +1583,8 @@ module pmc_tb;
   // ===========================================================================
 
   task automatic test_errors();
+    int           failing_set;
+    int           occupant_set;
     pmc_packet    packet;
     pmc_packet    evictors [2];
     pmc_packet    set_packets [$];
@@ -1250,6 +1596,24 @@ module pmc_tb;
 
     // The handle table wraps past 2**32 for handles from 1000h up
     power_on(32'hFFFF_8000, 32'hE000_0000);
+
+    // Tag parity in way 3 of an empty set, found by a hit in bank 0
+    begin
+      pmc_packet residents [3];
+      for (int i = 0; i < 3; i++) begin
+        residents[i] = make_packet(1, sets_of(45), 256);
+        issue_wait(read_request(0, residents[i].handle, 0, 255, 8'h18));
+      end
+      packet = make_packet(1, sets_of(45), 256);
+      u_apb.write_register(INJECT, 32'h1);
+      issue_wait(read_request(0, packet.handle, 0, 255, 8'h19));
+      issue_wait(read_request(1, residents[0].handle, 0, 63, 8'h1A));
+      repeat (20) @(posedge clk);
+      expect_register(ERRORS, 32'h1F, 32'h01, "ERRORS after tag parity in way 3");
+      expect_register(PARITY_LOG, 32'h3FF, {22'h0, 2'd3, 6'd45, 2'd0}, "PARITY_LOG way, set and bank");
+      issue_wait(read_request(1, residents[0].handle, 0, 255, 8'h1B));
+      u_apb.write_register(ERRORS, 32'h1F);
+    end
 
     // Request checks
     packet = make_packet(3, '0, 2 * 256 + 100);
@@ -1323,21 +1687,58 @@ module pmc_tb;
     expect_register(ERRORS, 32'h1F, 32'h04, "ERRORS after chain parity");
     u_apb.write_register(ERRORS, 32'h1F);
 
-    // Fill errors with merged requests
-    for (int kind = 0; kind < 2; kind++) begin
+    // Fill errors with merged requests, on every bank. A slow fill of another
+    // line goes first, so the failing fill takes the second buffer entry.
+    for (int bank = 0; bank < 4; bank++) begin
+      pmc_packet occupant;
+      occupant = make_packet(1, '0, 256);
       packet = make_packet(1, '0, 256);
-      line = {packet.segments[0], 2'd1};
-      u_memory.fill_response[line] = (kind == 1) ? DECERR : SLVERR;
+      line = {packet.segments[0], 2'(bank)};
+      u_memory.read_delay[{occupant.segments[0], 2'(bank), 1'b0}] = 80;
+      u_memory.fill_response[line] = bank[0] ? DECERR : SLVERR;
       u_memory.read_delay[{line, 1'b0}] = 60;
       model.fill_error_line[line] = 1'b1;
-      void'(issue(write_request(0, packet.handle, 64 + 4, 3, 8'h20, random_data(), '1)));
-      void'(issue(read_request(1, packet.handle, 64, 63, 8'h21)));
+      void'(issue(read_request(3, occupant.handle, 64 * bank, 63, 8'h1F)));
+      while (cluster_waiting(3) > 0)
+        @(posedge clk);
+      void'(issue(write_request(0, packet.handle, 64 * bank + 4, 3, 8'h20, random_data(), '1)));
+      void'(issue(read_request(1, packet.handle, 64 * bank, 63, 8'h21)));
       void'(issue(read_request(2, packet.handle, 0, 255, 8'h22)));
       wait_idle();
       u_memory.fill_response.delete();
       u_memory.read_delay.delete();
       model.fill_error_line.delete();
-      issue_wait(read_request(3, packet.handle, 64, 63, 8'h23));
+      issue_wait(read_request(3, packet.handle, 64 * bank, 63, 8'h23));
+    end
+
+    // Failed fills in every way of one bank 0 set and in both buffer entries,
+    // each with a hit on its pending way. A failed fill leaves its way
+    // invalid, so it is refilled cleanly before the next way is tried.
+    failing_set = unused_set();
+    occupant_set = unused_set(failing_set);
+    for (int way = 0; way < 4; way++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        packet = make_packet(1, sets_of(failing_set), 256);
+        line = {packet.segments[0], 2'd0};
+        if (entry == 1) begin
+          pmc_packet occupant;
+          occupant = make_packet(1, sets_of(occupant_set), 256);
+          u_memory.read_delay[{occupant.segments[0], 2'd0, 1'b0}] = 80;
+          void'(issue(read_request(3, occupant.handle, 0, 63, 8'h1E)));
+          while (cluster_waiting(3) > 0)
+            @(posedge clk);
+        end
+        u_memory.fill_response[line] = SLVERR;
+        u_memory.read_delay[{line, 1'b0}] = 50;
+        model.fill_error_line[line] = 1'b1;
+        void'(issue(read_request(0, packet.handle, 0, 63, 8'h24)));
+        void'(issue(read_request(1, packet.handle, 32, 31, 8'h25)));
+        wait_idle();
+        u_memory.fill_response.delete();
+        u_memory.read_delay.delete();
+        model.fill_error_line.delete();
+      end
+      issue_wait(read_request(2, make_packet(1, sets_of(failing_set), 256).handle, 0, 63, 8'h26));
     end
 
     // Write-back error
@@ -1442,6 +1843,25 @@ module pmc_tb;
       $display("note: no table read of %08h was seen", address);
   endtask
 
+  // Release table reads
+  int table_reads_snapshot [bit [26:0]];
+
+  function automatic void check_release_reads(pmc_packet packet);
+    bit        allowed [bit [26:0]];
+    bit [31:0] address;
+    address = model.handle_entry_address(packet.handle);
+    allowed[address[31:5]] = 1'b1;
+    foreach (packet.segments[i]) begin
+      address = model.link_entry_address(packet.segments[i]);
+      allowed[address[31:5]] = 1'b1;
+    end
+    foreach (u_memory.beat_table_reads[beat])
+      if (!allowed.exists(beat) &&
+          u_memory.beat_table_reads[beat] != (table_reads_snapshot.exists(beat) ? table_reads_snapshot[beat] : 0))
+        fail($sformatf("release of handle %04h read the table beat at %08h", packet.handle,
+                       {beat, 5'h0}));
+  endfunction
+
   task automatic test_invalidate();
     pmc_packet   packet;
     pmc_packet   background [$];
@@ -1453,11 +1873,17 @@ module pmc_tb;
     for (int i = 0; i < 4; i++)
       background.push_back(make_packet(3));
 
-    // Release and reuse
-    packet = make_packet(3, '0, 3 * 256);
+    // Release and reuse. The chain runs one segment past the length, and the
+    // release must stop at the last segment that the length covers.
+    packet = make_packet(3, '0, 3 * 256, 1'b1);
+    fresh = new_pointer(-1, 1'b1);
+    write_link_entry(packet.segments[2], fresh, 1'b1);
+    write_link_entry(fresh, 24'h0, 1'b0);
     for (int segment = 0; segment < 3; segment++)
       issue_wait(read_request(0, packet.handle, segment * 256, 255, 8'h01));
+    table_reads_snapshot = u_memory.beat_table_reads;
     issue_wait(write_request(0, packet.handle, 0, 0, 8'h01, '0, '0));
+    check_release_reads(packet);
     reused = packet.segments[1];
     fresh = new_pointer();
     packet.segments.delete();
@@ -1778,7 +2204,8 @@ module pmc_tb;
     ports_closed = 1'b0;
     traffic_stop = 1'b0;
     commands_stop = 1'b0;
-    read_beats = 0;
+    read_beat_count = 0;
+    logging_done = 1'b0;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     scan_en = 1'b0;

@@ -115,6 +115,8 @@ module pmc_tb_axi (
   logic [288:0] w_held_fields;
 
   longint      write_backs_by_bank [4];
+  int          line_fills [bit [25:0]];
+  int          beat_table_reads [bit [26:0]];
 
   bit          trace;
 
@@ -137,6 +139,14 @@ module pmc_tb_axi (
       if (reads[i].address[31:5] == address[31:5])
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic int fills_of(bit [25:0] line);
+    return line_fills.exists(line) ? line_fills[line] : 0;
+  endfunction
+
+  function automatic int table_reads_of(logic [31:0] address);
+    return beat_table_reads.exists(address[31:5]) ? beat_table_reads[address[31:5]] : 0;
   endfunction
 
   function automatic void violation(string message);
@@ -233,8 +243,10 @@ module pmc_tb_axi (
           if (fill_outstanding.exists(line_of(pm_araddr)))
             violation($sformatf("second fill of line %08h while the first is outstanding", pm_araddr));
           fill_outstanding[line_of(pm_araddr)] = 1'b1;
+          line_fills[line_of(pm_araddr)] = fills_of(line_of(pm_araddr)) + 1;
         end else if (pm_arlen == 8'd0) begin
           table_reads++;
+          beat_table_reads[pm_araddr[31:5]] = table_reads_of(pm_araddr) + 1;
           if (pm_arid[5:3] != 3'd4 || pm_araddr[4:0] != '0)
             violation($sformatf("table read ID %02h address %08h", pm_arid, pm_araddr));
           if (!in_table(pm_araddr, handle_base, 33'h8_0000) &&
