@@ -344,6 +344,13 @@ one way's tag, valid, dirty and parity bits for the 64 sets. Each
 address ``{set, way}``. A beat is read from two data macros in one cycle, and a
 line in two cycles. Replacement is tree pseudo-LRU with 3 bits per set in flops.
 
+A miss takes the lowest-numbered invalid way of its set. When all four ways
+are valid it takes the way that the pseudo-LRU bits point to. Bit 0 chooses
+between ways 0 and 1 (0) and ways 2 and 3 (1), bit 1 between way 0 (0) and
+way 1 (1), and bit 2 between way 2 (0) and way 3 (1). Every hit and every
+fill updates the bits on the path of the way used so that they point away
+from it.
+
 6.2 Lookup and delivery
 -----------------------
 

@@ -347,43 +347,42 @@ below. Each level's mutants are placed in its own instance (``u_bank0`` and
 Level            All             Control         Bars
 ===============  ==============  ==============  ==================
 ``pmc_bank``     26 of 30        19 of 20        26 and 14
-``pmc_xlate``    27 of 30        14 of 20        26 and 14
+``pmc_xlate``    28 of 30        14 of 20        26 and 14
 ``pmc_top``      27 of 30        16 of 20        26 and 14
 ===============  ==============  ==============  ==================
 
-The survivors are listed below. Those marked as no change at the pins were
-examined by hand and found to change no output. The others need a timing
-that the runs do not reach.
+The survivors are listed below. Those said to change no output were examined
+by hand. The others need a timing that the runs do not reach, or have not been
+analysed yet.
 
 ===========  =========================================================  ======================================================
 Level        Mutant                                                     Reason
 ===========  =========================================================  ======================================================
-bank         clock of the pseudo-LRU bits of set 31 inverted            no change at the pins: the inputs are stable over the
-                                                                        cycle, so the bits hold the same value at every rising
-                                                                        edge
-bank, top    ``fill_first`` or ``fill_done`` set on an entry's release  no change at the pins: the next allocation clears it
-                                                                        before a beat can arrive
-bank, top    reset value of the pseudo-LRU bits of one set, or their    no change at the pins: invalid ways are taken first, so
-             clock gate closed in reset                                 every bit is written by a fill before a choice reads it
-bank         valid bit of way 0 or 1 read for a victim in way 2 or 3    no change at the pins: a dirty victim in way 2 or 3 is
-                                                                        taken only when ways 0 and 1 are valid
-bank         fast path without its not-yet-looked-up term               no change at the pins: each operation is looked up
-                                                                        once, so the head under compare is never one already
-                                                                        looked up
-xlate        cursor 21 loads its next pointer on a translation write    no change at the pins: the same write clears the
-                                                                        cursor's known bit, so that pointer is never used
-xlate        completion pick ignores the engine's own entry             the pick is checked again when used, so only a cycle
-                                                                        is lost
-xlate        chain read register loaded in every cycle                  no change at the pins: the register is compared only
-                                                                        in the cycle after a chain read
+bank         clock of the pseudo-LRU bits of set 31 inverted            changes no output, because the inputs of those bits
+                                                                        are stable over the cycle
+bank, top    ``fill_first`` or ``fill_done`` set on an entry's release  changes no output, because the next allocation clears
+                                                                        the flag before a beat can arrive
+bank, top    reset value of the pseudo-LRU bits of one set, or their    changes no output, because invalid ways are taken
+             clock gate closed in reset                                 first and every bit is written by a fill before a
+                                                                        choice reads it
+bank         valid bit of way 0 or 1 read for a victim in way 2 or 3    changes no output, because a dirty victim in way 2 or
+                                                                        3 is taken only when ways 0 and 1 are valid
+bank         fast path without its not-yet-looked-up term               changes no output, because each operation is looked
+                                                                        up once
+xlate        cursor 21 loads its next pointer on a translation write    changes no output, because the same write clears the
+                                                                        cursor's known bit
+xlate        completion pick ignores the engine's own entry             the pick is checked again when it is used, so at most
+                                                                        a cycle is lost
+xlate        chain read register loaded in every cycle                  changes no output, because the register is compared
+                                                                        only in the cycle after a chain read
 xlate        read entry 7 never freed on completion                     entry 7 completes on that path only when the engine
                                                                         stops waiting for its own read in it
 xlate, top   prefetch hit taken while a command is pending              needs a prefetch compare in the cycle of a command
 xlate        link invalidate drops read entry 4 whatever its link       needs five reads open during a link invalidate
 xlate        query of pending reads matches one entry whatever its key  not analysed
 xlate        ``walk_read_link`` set outside the handle compare state    not analysed
-top          bank 2 write half loaded on every write                    no change at the pins: a bank reads its write data only
-                                                                        in the cycles of its own write
+top          bank 2 write half loaded on every write                    changes no output, because a bank reads its write data
+                                                                        only in the cycles of its own write
 top          hit dependency kept on the entry released in its cycle     needs a hit looked up in the cycle its fill is
                                                                         installed
 top          one row of the issue reservation table inverted            not analysed
