@@ -1,10 +1,10 @@
 .. ============================================================================
-.. R15_response_credits.rst : workload throughput and the response credits
+.. R_credits_workload.rst : workload throughput and the response credits
 .. ============================================================================
 
-===============================
-R15 Response Credits
-===============================
+=========================================
+Response Credits and the Workload Figure
+=========================================
 
 1 Result
 ========
