@@ -8,8 +8,10 @@ THREADS ?= 8
 # Synthesis
 RUN_SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# Place and route, one stage script a call
-RUN_PNR   = THREADS=$(THREADS) laypnr -exit
+# Place and route, one stage script a call, with hooks for the router's own
+# commands
+PNR_HOOKS := tools/laypnr_hooks.tcl
+RUN_PNR   = THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) laypnr -exit
 
 # Equivalence, a job per level
 RUN_EQUIV = $(MAKE) -f tools/eqcheck.mk

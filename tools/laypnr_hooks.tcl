@@ -1,0 +1,18 @@
+# =============================================================================
+# laypnr_hooks.tcl : laypnr's own commands for the layout stages
+# =============================================================================
+
+# Bounds the skew that the tree builder would otherwise spend on timing
+proc clock_tree_options {} {
+  return [list -max_skew $::clock_max_skew]
+}
+
+proc repair_on_routes {out_dir} {
+  repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin \
+                       -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+                       -route_args [list -output_drc $out_dir/route_drc.rpt]
+}
+
+proc check_route_wiring {out_dir} {
+  check_wiring > $out_dir/wiring.txt
+}
