@@ -12,6 +12,7 @@ SHELL := /bin/bash
 
 include flow/asap7.mk
 include tools/tools.mk
+include tools/checks.mk
 
 LEVELS     := pmc_bank pmc_xlate pmc_top
 PARTITIONS := pmc_bank pmc_xlate
@@ -52,10 +53,16 @@ stage_env = LEVEL=$(1) OUT_DIR=build/$(1)/$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
             TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
             MACRO_LEFS="$(call macro_lefs,$(1)) $(PARTITION_LEFS_$(1))" \
             MACRO_LIBS="$(call macro_libs,$(1)) $(PARTITION_LIBS_$(1))" \
+            FAST_MACRO_LIBS="$(call macro_libs,$(1)) $(PARTITION_FAST_LIBS_$(1))" \
             DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 PARTITION_LEFS_pmc_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef)
 PARTITION_LIBS_pmc_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p)_ss.lib)
+PARTITION_FAST_LIBS_pmc_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p)_ff.lib)
+PARTITION_GDS_pmc_top  := $(foreach p,$(PARTITIONS),build/$(p)/final/$(p).gds)
+
+# Cell layouts for the GDS merge
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 # ---------------------------------------------------------------------------
 # Stages of one level
@@ -68,7 +75,12 @@ KEY_floorplan_$(1) := $$(call chain_key,$$(KEY_synth_$(1)),\
                     flow/floorplan.tcl flow/$(1).tcl flow/$(1).macros.tcl flow/$(1).pins.tcl \
                     flow/pdn_$(GRID_$(1)).tcl flow/scan_swap.tcl $$(FLOW_COMMON))
 KEY_place_$(1) := $$(call chain_key,$$(KEY_floorplan_$(1)),flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $$(FLOW_COMMON))
-KEY_abstract_$(1) := $$(call chain_key,$$(KEY_place_$(1)),flow/abstract.tcl $$(call sdc_files,$(1)) $$(FLOW_COMMON))
+POST_PLACE := flow/corners.tcl flow/report.tcl flow/$(1).tcl $$(PNR_HOOKS) $$(call sdc_files,$(1)) $$(FLOW_COMMON)
+KEY_cts_$(1) := $$(call chain_key,$$(KEY_place_$(1)),flow/cts.tcl $$(POST_PLACE))
+KEY_groute_$(1) := $$(call chain_key,$$(KEY_cts_$(1)),flow/groute.tcl $$(POST_PLACE))
+KEY_route_$(1) := $$(call chain_key,$$(KEY_groute_$(1)),flow/route.tcl $$(POST_PLACE))
+KEY_final_$(1) := $$(call chain_key,$$(KEY_route_$(1)),flow/final.tcl flow/merge_gds.py $$(POST_PLACE))
+KEY_abstract_$(1) := $$(call chain_key,$$(KEY_final_$(1)),flow/abstract.tcl $$(call sdc_files,$(1)) $$(FLOW_COMMON))
 
 $$(call stamp,$(1),synth): | $(foreach p,$(BLACKBOXES_$(1)),$$(call stamp,$(p),abstract))
 	rm -rf build/$(1)/synth && mkdir -p build/$(1)/synth
@@ -89,12 +101,43 @@ $$(call stamp,$(1),place): | $$(call stamp,$(1),floorplan)
 	  $$(RUN_PNR) flow/place.tcl 2>&1 | tee build/$(1)/place/place.log
 	touch $$@
 
-$$(call stamp,$(1),abstract): | $$(call stamp,$(1),place)
+$$(call stamp,$(1),cts): | $$(call stamp,$(1),place)
+	rm -rf build/$(1)/cts && mkdir -p build/$(1)/cts
+	$$(call stage_env,$(1),cts) DB=build/$(1)/place/$(1).odb SDC=constraints/$(1).func.sdc \
+	  $$(RUN_PNR) flow/cts.tcl 2>&1 | tee build/$(1)/cts/cts.log
+	touch $$@
+
+$$(call stamp,$(1),groute): | $$(call stamp,$(1),cts)
+	rm -rf build/$(1)/groute && mkdir -p build/$(1)/groute
+	$$(call stage_env,$(1),groute) DB=build/$(1)/cts/$(1).odb SDC=constraints/$(1).func.sdc \
+	  $$(RUN_PNR) flow/groute.tcl 2>&1 | tee build/$(1)/groute/groute.log
+	touch $$@
+
+$$(call stamp,$(1),route): | $$(call stamp,$(1),groute)
+	rm -rf build/$(1)/route && mkdir -p build/$(1)/route
+	$$(call stage_env,$(1),route) DB=build/$(1)/groute/$(1).odb SDC=constraints/$(1).func.sdc \
+	  $$(RUN_PNR) flow/route.tcl 2>&1 | tee build/$(1)/route/route.log
+	touch $$@
+
+$$(call stamp,$(1),final): | $$(call stamp,$(1),route)
+	rm -rf build/$(1)/final && mkdir -p build/$(1)/final
+	$$(call stage_env,$(1),final) DB=build/$(1)/route/$(1).odb SDC=constraints/$(1).func.sdc \
+	  $$(RUN_PNR) flow/final.tcl 2>&1 | tee build/$(1)/final/final.log
+	klayout -zz -r flow/merge_gds.py -rd top=$(1) -rd def_file=build/$(1)/final/$(1).def \
+	  -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(1)) $$(PARTITION_LEFS_$(1))" \
+	  -rd cells="$$(CELL_GDS) $$(PARTITION_GDS_$(1))" -rd blackboxes='fakeram.*' \
+	  -rd gds=build/$(1)/final/$(1).gds 2>&1 | tee build/$(1)/final/merge_gds.log
+	touch $$@
+
+# Views from the final layout, one corner a session. Their constraints leave
+# out the drivers and the case analysis on scan_en, so that the scan paths
+# keep their arcs for the top's shift mode.
+$$(call stamp,$(1),abstract): | $$(call stamp,$(1),final)
 	rm -rf build/$(1)/abstract && mkdir -p build/$(1)/abstract
-	grep -v 'drivers.sdc' constraints/$(1).func.sdc > build/$(1)/abstract/$(1).views.sdc
+	grep -v -e 'drivers.sdc' -e 'set_case_analysis' constraints/$(1).func.sdc > build/$(1)/abstract/$(1).views.sdc
 	for corner in ss tt ff; do \
-	  $$(call stage_env,$(1),abstract) CORNER=$$$$corner DB=build/$(1)/place/$(1).odb \
-	    SDC=build/$(1)/abstract/$(1).views.sdc $$(RUN_PNR) flow/abstract.tcl \
+	  $$(call stage_env,$(1),abstract) CORNER=$$$$corner DB=build/$(1)/final/$(1).odb \
+	    SPEF=build/$(1)/final/$(1).spef SDC=build/$(1)/abstract/$(1).views.sdc $$(RUN_PNR) flow/abstract.tcl \
 	    2>&1 | tee build/$(1)/abstract/abstract_$$$$corner.log || exit 1; \
 	done
 	touch $$@
@@ -102,17 +145,22 @@ $$(call stamp,$(1),abstract): | $$(call stamp,$(1),place)
 synth-$(1):     $$(call stamp,$(1),synth)
 floorplan-$(1): $$(call stamp,$(1),floorplan)
 place-$(1):     $$(call stamp,$(1),place)
+cts-$(1):       $$(call stamp,$(1),cts)
+groute-$(1):    $$(call stamp,$(1),groute)
+route-$(1):     $$(call stamp,$(1),route)
+final-$(1):     $$(call stamp,$(1),final)
 abstract-$(1):  $$(call stamp,$(1),abstract)
 
-picture-$(1): $$(call stamp,$(1),place)
-	$$(call stage_env,$(1),place) DEF=build/$(1)/place/$(1).def PNG=build/$(1)/place/$(1).png RESOLUTION=0.2 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/$(1)/place/picture.log 2>&1
+picture-$(1): $$(call stamp,$(1),final)
+	$$(call stage_env,$(1),final) DEF=build/$(1)/final/$(1).def PNG=build/$(1)/final/$(1).png RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/$(1)/final/picture.log 2>&1
 
 check-floorplan-$(1): $$(call stamp,$(1),place)
 	@$$(call stage_env,$(1),check) DB=build/$(1)/place/$(1).odb \
 	  $$(RUN_PNR) scripts/check_floorplan.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) abstract-$(1) \
+        check-floorplan-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

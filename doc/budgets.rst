@@ -95,7 +95,52 @@ edge, or twice the height where that is wider. The translator is aligned to
 the banks' north edge, where its request and result pins meet the arbiter and
 the issue stage.
 
-3 Results
+3 Clock Tree and Routing
+========================
+
+3.1 Insertion
+-------------
+
+A partition keeps at most 250 ps of insertion from its clock pin to any flop
+or memory clock pin. The tree is built from SLVT buffers (BUFx8 to BUFx16f)
+in clusters of 32 sinks under a skew bound of 20 ps. A memory clock pin loads
+about 25 fF, as much as 50 flop clock pins, so each memory is driven by a
+BUFx12f of its own, fed from the net above the nearest ungated leaf buffer.
+Its arrival then lies within 15 ps of the flops' mean.
+
+3.2 Repair margins
+------------------
+
+Setup is repaired to 20 ps of slack after the tree and at global route, since
+routing took 5 to 12 ps from the worst paths. Hold is repaired to 5 ps at FF.
+After detailed routing, repair on extracted wires aims at 5 ps of setup and
+2 ps of hold. Input paths need hold buffers, because a port's delay counts
+from the mean arrival of a flop that the early and late derates move apart
+from the capturing flop.
+
+3.3 Pins and macros
+-------------------
+
+Pins are placed after the power grid. A pin within 0.25 um of the end of a
+vertical strap at the north or south edge breaks the end-of-line keep-out,
+and one within 1 um of a macro that meets the edge breaks the spacing to its
+obstruction. Both stretches are left free. Stacked macros stand two rows
+(0.54 um) apart, because pins next to an abutment cannot be reached.
+
+3.4 Results
+-----------
+
+The routed partitions are listed below, as extracted by the flow at SS and
+FF. Flops and memories give the insertion at SS.
+
+=============  =========  ========  =============  =============  ======
+Partition      Setup, SS  Hold, FF  Flops, SS      Memories, SS   Cells
+=============  =========  ========  =============  =============  ======
+``pmc_bank``   +4.3 ps    +8.1 ps   202 to 222 ps  208 to 221 ps  24,775
+``pmc_xlate``  +1.4 ps    +10.3 ps  210 to 223 ps  220 to 223 ps  22,922
+=============  =========  ========  =============  =============  ======
+
+4 Results
 =========
 
 The outlines and placed utilization of the last runs are given below. The

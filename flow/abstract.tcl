@@ -14,10 +14,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 set libs [dict get [dict create ss $::env(SLOW_LIBS) tt $::env(TYP_LIBS) ff $::env(FAST_LIBS)] $corner]
 foreach lib [concat $libs $::env(MACRO_LIBS)] { read_liberty $lib }
 
+# The views carry the routed tree, so the port budgets count from its mean
+# arrival.
 read_db $::env(DB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 if {$corner eq "ss"} { write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef }
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib

@@ -19,10 +19,12 @@ if {[llength $data_macros] != 4 || [llength $tag_macros] != 4} {
 # Data macros
 # Quarters 0 and 2 feed rsp_data[127:0] and stand in the west column, 1 and 3
 # in the east column. Their pins are all on one M4 edge, so the west column is
-# mirrored to face the central datapath.
+# mirrored to face the central datapath. The upper macro stands two rows
+# clear of the lower one, because pins next to the abutment cannot be reached
+# within the spacing to the other macro.
 foreach name $data_macros quarter {0 1 2 3} {
   set east [expr {$quarter % 2}]
-  set y    [expr {$quarter < 2 ? $data_height : 0.0}]
+  set y    [expr {$quarter < 2 ? $data_height + $stack_gap : 0.0}]
   if {$east} {
     place_macro -macro_name $name -location [list [expr {$core_width - $data_width}] $y] -orientation R0
   } else {

@@ -26,6 +26,7 @@ set_io_pin_constraint -region left:$strip-$core_height  -pin_names [get_ports {s
 set_io_pin_constraint -region right:$strip-$core_height -pin_names [get_ports {scan_out*}]
 
 # Clock at the centre of the south edge
-place_pin -pin_name clk -layer M5 -location [list $half 0.0] -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list [free_edge_position bottom $half] 0.0] -force_to_die_boundary
 
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 1.0
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 1.0 \
+           {*}$edge_exclusions

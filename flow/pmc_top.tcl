@@ -65,5 +65,19 @@ set sync_first_stage   *stage1*
 set place_density      0.55
 set wns_goal           -45
 
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# The tree is balanced against the insertion that the partitions' views give
+# at their clock pins, which keeps the top's flops level with theirs.
+set clock_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_cluster      32
+set clock_max_skew     30
+set setup_margin       20
+set hold_margin        5
+set route_setup_margin 5
+set route_hold_margin  2
+
 # Power grid
 set grid_style top

@@ -19,10 +19,12 @@ if {[llength $chain] != 4 || [llength $handle] != 2} {
 # Chain macros
 # Ways 0 and 2 stand in the west column, 1 and 3 in the east, stacked from
 # the south edge, so the hop logic between them reaches all four address
-# pins. The west column is mirrored to face the centre.
+# pins. The west column is mirrored to face the centre. The upper macro
+# stands two rows clear of the lower one, because pins next to the abutment
+# cannot be reached within the spacing to the other macro.
 set east_x [expr {$core_width - $sram_width}]
 foreach name $chain way {0 1 2 3} {
-  set y [expr {$way < 2 ? 0.0 : $sram_height}]
+  set y [expr {$way < 2 ? 0.0 : $sram_height + $stack_gap}]
   if {$way % 2} {
     place_macro -macro_name $name -location [list $east_x $y] -orientation R0
   } else {

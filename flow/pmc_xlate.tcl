@@ -12,6 +12,7 @@ set target_util        0.54
 set scan_growth        0.0729
 set repair_growth      0.08
 set macro_halo         2.0
+set stack_gap          0.54
 set port_strip         8.0
 
 # Layers
@@ -47,6 +48,21 @@ set sync_first_stage   *stage1*
 # ---------------------------------------------------------------------------
 set place_density      0.62
 set wns_goal           -45
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# SLVT buffers in large clusters keep the insertion inside the partition's
+# 250 ps.
+set clock_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_cluster      32
+set memory_clock_cell  BUFx12f_ASAP7_75t_SL
+set clock_max_skew     20
+set setup_margin       20
+set hold_margin        5
+set route_setup_margin 5
+set route_hold_margin  2
 
 # ---------------------------------------------------------------------------
 # Macro sizes and their halos

@@ -40,6 +40,10 @@ foreach flops [dict values $domains] {
 }
 set seconds [lmap second [dict values $partners] { $second getName }]
 
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_out_gate   [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
 set band [expr {round(2.16 * $dbu)}]
 set chain_index [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
 set report [open $out_dir/scan_chains.txt w]
@@ -95,7 +99,24 @@ foreach {domain count} $scan_groups {
         odb::dbNet_destroy $tied
       }
     }
-    $scan_out connect $net
+    # The chain leaves through an AND with scan_en, so that scan_out stays low
+    # in functional mode as the RTL ties it, and then through a buffer. Port
+    # buffering passes over an output that is constant in functional mode.
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain_index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain_index"]
+    [$buffer findITerm A] connect $gated
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$chain_index"]
+    [$buffer findITerm Y] connect $buffered
+    $scan_out connect $buffered
+    foreach inst [list $gate $buffer] {
+      $inst setLocation {*}[[lindex $ordered end] getLocation]
+      $inst setPlacementStatus PLACED
+    }
+    $buffer setDoNotTouch 1
 
     puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain_index $domain \
                     [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
@@ -103,5 +124,6 @@ foreach {domain count} $scan_groups {
   }
 }
 close $report
+global_connect
 
 puts "scan stitch: $chain_index chains"

@@ -13,3 +13,10 @@ R11,pmc_top,placed,-26.8,-77.0,-9.0,0,n/a,8788.7,49789,29699,8.3,
 R12,pmc_bank,placed,36.1,0,2.5,0,n/a,4958.7,23795,21535,6.6,
 R13,pmc_xlate,placed,36.2,0,-4.6,0,n/a,3344.3,21252,19684,10.5,
 R14,pmc_top,placed,5.4,0,-9.0,1,n/a,8804.5,50739,30865,8.4,
+R15,pmc_bank,routed,4.3,0,8.1,0,0,4229.0,24775,15783,10.2,R15_partitions_routed.rst
+R15,pmc_xlate,routed,1.4,0,10.3,0,0,3606.6,22922,18573,14.6,R15_partitions_routed.rst
+R16,pmc_xlate,signoff,1.8,0,2.0,0,0,3612.1,23125,18573,n/r,R16_xlate_first_signoff.rst
+R17,pmc_bank,signoff,7.0,0,8.3,0,n/r,n/r,24196,15783,n/r,R17_bank_first_signoff.rst
+R19,pmc_top,cts,-76.3,-1765.3,-31.4,3,n/a,10560.6,67462,31680,9.3,R19_top_clock_tree.rst
+R18,pmc_bank,signoff,-2.3,-2.5,8.1,0,n/r,4229.0,24775,15783,10.2,R18_partitions_signoff.rst
+R18,pmc_xlate,signoff,6.6,0,9.2,0,n/r,3606.6,22922,18573,14.6,R18_partitions_signoff.rst

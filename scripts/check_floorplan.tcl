@@ -128,13 +128,14 @@ set first_chain [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
 for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  # Walk back through the buffers that repair put on the port
+  # Walk back through the buffers that repair put on the port and the gate
+  # that holds scan_out low in functional mode
   set net [$scan_out getNet]
   set driver ""
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    if {$driver eq "" || ![regexp {^(BUF|INV|AND2)} [[$driver getMaster] getName]]} break
     set net [[$driver findITerm A] getNet]
   }
   if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {

@@ -41,6 +41,21 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the floorplan and placement scripts"
 
+# Inputs the translator does not read
+[[allow]]
+what   = "unread_input"
+names  = ["ctl_enable", "req_write", "ctl_handle_base[0]", "ctl_handle_base[1]", "ctl_handle_base[2]",
+          "ctl_link_base[0]", "ctl_link_base[1]"]
+reason = "the RTL collects them in unused_inputs: table reads run on whatever ENABLE says, the base bits below the table alignment are dropped, and a translation does not depend on the access direction"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mem_r_data[56]", "mem_r_data[57]", "mem_r_data[58]", "mem_r_data[59]", "mem_r_data[60]", "mem_r_data[61]", "mem_r_data[62]",
+          "mem_r_data[120]", "mem_r_data[121]", "mem_r_data[122]", "mem_r_data[123]", "mem_r_data[124]", "mem_r_data[125]", "mem_r_data[126]",
+          "mem_r_data[184]", "mem_r_data[185]", "mem_r_data[186]", "mem_r_data[187]", "mem_r_data[188]", "mem_r_data[189]", "mem_r_data[190]",
+          "mem_r_data[248]", "mem_r_data[249]", "mem_r_data[250]", "mem_r_data[251]", "mem_r_data[252]", "mem_r_data[253]", "mem_r_data[254]"]
+reason = "bits 56 to 62 of each 64-bit word of a table read are unused in both the handle and the link entry formats (unused_entry_bits in the RTL)"
+
 # Port budgets: the partition keeps 250 ps of each boundary cycle
 [[timing.port]]
 name      = "scan_*"

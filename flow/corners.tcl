@@ -1,0 +1,26 @@
+# =============================================================================
+# corners.tcl : slow and fast libraries for the stages after placement
+# =============================================================================
+
+set level    $::env(LEVEL)
+set out_dir  $::env(OUT_DIR)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+
+# Setup is repaired at SS and hold at FF in the same session. The memories
+# have one view, which serves both corners.
+define_corners ss ff
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner ss $lib }
+foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] { read_liberty -corner ff $lib }
+
+set platform_dir $::env(PLATFORM_DIR)
+
+# Steps where the router's own commands do better. The router's include names
+# a file of hooks that redefines these.
+proc clock_tree_options {} { return {} }
+proc repair_on_routes {out_dir} {}
+proc check_route_wiring {out_dir} {}
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
