@@ -20,3 +20,5 @@ R17,pmc_bank,signoff,7.0,0,8.3,0,n/r,n/r,24196,15783,n/r,R17_bank_first_signoff.
 R19,pmc_top,cts,-76.3,-1765.3,-31.4,3,n/a,10560.6,67462,31680,9.3,R19_top_clock_tree.rst
 R18,pmc_bank,signoff,-2.3,-2.5,8.1,0,n/r,4229.0,24775,15783,10.2,R18_partitions_signoff.rst
 R18,pmc_xlate,signoff,6.6,0,9.2,0,n/r,3606.6,22922,18573,14.6,R18_partitions_signoff.rst
+R21,pmc_bank,placed,49.6,0,-5.1,0,n/a,3591.7,17713,15783,5.6,R20_checks_current.rst
+R21,pmc_xlate,placed,45.0,0,6.2,0,n/a,3302.3,20131,18573,11.8,R20_checks_current.rst
