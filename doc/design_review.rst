@@ -115,22 +115,23 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
        registers to the write-data queue and from the queue to the banks, and
        runs on M4 and M6 in the north band.
      - Track budget of the top (plan, section 8.4), and a global route of the
-       top with no overflow
+       top with no overflow: R19 overflowed on three edges, still open
    * - B2
      - Cycle 4 to 5 crosses two partition boundaries with no top register.
        With 250 ps kept in each partition, under 380 ps remain for about
        200 um of wire and a reservation check of six or seven gates.
      - high
      - A top issue register, as in O3.
-     - Placed timing of the top with the issue register, and flat timing of
-       the path from the translator to the far bank
+     - Placed timing of the top with the issue register (R19, -16.0 ps at
+       SS), and flat timing of the path from the translator to the far bank
+       (not run yet)
    * - B3
      - A 95 x 175 um bank holds 20,000 cells at 43 to 49% utilization, and the
        top's outline does not follow from the partitions.
      - medium
      - Each partition's width is derived from its synthesized area with scan
        and flow growth, and the top's outline from the row and the bands.
-     - Utilization script on each placed partition
+     - Utilization script on each placed partition (R20: 53.5% and 52.9%)
    * - B4
      - From a bank's south-edge clock pin to its north-edge registers is about
        175 um through a root buffer, trunk, clock gate and leaf buffer, about
@@ -138,14 +139,16 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - medium
      - 250 ps inside a partition and 300 ps for the top, 550 ps against the
        limit of 595 ps.
-     - Insertion and skew script on every level and flat
+     - Insertion and skew script on every level and flat (R15: 202 to 223
+       ps inside the partitions; flat not run yet)
    * - B5
      - ``BUFFER_ENTRIES`` set from the synthesized count misses the crossbar
        repeaters and repair cells, and one step moves about 9,600 cells.
      - medium
      - Cells are counted at the first synthesis and again after the first
        placement, and the parameter is set from the placed count.
-     - Cell-count script on the first placed database of every level
+     - Cell-count script on the first placed database of every level (R01,
+       R02, R04, and R20 at the chosen value)
    * - S1
      - After a link invalidate, a cursor still holds the old next segment as
        its next pointer and reads the wrong segment on its next request.
@@ -217,4 +220,5 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - low
      - None to the architecture. The count at the first synthesis and
        placement sets ``BUFFER_ENTRIES`` as for B5.
-     - Cell-count script on the first placed database of every level
+     - Cell-count script on the first placed database of every level (R01,
+       R02, R04, and R20 at the chosen value)
