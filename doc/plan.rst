@@ -190,6 +190,15 @@ This meets the limit of 12 cycles with none spare. If the path from the far
 bank's receive queue to the far cluster closes with the crossbar mux in the
 same cycle, the read crossbar register can be removed and one cycle gained.
 
+Each port has a spare register beside its response register. The read
+crossbar offers a beat whenever the spare register is empty, so
+``clN_rsp_ready`` drives only the enables of these two registers and never
+crosses the die to the receive queues. A beat that arrives while the response
+register is held waits in the spare register, and it adds no cycle to a beat
+that finds the response register free. The heads of the order and owner queues
+are registers of their own for the same reason, because the beat offer runs
+from the far bank's owner queue to the far cluster's port in one cycle.
+
 A chain hop inserts two cycles between cycles 3 and 4. The chain macros are
 read, and then tag compare, parity check and next-pointer select drive the set
 index straight back to the chain macros' address pins. Nothing else may be

@@ -58,6 +58,15 @@ module pmc_top_port (
   logic         response_clk;
   logic         response_load;
   logic         response_valid_q;
+  logic         response_drain;
+  logic         beat_take;
+  logic         spare_clk;
+  logic         spare_load;
+  logic         spare_valid_q;
+  logic [255:0] spare_data;
+  logic [7:0]   spare_tag;
+  logic         spare_last;
+  logic         spare_error;
   logic         high_half_q;
   logic [255:0] request_wdata;
   logic [31:0]  request_wstrb;
@@ -150,12 +159,19 @@ module pmc_top_port (
   // Response register
   // ---------------------------------------------------------------------------
 
-  assign beat_ready    = !response_valid_q || cl_rsp_ready;
-  assign response_load = beat_valid && beat_ready;
+  // The crossbar sees only the registered state of the spare register, so
+  // cl_rsp_ready stays inside the port. A beat taken while the response
+  // register is held waits in the spare register.
+  assign beat_ready      = !spare_valid_q;
+  assign beat_take       = beat_valid && !spare_valid_q;
+  assign response_drain  = !response_valid_q || cl_rsp_ready;
+  assign response_load   = response_drain && (spare_valid_q || beat_take);
+  assign spare_load      = beat_take && !response_drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid_q <= 1'b0;
+      spare_valid_q    <= 1'b0;
       cl_rsp_last      <= 1'b0;
       cl_rsp_error     <= 1'b0;
     end else begin
@@ -164,11 +180,30 @@ module pmc_top_port (
       end else if (cl_rsp_ready) begin
         response_valid_q <= 1'b0;
       end
+      if (spare_load) begin
+        spare_valid_q <= 1'b1;
+      end else if (response_drain) begin
+        spare_valid_q <= 1'b0;
+      end
       if (response_load) begin
-        cl_rsp_last  <= beat_last;
-        cl_rsp_error <= beat_error;
+        cl_rsp_last  <= spare_valid_q ? spare_last  : beat_last;
+        cl_rsp_error <= spare_valid_q ? spare_error : beat_error;
       end
     end
+  end
+
+  pmc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data  <= beat_data;
+    spare_tag   <= beat_tag;
+    spare_last  <= beat_last;
+    spare_error <= beat_error;
   end
 
   // cl_rsp_ready reaches this enable through one OR and one AND, and nothing
@@ -181,8 +216,8 @@ module pmc_top_port (
   );
 
   always_ff @(posedge response_clk) begin
-    cl_rsp_data <= beat_data;
-    cl_rsp_tag  <= beat_tag;
+    cl_rsp_data <= spare_valid_q ? spare_data : beat_data;
+    cl_rsp_tag  <= spare_valid_q ? spare_tag  : beat_tag;
   end
 
   assign cl_rsp_valid = response_valid_q && rst_n;

@@ -87,7 +87,8 @@ module pmc_top_read_crossbar
     pmc_top_fifo #(
       .WIDTH (2),
       .DEPTH (OWNER_DEPTH),
-      .CLEAR (1'b0)
+      .CLEAR (1'b0),
+      .HEAD  (1'b1)
     ) u_owner_queue (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -134,7 +135,8 @@ module pmc_top_read_crossbar
 
     pmc_top_fifo #(
       .WIDTH (ORDER_BITS),
-      .DEPTH (ORDER_DEPTH)
+      .DEPTH (ORDER_DEPTH),
+      .HEAD  (1'b1)
     ) u_order_queue (
       .clk        (clk),
       .rst_n      (rst_n),
