@@ -67,3 +67,8 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cloc
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# rst_n clears a two-flop synchronizer in the APB domain, which brings the
+# release into apb_clk. The crossing bound above would time it against the
+# fabric clock's arrival, which that synchronizer never sees.
+set_false_path -from [get_ports rst_n] -to [get_clocks apb_clk]
