@@ -18,6 +18,11 @@ foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] { read_liberty -c
 
 set platform_dir $::env(PLATFORM_DIR)
 
+# Hold repair may use the delay cells, which the list of barred cells takes
+# out with the other xp67 sizes. One delay cell stands for three or four
+# buffers on the port inputs.
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # Steps where the router's own commands do better. The router's include names
 # a file of hooks that redefines these.
 proc clock_tree_options {} { return {} }

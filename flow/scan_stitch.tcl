@@ -63,11 +63,25 @@ foreach {domain count} $scan_groups {
     set keyed [lmap flop $members {
       set row [expr {[flop_y $flop] / $band}]
       set x [expr {$row % 2 ? -[flop_x $flop] : [flop_x $flop]}]
-      list $row $x $flop
+      list $row $x $flop [[[$flop findITerm CLK] getNet] getName]
     }]
+    set serpentine [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+    # Flops behind one clock gate are kept together, in the order the
+    # serpentine meets them, so that most neighbours in a chain share a clock
+    # branch and need no hold delay between them.
+    set first_seen {}
+    set position 0
+    foreach item $serpentine {
+      set clock [lindex $item 3]
+      if {![dict exists $first_seen $clock]} { dict set first_seen $clock $position }
+      incr position
+    }
+    set grouped [lmap item $serpentine { list [dict get $first_seen [lindex $item 3]] $item }]
+
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      set flop [lindex $item 2]
+    foreach entry [lsort -integer -index 0 $grouped] {
+      set flop [lindex $entry 1 2]
       lappend ordered $flop
       if {[dict exists $partners [$flop getName]]} { lappend ordered [dict get $partners [$flop getName]] }
     }
