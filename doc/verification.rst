@@ -194,13 +194,14 @@ Run                               Checks                                        
                                   R and B gaps, dirty victims on every bank required
 ``+test=writes +seed=2``          three misses in every bank with the second slow, so that the third    P3
                                   reuses the first's buffer entry, a hit held for response credits
-                                  while a later miss fails in its fill's freed entry, partial
-                                  writes followed at once by reads, two clusters on one beat,
-                                  repeated writes, two misses to one line, eight dirty lines in
-                                  one set, eight misses in one bank, a fill of a line whose
-                                  write-back is held for 300 cycles, a hit under a miss to its
-                                  set, a victim read right behind the miss that evicts it, random
-                                  partial writes
+                                  while a later miss fails in its fill's freed entry, in every bank a
+                                  queue overrun and a hit looked up as its line is installed behind a
+                                  head without response credits, partial writes followed at once by
+                                  reads, two clusters on one beat, repeated writes, two misses to one
+                                  line, eight dirty lines in one set, eight misses in one bank, a fill
+                                  of a line whose write-back is held for 300 cycles, a hit under a
+                                  miss to its set, a victim read right behind the miss that evicts it,
+                                  random partial writes
 ``+test=backpressure +seed=3``    ``rsp_ready`` at 25% to 85%, AXI ready at 40% to 50%, valid gaps      P3
 ``+test=errors``                  tag parity in way 3 of bank 0 with the whole ``PARITY_LOG``,          O5, L2, L4
                                   unknown handle, past the length, segment and beat crossing, end
@@ -336,6 +337,27 @@ with a second read of the line accepted while the fill is pending. A failed
 fill leaves its way invalid, so a clean line is read into that way before the
 next way is tried.
 
+7.4 Bank queues without response credits
+----------------------------------------
+
+The writes run then holds the port of cluster 0 with nine beats of one bank,
+seven in the bank's receive queue and two in the port, which leaves the bank
+with no response credit. Each bank is held in turn, and two cases run behind
+the held head.
+
+In the first case, all four clusters send hits of that bank until more are
+waiting than the bank queue has slots. The bank must hold back further
+lookups while three looked-up operations wait, or a new operation is written
+over the held one.
+
+In the second case, two single-beat hits, a miss and a hit on the missing line
+wait behind the held head, and the last hit waits for the lookahead. The port
+of cluster 0 is then opened for exactly two beats, so the two hits leave in
+consecutive cycles. In the current RTL this puts the lookup of the last hit in
+the cycle in which the miss is installed. A miss of another cluster then takes
+the freed buffer entry and fails, and the last hit must be answered without an
+error once the port opens.
+
 8 Mutants and Coverage
 ======================
 
@@ -351,9 +373,12 @@ Level            All             Control         Bars
 ``pmc_top``      27 of 30        16 of 20        26 and 14
 ===============  ==============  ==============  ==================
 
-The survivors are listed below. Those said to change no output were examined
-by hand. The others need a timing that the runs do not reach, or have not been
-analysed yet.
+The survivors of that draw are listed below. Those said to change no output
+were examined by hand. Two top-level survivors are caught by the cases of
+section 7.4, which were added after the scores were measured. Each of the two
+was applied by hand to a copy of the RTL and failed the writes run in the
+simulator. The others need a timing that the runs do not reach, or have not
+been analysed yet.
 
 ===========  =========================================================  ======================================================
 Level        Mutant                                                     Reason
@@ -383,10 +408,14 @@ xlate        query of pending reads matches one entry whatever its key  not anal
 xlate        ``walk_read_link`` set outside the handle compare state    not analysed
 top          bank 2 write half loaded on every write                    changes no output, because a bank reads its write data
                                                                         only in the cycles of its own write
-top          hit dependency kept on the entry released in its cycle     needs a hit looked up in the cycle its fill is
-                                                                        installed
-top          one row of the issue reservation table inverted            not analysed
-top          a bit of a bank's lookahead count stuck at 0               not analysed
+top          hit dependency kept on the entry released in its cycle     caught by the writes run, section 7.4
+top          valid bit of row 1, bank 3 of the issue reservation table  changes no output. The hold path takes the inverted
+             inverted                                                   value too, and the flop toggles in every cycle. The
+                                                                        bit is set, cleared and read only in decision cycles,
+                                                                        which fall on every second cycle from the reset it
+                                                                        shares with ``slot_phase_q``, and in each of them it
+                                                                        reads its true value
+top          bit 1 of a bank's lookahead count stuck at 0               caught by the writes run, section 7.4
 ===========  =========================================================  ======================================================
 
 The line and branch coverage of all runs together is given below, against a

@@ -382,6 +382,15 @@ module pmc_tb;
     endcase
   endfunction
 
+  function automatic void cluster_open(int c, int cycles);
+    case (c)
+      0: g_cluster[0].u_cluster.open_cycles = cycles;
+      1: g_cluster[1].u_cluster.open_cycles = cycles;
+      2: g_cluster[2].u_cluster.open_cycles = cycles;
+      default: g_cluster[3].u_cluster.open_cycles = cycles;
+    endcase
+  endfunction
+
   function automatic void cluster_flush_all();
     g_cluster[0].u_cluster.flush();
     g_cluster[1].u_cluster.flush();
@@ -449,6 +458,10 @@ module pmc_tb;
         end
       end
     end
+
+    // Scan outputs low in functional mode
+    if (reset_seen && scan_en === 1'b0 && scan_out !== '0)
+      fail($sformatf("scan_out %07h while scan_en is low", scan_out));
 
     // Quiet outputs
     for (int c = 0; c < 4; c++) begin
@@ -1401,6 +1414,65 @@ module pmc_tb;
     end
   endtask
 
+  // Cluster 0 is held with nine beats of one bank in its port and in the
+  // bank's receive queue, which leaves that bank with no response credit.
+  task automatic held_bank(int bank);
+    pmc_packet lines [7];
+    pmc_packet pending;
+    pmc_packet failing;
+
+    // Lines of the bank, each alone in its set
+    for (int i = 0; i < 7; i++) begin
+      lines[i] = make_packet(1, sets_of(40 + i), 256);
+      void'(issue(read_request(i % 4, lines[i].handle, 64 * bank, 63, 8'h17)));
+    end
+    pending = make_packet(1, sets_of(47), 256);
+    failing = make_packet(1, sets_of(48), 256);
+    void'(issue(read_request(1, pending.handle, 64 * ((bank + 1) % 4), 63, 8'h17)));
+    void'(issue(read_request(2, failing.handle, 64 * ((bank + 1) % 4), 63, 8'h17)));
+    wait_idle();
+
+    // Queue overrun. More hits than the bank has slots wait behind the held
+    // head, and only the limit of three looked-up operations keeps them out
+    // of its slot.
+    cluster_flow(0, 100, 0);
+    for (int i = 0; i < 6; i++)
+      void'(issue(read_request(0, lines[i].handle, 64 * bank, 63, 8'h18)));
+    for (int c = 1; c < 4; c++)
+      for (int i = 0; i < 4; i++)
+        void'(issue(read_request(c, lines[(c + i) % 7].handle, 64 * bank, 63, 8'h19)));
+    repeat (80) @(posedge clk);
+    cluster_flow(0, 100, 100);
+    wait_idle();
+
+    // Hit looked up in the cycle its line is installed. The two single-beat
+    // hits and the miss ahead of it fill the lookahead, so it is looked up as
+    // the first of them leaves. Opening the port for exactly two beats
+    // releases both hits in consecutive cycles, which puts the install of
+    // the miss in the cycle of that lookup.
+    cluster_flow(0, 100, 0);
+    for (int i = 0; i < 5; i++)
+      void'(issue(read_request(0, lines[i].handle, 64 * bank, (i < 4) ? 63 : 31, 8'h1A)));
+    repeat (40) @(posedge clk);
+    void'(issue(read_request(1, lines[5].handle, 64 * bank, 31, 8'h1B)));
+    void'(issue(read_request(1, lines[6].handle, 64 * bank, 31, 8'h1B)));
+    void'(issue(read_request(1, pending.handle, 64 * bank, 31, 8'h1C)));
+    void'(issue(read_request(1, pending.handle, 64 * bank, 31, 8'h1D)));
+    repeat (80) @(posedge clk);
+    cluster_open(0, 2);
+
+    // The freed entry fails under the held hit, which must still succeed
+    repeat (20) @(posedge clk);
+    u_memory.fill_response[{failing.segments[0], 2'(bank)}] = SLVERR;
+    model.fill_error_line[{failing.segments[0], 2'(bank)}] = 1'b1;
+    void'(issue(read_request(2, failing.handle, 64 * bank, 31, 8'h1E)));
+    repeat (80) @(posedge clk);
+    cluster_flow(0, 100, 100);
+    wait_idle();
+    u_memory.fill_response.delete();
+    model.fill_error_line.delete();
+  endtask
+
   task automatic test_writes();
     pmc_packet    packet;
     pmc_packet    set_packets [$];
@@ -1467,6 +1539,10 @@ module pmc_tb;
         u_memory.fill_response.delete();
         model.fill_error_line.delete();
       end
+
+    // Bank queues behind a head without response credits
+    for (int bank = 0; bank < 4; bank++)
+      held_bank(bank);
 
     // Partial write, then read
     packet = make_packet(4);

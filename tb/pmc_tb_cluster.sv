@@ -24,6 +24,7 @@ module pmc_tb_cluster (
   request_t queue [$];
   int       valid_percent = 100;
   int       ready_percent = 100;
+  int       open_cycles   = 0;
 
   initial begin
     req_valid = 1'b0;
@@ -73,7 +74,10 @@ module pmc_tb_cluster (
       req_valid <= 1'b0;
     end
 
-    rsp_ready <= ($urandom_range(99) < ready_percent);
+    // A held port can be opened for an exact number of cycles
+    rsp_ready <= ($urandom_range(99) < ready_percent) || open_cycles > 0;
+    if (open_cycles > 0)
+      open_cycles--;
   end
 
 endmodule
