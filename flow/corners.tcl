@@ -26,6 +26,7 @@ set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 # Steps where the router's own commands do better. The router's include names
 # a file of hooks that redefines these.
 proc clock_tree_options {} { return {} }
+proc repair_settings {} {}
 proc repair_on_routes {out_dir} {}
 proc check_route_wiring {out_dir} {}
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }

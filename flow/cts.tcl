@@ -12,7 +12,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $signal_layers
+repair_settings
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

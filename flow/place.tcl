@@ -12,6 +12,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers
+repair_settings
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

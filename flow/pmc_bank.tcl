@@ -20,6 +20,7 @@ set tag_gap            2.0
 
 # Layers
 set signal_layers      M1-M5
+set clock_layers       $signal_layers
 set pin_layers_hor     M4
 set pin_layers_ver     {M3 M5}
 set max_routing_layer  M5

@@ -2,9 +2,16 @@
 # pmc_top.macros.tcl : partition row
 # =============================================================================
 
-# West to east with equal channels, the banks on the south band. The
-# translator is shorter and is aligned to the banks' north edge, where its
-# request and result pins meet the arbiter and issue stage.
+# West to east with equal channels, every partition on the south band. The
+# translator is shorter, and the room above it widens the north band at its
+# centre, where the arbiter, issue stage and crossbars meet. Its memory,
+# control and status pins then face the south band directly.
+#
+# Global routing takes a gcell (0.57 um) that a partition edge cuts as blocked
+# in proportion, and the edge's pins need that gcell's tracks. At the planned
+# height the north edges blocked 82% of their gcells and overflowed there, so
+# the row is lowered by row_lift, which leaves each edge about half of its
+# gcell.
 puts [format "partition row: channels %.2f um, edges %.2f um" $channel $edge]
 set x $edge
 foreach name $row_order {
@@ -13,7 +20,7 @@ foreach name $row_order {
   set master [$inst getMaster]
   set width  [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  set y [expr {$south_band + $bank_height - $height}]
+  set y [expr {$south_band + $row_lift}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
   set x [expr {$x + $width + $channel}]

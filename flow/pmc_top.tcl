@@ -11,6 +11,7 @@
 # stay at 12 um and the row is centred.
 set south_band         25.0
 set north_band         35.0
+set row_lift          -0.192
 set channel            12.0
 set edge_min           2.0
 set row_order          {u_bank0 u_bank1 u_xlate u_bank2 u_bank3}
@@ -35,6 +36,11 @@ set edge         [expr {($fixed_width - $row_width) / 2.0}]
 
 # Layers
 set signal_layers      M1-M7
+
+# Clock nets stay on M4 and above, as the tree builder's M5 wire estimate
+# assumes. On all layers the top's deep branches came out 70 ps later at
+# global route than the partitions' clock pins near the root.
+set clock_layers       M4-M7
 set pin_layers_hor     {M4 M6}
 set pin_layers_ver     {M5 M7}
 set max_routing_layer  M7

@@ -17,6 +17,7 @@ set port_strip         8.0
 
 # Layers
 set signal_layers      M1-M5
+set clock_layers       $signal_layers
 set pin_layers_hor     M4
 set pin_layers_ver     {M3 M5}
 set max_routing_layer  M5

@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $signal_layers
+repair_settings
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global routes made again from the saved placement guide the router
 global_route -congestion_iterations 100

@@ -13,3 +13,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
 
 set platform_dir $::env(PLATFORM_DIR)
+
+# Steps where the router's own commands do better
+proc repair_settings {} {}
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
