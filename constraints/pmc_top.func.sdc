@@ -33,3 +33,13 @@ set_input_delay  {*}$apb    -max 50   [get_ports {scan_in[24]}]
 set_input_delay  {*}$apb    -min 0    [get_ports {scan_in[24]}]
 set_output_delay {*}$apb    -max 50   [get_ports {scan_out[24]}]
 set_output_delay {*}$apb    -min 0    [get_ports {scan_out[24]}]
+
+# Chains 0 to 19 end inside the partitions in an AND with scan_en, which this
+# mode holds low, so those scan outputs are constant here. The partitions'
+# timing views cannot show that gate and would time the chain ends across the
+# die. The testbench checks that scan_out stays low while scan_en is low.
+set partition_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend partition_scan_out "scan_out\[$chain\]"
+}
+set_false_path -to [get_ports $partition_scan_out]
