@@ -80,7 +80,7 @@ KEY_cts_$(1) := $$(call chain_key,$$(KEY_place_$(1)),flow/cts.tcl $$(POST_PLACE)
 KEY_groute_$(1) := $$(call chain_key,$$(KEY_cts_$(1)),flow/groute.tcl $$(POST_PLACE))
 KEY_route_$(1) := $$(call chain_key,$$(KEY_groute_$(1)),flow/route.tcl $$(POST_PLACE))
 KEY_final_$(1) := $$(call chain_key,$$(KEY_route_$(1)),flow/final.tcl flow/merge_gds.py $$(POST_PLACE))
-KEY_abstract_$(1) := $$(call chain_key,$$(KEY_final_$(1)),flow/abstract.tcl $$(call sdc_files,$(1)) $$(FLOW_COMMON))
+KEY_abstract_$(1) := $$(call chain_key,$$(KEY_final_$(1)),flow/abstract.tcl flow/abstract_pin_access.py $$(call sdc_files,$(1)) $$(FLOW_COMMON))
 
 $$(call stamp,$(1),synth): | $(foreach p,$(BLACKBOXES_$(1)),$$(call stamp,$(p),abstract))
 	rm -rf build/$(1)/synth && mkdir -p build/$(1)/synth
@@ -140,6 +140,7 @@ $$(call stamp,$(1),abstract): | $$(call stamp,$(1),final)
 	    SPEF=build/$(1)/final/$(1).spef SDC=build/$(1)/abstract/$(1).views.sdc $$(RUN_PNR) flow/abstract.tcl \
 	    2>&1 | tee build/$(1)/abstract/abstract_$$$$corner.log || exit 1; \
 	done
+	python3 flow/abstract_pin_access.py build/$(1)/abstract/$(1).lef
 	touch $$@
 
 synth-$(1):     $$(call stamp,$(1),synth)
@@ -173,6 +174,41 @@ equiv-pmc_bank: $(call stamp,pmc_bank,place)
 	  SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,pmc_bank)"
 
 # ---------------------------------------------------------------------------
+# Flat timing across both levels, one corner and mode a session
+# ---------------------------------------------------------------------------
+FLAT_DIR        := build/flat
+FLAT_MACRO_LIBS := $(call macro_libs,pmc_bank) $(call macro_libs,pmc_xlate)
+FLAT_INPUTS     := $(foreach level,$(LEVELS),$(call stamp,$(level),final))
+
+flat_run = mkdir -p $(FLAT_DIR) && CORNER=$(1) MODE=$(2) LIBS="$(3)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+           OUT_DIR=$(FLAT_DIR)/$(1)_$(2) $(RUN_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
+           || { tail -5 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+
+flat-timing: $(FLAT_INPUTS)
+	$(call flat_run,ss,func,$(SLOW_LIBS))
+	$(call flat_run,ff,func,$(FAST_LIBS))
+	$(call flat_run,ss,shift,$(SLOW_LIBS))
+	$(call flat_run,ff,shift,$(FAST_LIBS))
+	cat $(FLAT_DIR)/*/summary.txt
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level from this checkout, then the own checks
+# ---------------------------------------------------------------------------
+# One whole sign-off runs at a time. A level that fails does not stop the
+# others, and the target fails at the end.
+SIGNOFF_LEVEL_JOBS ?= 4
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS) --out build/signoff/$*
+
+signoff: $(call stamp,pmc_bank,abstract) $(call stamp,pmc_xlate,abstract) $(call stamp,pmc_top,final)
+	status=0; \
+	for target in $(addprefix signoff-,$(LEVELS)) flat-timing checks; do \
+	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Continuous integration: the bank through placement and its checks
 # ---------------------------------------------------------------------------
 ci-flow: place-pmc_bank check-floorplan-pmc_bank
@@ -191,7 +227,7 @@ model:
 # Checks run on every landing
 # ---------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function/$*
@@ -208,4 +244,5 @@ test:
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
-.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test
+.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test flat-timing signoff \
+        $(addprefix signoff-,$(LEVELS))

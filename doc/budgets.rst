@@ -91,9 +91,16 @@ handle macro (126 um) with the same strip.
 
 The top's height is the south band (25 um), the bank height and the north band
 (35 um). Its width is the partition row with 12 um channels and 2 um at each
-edge, or twice the height where that is wider. The translator is aligned to
-the banks' north edge, where its request and result pins meet the arbiter and
-the issue stage.
+edge, or twice the height where that is wider. Every partition stands on the
+south band. The translator is 25 um shorter than a bank, so the north band is
+60 um tall above it, at the centre where the arbiter, the issue stage and the
+crossbars meet, and its memory, control and status pins face the south band.
+
+Global routing counts a gcell (0.57 um) that a partition edge cuts as blocked
+in the proportion cut, and the pins on that edge need the gcell's tracks. With
+the row at 25 um the banks' north edges cut 82% of their gcells, and global
+routing overflowed there. The row is therefore lowered by 0.192 um, which
+leaves every edge of the row cutting about half of its gcell.
 
 3 Clock Tree and Routing
 ========================

@@ -465,10 +465,13 @@ two stacked data macros (168 um) and a strip for the port registers along its
 north edge, and the translator's 150 um by a column of three 42 um macros.
 
 The top's width is the partition row with its channels and edge margins
-(4 x 85 + 70 + 4 x 12 + 2 x 6 = 470 um). Its height is the north band, the row
-and the south band (35 + 175 + 35 = 245 um), which gives a ratio of 1.92 to 1.
-An earlier estimate of 470 x 235 um had a 25 um south band, which cannot carry
-the AXI-side buses (section 8.4).
+(4 x 85 + 70 + 4 x 12 + 2 x 6 = 470 um). Its height was planned as the north
+band, the row and the south band (35 + 175 + 35 = 245 um). The top is built
+with a 25 um south band, 470 x 235 um and 2.00 to 1, because the placed
+partitions came out narrower than planned (79 and 75 um) and twice the height
+then sets the width. The south-band cut of section 8.4 then uses 71% of its M4
+and M6 tracks instead of 50%, and the top's global routing of R22 ended with
+no overflow.
 
 8.2 Regions
 -----------
@@ -483,8 +486,9 @@ North band                      35 um     port registers under each cluster's pi
                                           and write-data queue at the centre, receive queues and bank
                                           write registers above each bank, read muxes under each cluster
 Partition row                   175 um    ``u_bank0``, ``u_bank1``, ``u_xlate``, ``u_bank2``, ``u_bank3`` from
-                                          west to east, channels of at most 12 um
-South band                      35 um     miss arbiter and AXI registers at the centre, write-back data merge
+                                          west to east on the south band, channels of at most 12 um; the
+                                          north band is 60 um tall above the shorter translator
+South band                      25 um     miss arbiter and AXI registers at the centre, write-back data merge
                                           under the channels, reset synchronizer, APB bridge at the west end
 ==============================  ========  ==========================================================================
 

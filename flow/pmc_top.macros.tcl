@@ -12,6 +12,8 @@
 # height the north edges blocked 82% of their gcells and overflowed there, so
 # the row is lowered by row_lift, which leaves each edge about half of its
 # gcell.
+# place_macro rounds x up to the placement grid, which widened two channels
+# past 12 um, so each x is rounded down to that grid first
 puts [format "partition row: channels %.2f um, edges %.2f um" $channel $edge]
 set x $edge
 foreach name $row_order {
@@ -21,6 +23,7 @@ foreach name $row_order {
   set width  [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set y [expr {$south_band + $row_lift}]
+  set x [expr {floor($x / $macro_grid + 1e-6) * $macro_grid}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
   set x [expr {$x + $width + $channel}]

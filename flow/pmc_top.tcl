@@ -12,6 +12,7 @@
 set south_band         25.0
 set north_band         35.0
 set row_lift          -0.192
+set macro_grid         0.144
 set channel            12.0
 set edge_min           2.0
 set row_order          {u_bank0 u_bank1 u_xlate u_bank2 u_bank3}

@@ -22,3 +22,5 @@ R18,pmc_bank,signoff,-2.3,-2.5,8.1,0,n/r,4229.0,24775,15783,10.2,R18_partitions_
 R18,pmc_xlate,signoff,6.6,0,9.2,0,n/r,3606.6,22922,18573,14.6,R18_partitions_signoff.rst
 R21,pmc_bank,placed,49.6,0,-5.1,0,n/a,3591.7,17713,15783,5.6,R20_checks_current.rst
 R21,pmc_xlate,placed,45.0,0,6.2,0,n/a,3302.3,20131,18573,11.8,R20_checks_current.rst
+R22,pmc_top,cts,28.8,0,7.2,0,n/a,9397.0,52209,n/a,n/a,R22_top_global_route.rst
+R22,pmc_top,groute,-37.5,-83.6,-5.5,0,n/a,10114.4,61953,n/a,n/a,R22_top_global_route.rst
