@@ -20,7 +20,8 @@ set platform_dir $::env(PLATFORM_DIR)
 
 # Hold repair may use the delay cells, which the list of barred cells takes
 # out with the other xp67 sizes. One delay cell stands for three or four
-# buffers on the port inputs.
+# buffers on the port inputs. Setup repair must not, since it took one as a
+# 170 ps buffer on a memory's data input.
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Steps where the router's own commands do better. The router's include names

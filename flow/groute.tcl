@@ -13,7 +13,6 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $hold_cells
 repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -25,7 +24,9 @@ estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -76,14 +76,17 @@ set wns_goal           -45
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # The tree is balanced against the insertion that the partitions' views give
-# at their clock pins, which keeps the top's flops level with theirs.
+# at their clock pins, which keeps the top's flops level with theirs. Flat
+# timing reads the port paths about 20 ps worse than the top alone, because its
+# mean arrival takes in the partitions' flops, so repair on the routes keeps
+# 25 ps in hand.
 set clock_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_cluster      32
 set clock_max_skew     30
 set setup_margin       20
 set hold_margin        5
-set route_setup_margin 5
+set route_setup_margin 25
 set route_hold_margin  2
 
 # Power grid

@@ -11,7 +11,6 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $hold_cells
 repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
