@@ -2,56 +2,62 @@
 # pmc_bank.ports.sdc : bank port budgets by interface
 # =============================================================================
 
-# Every bank port is registered on both sides. The bank keeps 250 ps of the
-# 909 ps boundary cycle and the top gets the rest, so each port delay is
-# 909 - 250 = 659 ps against the mean clock arrival.
+# Every bank port is registered on both sides. The first budgets gave the bank
+# 250 ps of each boundary cycle (659 ps outside). They were set again once from
+# the flat timing of R23, as the top's largest need over the four copies plus
+# half of the group's smallest flat slack, at most 20 ps, in steps of 5 ps.
 #
-# Top-side need for the far copies (u_bank0, u_bank3) on a top of about 506 x 235 um.
-# Repeated wire costs 1.0 ps/um at SS, as read on the placed top (a buffered
-# scan output path of about 480 um took 497 ps). Flop clk-to-Q is 55 ps and
-# setup 25 ps, and 5% derate is added.
-#
-#   group      top end                       distance   wire   cells   need
-#   req_*      issue register, north band      222 um    222      80    317 ps
-#   rsp_*      read crossbar, far cluster      413 um    413     130    570 ps
-#   mem_*      miss arbiter, south band        217 um    217     120    354 ps
-#   ctl, sts   register file, south-west       440 um    440      80    546 ps
-#
-# The largest need (570 ps) fits the top's 659 - 30 = 629 ps with 59 ps spare.
-set budget_max  659
-set budget_min  0
+#   group     need     copy      slack    budget
+#   req in    591.3    u_bank2    35.0     610
+#   req out   682.1    u_bank2    76.8     705
+#   rsp in    351.6    u_bank2   306.7     375
+#   rsp out   731.9    u_bank0    34.6     750
+#   mem in    528.0    u_bank3   109.0     550
+#   mem out   757.8    u_bank0    18.7     770
+#   ctl in    451.6    u_bank0   189.0     475
+#   sts out   723.4    u_bank3    42.1     745
+set request_in_max   610
+set request_out_max  705
+set response_in_max  375
+set response_out_max 750
+set memory_in_max    550
+set memory_out_max   770
+set control_in_max   475
+set status_out_max   745
+set reset_in_max     659
+set budget_min       0
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Request from the issue stage
 set request_in [get_ports {req_valid req_write req_pointer* req_beats* req_wdata* req_wstrb*}]
-set_input_delay  {*}$outside -max $budget_max $request_in
+set_input_delay  {*}$outside -max $request_in_max $request_in
 set_input_delay  {*}$outside -min $budget_min $request_in
-set_output_delay {*}$outside -max $budget_max [get_ports req_credit]
+set_output_delay {*}$outside -max $request_out_max [get_ports req_credit]
 set_output_delay {*}$outside -min $budget_min [get_ports req_credit]
 
 # Response to the read crossbar
 set response_out [get_ports {rsp_valid rsp_data* rsp_error rsp_last}]
-set_output_delay {*}$outside -max $budget_max $response_out
+set_output_delay {*}$outside -max $response_out_max $response_out
 set_output_delay {*}$outside -min $budget_min $response_out
-set_input_delay  {*}$outside -max $budget_max [get_ports rsp_credit]
+set_input_delay  {*}$outside -max $response_in_max [get_ports rsp_credit]
 set_input_delay  {*}$outside -min $budget_min [get_ports rsp_credit]
 
 # Memory channels to the miss arbiter
 set memory_in  [get_ports {mem_ar_credit mem_aw_credit mem_w_grant mem_r_* mem_b_*}]
 set memory_out [get_ports {mem_ar_valid mem_ar_id* mem_ar_pointer* mem_aw_valid mem_aw_id* mem_aw_pointer* mem_w_valid mem_w_data* mem_w_last}]
-set_input_delay  {*}$outside -max $budget_max $memory_in
+set_input_delay  {*}$outside -max $memory_in_max $memory_in
 set_input_delay  {*}$outside -min $budget_min $memory_in
-set_output_delay {*}$outside -max $budget_max $memory_out
+set_output_delay {*}$outside -max $memory_out_max $memory_out
 set_output_delay {*}$outside -min $budget_min $memory_out
 
 # Control and status to the register file
-set_input_delay  {*}$outside -max $budget_max [get_ports ctl_inject_tag]
+set_input_delay  {*}$outside -max $control_in_max [get_ports ctl_inject_tag]
 set_input_delay  {*}$outside -min $budget_min [get_ports ctl_inject_tag]
-set_output_delay {*}$outside -max $budget_max [get_ports sts_*]
+set_output_delay {*}$outside -max $status_out_max [get_ports sts_*]
 set_output_delay {*}$outside -min $budget_min [get_ports sts_*]
 
 # Reset, already synchronous to clk
-set_input_delay  {*}$outside -max $budget_max [get_ports rst_n]
+set_input_delay  {*}$outside -max $reset_in_max [get_ports rst_n]
 set_input_delay  {*}$outside -min $budget_min [get_ports rst_n]

@@ -40,7 +40,7 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the floorplan and placement scripts"
 
-# Port budgets: the partition keeps 250 ps of each boundary cycle
+# Port budgets, set once from flat timing as the port constraints give them
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -59,7 +59,34 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.659]
-output_ns = [0.0, 0.659]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.705]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+[[timing.port]]
+name      = "req_*"
+input_ns  = [0.0, 0.61]
+output_ns = [0.0, 0.705]
+
+[[timing.port]]
+name      = "rsp_*"
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "mem_*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name      = "ctl_*"
+input_ns  = [0.0, 0.475]
+
+[[timing.port]]
+name      = "sts_*"
+output_ns = [0.0, 0.745]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.659]

@@ -56,7 +56,7 @@ names  = ["mem_r_data[56]", "mem_r_data[57]", "mem_r_data[58]", "mem_r_data[59]"
           "mem_r_data[248]", "mem_r_data[249]", "mem_r_data[250]", "mem_r_data[251]", "mem_r_data[252]", "mem_r_data[253]", "mem_r_data[254]"]
 reason = "bits 56 to 62 of each 64-bit word of a table read are unused in both the handle and the link entry formats (unused_entry_bits in the RTL)"
 
-# Port budgets: the partition keeps 250 ps of each boundary cycle
+# Port budgets, set once from flat timing as the port constraints give them
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -75,7 +75,34 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.659]
-output_ns = [0.0, 0.659]
+input_ns  = [0.0, 0.28]
+output_ns = [0.0, 0.36]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+[[timing.port]]
+name      = "req_*"
+input_ns  = [0.0, 0.28]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name      = "res_*"
+input_ns  = [0.0, 0.395]
+output_ns = [0.0, 0.71]
+
+[[timing.port]]
+name      = "mem_*"
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.395]
+
+[[timing.port]]
+name      = "ctl_*"
+input_ns  = [0.0, 0.31]
+
+[[timing.port]]
+name      = "sts_*"
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.659]
