@@ -4,26 +4,28 @@
 
 # Every bank port is registered on both sides. The first budgets gave the bank
 # 250 ps of each boundary cycle (659 ps outside). They were set again once from
-# the flat timing of R23, as the top's largest need over the four copies plus
-# half of the group's smallest flat slack, at most 20 ps, in steps of 5 ps.
+# R23: against the first budget the bank alone had slack S_alone and the worst
+# copy S_flat in flat timing, so the top took 659 + S_alone - S_flat. The new
+# budget adds half of S_flat, at most 20 ps, in steps of 5 ps, which leaves the
+# bank about the other half.
 #
-#   group     need     copy      slack    budget
-#   req in    591.3    u_bank2    35.0     610
-#   req out   682.1    u_bank2    76.8     705
-#   rsp in    351.6    u_bank2   306.7     375
-#   rsp out   731.9    u_bank0    34.6     750
-#   mem in    528.0    u_bank3   109.0     550
-#   mem out   757.8    u_bank0    18.7     770
-#   ctl in    451.6    u_bank0   189.0     475
-#   sts out   723.4    u_bank3    42.1     745
-set request_in_max   610
-set request_out_max  705
-set response_in_max  375
-set response_out_max 750
-set memory_in_max    550
-set memory_out_max   770
-set control_in_max   475
-set status_out_max   745
+#   group     alone    flat     copy     budget
+#   req in      0.8     35.0    u_bank3    645
+#   req out    44.2     76.8    u_bank2    650
+#   rsp in      5.9    306.7    u_bank2    380
+#   rsp out    15.1     34.6    u_bank0    660
+#   mem in      8.2    109.0    u_bank3    580
+#   mem out    34.9     18.7    u_bank0    685
+#   ctl in     26.8    189.0    u_bank3    520
+#   sts out    23.4     42.1    u_bank3    665
+set request_in_max   645
+set request_out_max  650
+set response_in_max  380
+set response_out_max 660
+set memory_in_max    580
+set memory_out_max   685
+set control_in_max   520
+set status_out_max   665
 set reset_in_max     659
 set budget_min       0
 

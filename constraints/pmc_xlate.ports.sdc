@@ -4,26 +4,26 @@
 
 # Every translator port is registered on both sides. The first budgets gave
 # the translator 250 ps of each boundary cycle (659 ps outside). They were set
-# again once from the flat timing of R23, as the top's need plus half of the
-# group's flat slack, at most 20 ps, in steps of 5 ps.
+# again once from R23, as for the bank: 659 + S_alone - S_flat, plus half of
+# S_flat, at most 20 ps, in steps of 5 ps.
 #
-#   group     need     slack    budget
-#   req in    259.4    342.8     280
-#   req out   431.8    345.6     455
-#   res in    371.7    250.0     395
-#   res out   685.1     95.0     710
-#   mem in    338.2    306.3     360
-#   mem out   372.5    419.5     395
-#   ctl in    287.9    346.5     310
-#   sts out   339.6    442.6     360
-set request_in_max   280
-set request_out_max  455
-set result_in_max    395
-set result_out_max   710
-set memory_in_max    360
-set memory_out_max   395
-set control_in_max   310
-set status_out_max   360
+#   group     alone    flat     budget
+#   req in     -2.2    342.8     335
+#   req out    48.6    345.6     385
+#   res in      3.9    250.0     435
+#   res out    41.6     95.0     630
+#   mem in      4.1    306.3     380
+#   mem out    65.1    419.5     325
+#   ctl in      5.1    346.5     340
+#   sts out    65.7    442.6     305
+set request_in_max   335
+set request_out_max  385
+set result_in_max    435
+set result_out_max   630
+set memory_in_max    380
+set memory_out_max   325
+set control_in_max   340
+set status_out_max   305
 set reset_in_max     659
 set budget_min       0
 

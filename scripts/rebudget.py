@@ -2,13 +2,13 @@
 # =============================================================================
 # rebudget.py : partition port budgets from flat timing
 # =============================================================================
-"""Port budgets of each partition from the flat timing's port groups.
+"""Port budgets of each partition from flat timing and its own timing.
 
-A group's budget is the largest need of the top over the copies of its
-partition, plus half of the smallest flat setup slack of the group and at most
-20 ps, rounded up to 5 ps. The partition then keeps the rest of the cycle,
-which it meets with about the other half of the slack. Prints the budgets and
-the table of every copy's need and slack, as reStructuredText.
+For a port group, the partition alone had slack S_part against the first
+budget B, and the worst copy had slack S_flat in flat timing. The top then
+takes B + S_part - S_flat of the budget's terms, and the new budget is that
+plus half of S_flat, at most 20 ps, rounded up to 5 ps. The partition is left
+with about the other half of S_flat. Prints the budgets as reStructuredText.
 """
 
 import argparse
@@ -39,32 +39,51 @@ def read_groups(path):
     return rows
 
 
+def read_alone(path):
+    slacks = {}
+    with open(path) as table:
+        if table.readline().split() != ["group", "ports", "setup_ps"]:
+            sys.exit(f"{path}: unexpected header")
+        for line in table:
+            fields = line.split()
+            if len(fields) != 3 or fields[2] == "untimed":
+                sys.exit(f"{path}: unreadable or untimed line {line!r}")
+            slacks[fields[0]] = float(fields[2])
+    return slacks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("groups", help="port_groups.txt of the flat timing at SS, func")
+    parser.add_argument("--alone", action="append", required=True, metavar="LEVEL=FILE",
+                        help="port slack of a partition alone against the first budget")
+    parser.add_argument("--first", type=float, default=659.0, help="first budget in ps")
     arguments = parser.parse_args()
     rows = read_groups(arguments.groups)
+    alone = {level: read_alone(path) for level, path in (item.split("=", 1) for item in arguments.alone)}
 
     partitions = {"pmc_bank": ["u_bank0", "u_bank1", "u_bank2", "u_bank3"], "pmc_xlate": ["u_xlate"]}
     for partition, copies in partitions.items():
         print(f"{partition}\n")
-        print("========  ========  =========  =========  ==========")
-        print("Group     Budget    Need       Slack      Copy")
-        print("========  ========  =========  =========  ==========")
+        print("========  ========  ==========  ==========  ==========")
+        print("Group     Budget    Alone       Flat        Copy")
+        print("========  ========  ==========  ==========  ==========")
         groups = sorted({row[1] for row in rows if row[0] in copies})
         for group in groups:
             members = [row for row in rows if row[0] in copies and row[1] == group]
             if len(members) != len(copies):
                 sys.exit(f"{partition} {group}: {len(members)} copies in the table, {len(copies)} expected")
-            need = max(row[5] for row in members)
-            slack = min(row[3] for row in members)
+            if group not in alone.get(partition, {}):
+                sys.exit(f"{partition} {group}: no slack of the partition alone")
+            worst = min(members, key=lambda row: row[3])
+            slack = worst[3]
             if slack < 0:
                 print(f"{group}: flat slack {slack:.1f} ps, the budget leaves the partition nothing", file=sys.stderr)
+            taken = arguments.first + alone[partition][group] - slack
             share = min(max(slack, 0.0) * SHARE, SHARE_LIMIT)
-            budget = math.ceil((need + share) / STEP) * STEP
-            worst = max(members, key=lambda row: row[5])[0]
-            print(f"{group:<8}  {budget:8.0f}  {need:9.1f}  {slack:9.1f}  {worst}")
-        print("========  ========  =========  =========  ==========\n")
+            budget = math.ceil((taken + share) / STEP) * STEP
+            print(f"{group:<8}  {budget:8.0f}  {alone[partition][group]:7.1f} ps  {slack:7.1f} ps  {worst[0]}")
+        print("========  ========  ==========  ==========  ==========\n")
 
 
 if __name__ == "__main__":

@@ -59,33 +59,33 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.375]
-output_ns = [0.0, 0.705]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.65]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "req_*"
-input_ns  = [0.0, 0.61]
-output_ns = [0.0, 0.705]
+input_ns  = [0.0, 0.645]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = "rsp_*"
-input_ns  = [0.0, 0.375]
-output_ns = [0.0, 0.75]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.66]
 
 [[timing.port]]
 name      = "mem_*"
-input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.77]
+input_ns  = [0.0, 0.58]
+output_ns = [0.0, 0.685]
 
 [[timing.port]]
 name      = "ctl_*"
-input_ns  = [0.0, 0.475]
+input_ns  = [0.0, 0.52]
 
 [[timing.port]]
 name      = "sts_*"
-output_ns = [0.0, 0.745]
+output_ns = [0.0, 0.665]
 
 [[timing.port]]
 name      = "rst_n"

@@ -75,33 +75,33 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.28]
-output_ns = [0.0, 0.36]
+input_ns  = [0.0, 0.335]
+output_ns = [0.0, 0.305]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "req_*"
-input_ns  = [0.0, 0.28]
-output_ns = [0.0, 0.455]
+input_ns  = [0.0, 0.335]
+output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name      = "res_*"
-input_ns  = [0.0, 0.395]
-output_ns = [0.0, 0.71]
+input_ns  = [0.0, 0.435]
+output_ns = [0.0, 0.63]
 
 [[timing.port]]
 name      = "mem_*"
-input_ns  = [0.0, 0.36]
-output_ns = [0.0, 0.395]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.325]
 
 [[timing.port]]
 name      = "ctl_*"
-input_ns  = [0.0, 0.31]
+input_ns  = [0.0, 0.34]
 
 [[timing.port]]
 name      = "sts_*"
-output_ns = [0.0, 0.36]
+output_ns = [0.0, 0.305]
 
 [[timing.port]]
 name      = "rst_n"
