@@ -54,14 +54,59 @@ ctl, sts    register file, south-west    274 um    274 ps   80 ps   372 ps
 ==========  ===========================  ========  =======  ======  ======
 
 The top has 659 - 30 = 629 ps for each path. The bank response to the far
-cluster binds, with 59 ps to spare. The budgets are to be revised once from
-flat timing with extracted parasitics.
+cluster binds, with 59 ps to spare. These first budgets were revised once from
+flat timing with extracted parasitics, as section 1.4 describes.
 
 1.3 Scan ports
 --------------
 
 Scan ports carry no data in functional mode and keep only 50 ps outside there. In
 shift mode (10 ns) scan inputs and outputs have 5 ns outside.
+
+1.4 Budgets from flat timing
+----------------------------
+
+The budgets were set again once, from the first flat timing of the routed
+design (R23) and from each partition's own timing against the first budget of
+659 ps. For a port group, the partition alone had slack S_alone, and the worst
+of its copies had S_flat in flat timing, so the top took 659 + S_alone - S_flat
+of the budget's terms. The new budget adds half of S_flat, at most 20 ps, and
+is rounded up to 5 ps, which leaves the partition about the other half. The
+bank's budgets are given below.
+
+=========  ========  ========  ========  ========
+Group      S_alone   S_flat    Copy      Budget
+=========  ========  ========  ========  ========
+req in     0.8       35.0      u_bank3   645 ps
+req out    44.2      76.8      u_bank2   650 ps
+rsp in     5.9       306.7     u_bank2   380 ps
+rsp out    15.1      34.6      u_bank0   660 ps
+mem in     8.2       109.0     u_bank3   580 ps
+mem out    34.9      18.7      u_bank0   685 ps
+ctl in     26.8      189.0     u_bank3   520 ps
+sts out    23.4      42.1      u_bank3   665 ps
+=========  ========  ========  ========  ========
+
+The translator's budgets are given below.
+
+=========  ========  ========  ========
+Group      S_alone   S_flat    Budget
+=========  ========  ========  ========
+req in     -2.2      342.8     335 ps
+req out    48.6      345.6     385 ps
+res in     3.9       250.0     435 ps
+res out    41.6      95.0      630 ps
+mem in     4.1       306.3     380 ps
+mem out    65.1      419.5     325 ps
+ctl in     5.1       346.5     340 ps
+sts out    65.7      442.6     305 ps
+=========  ========  ========  ========
+
+Against the first budget, the translator gains 29 to 354 ps on every group,
+since the top's ends of its ports lie beside it. The bank's inputs gain 14 to
+279 ps, its memory, status and response outputs lose 26, 6 and 1 ps, and its
+request credit gains 9 ps. The reset inputs keep 659 ps. The final budget and the flat slack of every port group of every
+copy are listed in the run record of the sign-off (R24).
 
 2 Outlines
 ==========

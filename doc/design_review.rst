@@ -115,7 +115,8 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
        registers to the write-data queue and from the queue to the banks, and
        runs on M4 and M6 in the north band.
      - Track budget of the top (plan, section 8.4), and a global route of the
-       top with no overflow: R19 overflowed on three edges, still open
+       top with no overflow: R19 overflowed on three edges, R22 had none after
+       repair, and R23 routed the top to 2 router markers
    * - B2
      - Cycle 4 to 5 crosses two partition boundaries with no top register.
        With 250 ps kept in each partition, under 380 ps remain for about
@@ -123,8 +124,8 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - high
      - A top issue register, as in O3.
      - Placed timing of the top with the issue register (R19, -16.0 ps at
-       SS), and flat timing of the path from the translator to the far bank
-       (not run yet)
+       SS), and flat timing at SS (R23): +95.0 ps on the translator's result
+       outputs and +35.0 ps on the far bank's request inputs
    * - B3
      - A 95 x 175 um bank holds 20,000 cells at 43 to 49% utilization, and the
        top's outline does not follow from the partitions.
@@ -140,7 +141,8 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - 250 ps inside a partition and 300 ps for the top, 550 ps against the
        limit of 595 ps.
      - Insertion and skew script on every level and flat (R15: 202 to 223
-       ps inside the partitions; flat not run yet)
+       ps inside the partitions; R23 flat: 360 to 413 ps at SS through both
+       levels, 53.2 ps of skew)
    * - B5
      - ``BUFFER_ENTRIES`` set from the synthesized count misses the crossbar
        repeaters and repair cells, and one step moves about 9,600 cells.

@@ -24,3 +24,5 @@ R21,pmc_bank,placed,49.6,0,-5.1,0,n/a,3591.7,17713,15783,5.6,R20_checks_current.
 R21,pmc_xlate,placed,45.0,0,6.2,0,n/a,3302.3,20131,18573,11.8,R20_checks_current.rst
 R22,pmc_top,cts,28.8,0,7.2,0,n/a,9397.0,52209,n/a,n/a,R22_top_global_route.rst
 R22,pmc_top,groute,-37.5,-83.6,-5.5,0,n/a,10114.4,61953,n/a,n/a,R22_top_global_route.rst
+R23,pmc_top,routed,6.9,0,9.8,0,2,10005.1,60432,n/a,n/a,R23_top_routed_flat.rst
+R23,flat,routed,-11.8,-24.2,8.9,0,n/a,n/a,n/a,n/a,n/a,R23_top_routed_flat.rst
