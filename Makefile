@@ -79,7 +79,8 @@ POST_PLACE := flow/corners.tcl flow/report.tcl flow/$(1).tcl $$(PNR_HOOKS) $$(ca
 KEY_cts_$(1) := $$(call chain_key,$$(KEY_place_$(1)),flow/cts.tcl $$(POST_PLACE))
 KEY_groute_$(1) := $$(call chain_key,$$(KEY_cts_$(1)),flow/groute.tcl $$(POST_PLACE))
 KEY_route_$(1) := $$(call chain_key,$$(KEY_groute_$(1)),flow/route.tcl $$(POST_PLACE))
-KEY_final_$(1) := $$(call chain_key,$$(KEY_route_$(1)),flow/final.tcl flow/merge_gds.py $$(POST_PLACE))
+KEY_eco_$(1) := $$(call chain_key,$$(KEY_route_$(1)),flow/eco.tcl $$(POST_PLACE))
+KEY_final_$(1) := $$(call chain_key,$$(KEY_eco_$(1)),flow/final.tcl flow/merge_gds.py $$(POST_PLACE))
 KEY_abstract_$(1) := $$(call chain_key,$$(KEY_final_$(1)),flow/abstract.tcl flow/abstract_pin_access.py $$(call sdc_files,$(1)) $$(FLOW_COMMON))
 
 $$(call stamp,$(1),synth): | $(foreach p,$(BLACKBOXES_$(1)),$$(call stamp,$(p),abstract))
@@ -119,9 +120,16 @@ $$(call stamp,$(1),route): | $$(call stamp,$(1),groute)
 	  $$(RUN_PNR) flow/route.tcl 2>&1 | tee build/$(1)/route/route.log
 	touch $$@
 
-$$(call stamp,$(1),final): | $$(call stamp,$(1),route)
+# Threshold swaps for the last setup misses, on the routed database
+$$(call stamp,$(1),eco): | $$(call stamp,$(1),route)
+	rm -rf build/$(1)/eco && mkdir -p build/$(1)/eco
+	$$(call stage_env,$(1),eco) DB=build/$(1)/route/$(1).odb SDC=constraints/$(1).func.sdc \
+	  $$(RUN_PNR) flow/eco.tcl 2>&1 | tee build/$(1)/eco/eco.log
+	touch $$@
+
+$$(call stamp,$(1),final): | $$(call stamp,$(1),eco)
 	rm -rf build/$(1)/final && mkdir -p build/$(1)/final
-	$$(call stage_env,$(1),final) DB=build/$(1)/route/$(1).odb SDC=constraints/$(1).func.sdc \
+	$$(call stage_env,$(1),final) DB=build/$(1)/eco/$(1).odb SDC=constraints/$(1).func.sdc \
 	  $$(RUN_PNR) flow/final.tcl 2>&1 | tee build/$(1)/final/final.log
 	klayout -zz -r flow/merge_gds.py -rd top=$(1) -rd def_file=build/$(1)/final/$(1).def \
 	  -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(1)) $$(PARTITION_LEFS_$(1))" \
@@ -149,6 +157,7 @@ place-$(1):     $$(call stamp,$(1),place)
 cts-$(1):       $$(call stamp,$(1),cts)
 groute-$(1):    $$(call stamp,$(1),groute)
 route-$(1):     $$(call stamp,$(1),route)
+eco-$(1):       $$(call stamp,$(1),eco)
 final-$(1):     $$(call stamp,$(1),final)
 abstract-$(1):  $$(call stamp,$(1),abstract)
 
@@ -160,7 +169,7 @@ check-floorplan-$(1): $$(call stamp,$(1),place)
 	@$$(call stage_env,$(1),check) DB=build/$(1)/place/$(1).odb \
 	  $$(RUN_PNR) scripts/check_floorplan.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) abstract-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1) \
         check-floorplan-$(1) picture-$(1)
 endef
 

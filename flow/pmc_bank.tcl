@@ -67,8 +67,9 @@ set setup_margin       20
 set hold_margin        5
 
 # Sign-off's extraction reads the write data inputs about 7 ps slower than
-# the flow's, so repair on the routes aims 15 ps past setup.
-set route_setup_margin 15
+# the flow's, and the budgets from flat timing leave the memory outputs about
+# 9 ps, so repair on the routes aims 25 ps past setup.
+set route_setup_margin 25
 set route_hold_margin  2
 
 # ---------------------------------------------------------------------------

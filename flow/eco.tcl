@@ -1,0 +1,58 @@
+# =============================================================================
+# eco.tcl : threshold swaps on the routed database for the last misses
+# =============================================================================
+
+source flow/corners.tcl
+source flow/$level.tcl
+
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$level.spef
+read_spef -corner ss $out_dir/$level.spef
+read_spef -corner ff $out_dir/$level.spef
+
+# A cell of the same size in a faster flavour has the same layout and pins,
+# so a swap needs no new wires. Each round swaps the cells of the worst
+# failing paths one step (RVT to LVT, LVT to SLVT) and keeps a swap only if
+# hold still meets.
+set faster {_75t_R _75t_L _75t_L _75t_SL}
+set eco_setup_margin 10
+set rounds 0
+set swapped 0
+while {[worst_slack -max -scene ss] < $eco_setup_margin && $rounds < 10} {
+  incr rounds
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    foreach pin [[$path path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $cell is_macro]} continue
+      dict set candidates [get_full_name $cell] $cell
+    }
+  }
+  set progress 0
+  foreach cell [dict values $candidates] {
+    set master [get_property $cell ref_name]
+    set target [string map $faster $master]
+    if {$target eq $master || [get_lib_cells -quiet */$target] eq ""} continue
+    set hold_before [worst_slack -min -scene ff]
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    if {[worst_slack -min -scene ff] < min($hold_before, 0.0)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    incr swapped
+    incr progress
+  }
+  puts [format "eco round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" $rounds $progress \
+          [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+  if {!$progress} break
+}
+puts [format "eco: %d cells swapped in %d rounds" $swapped $rounds]
+
+write_db  $out_dir/$level.odb
+write_def $out_dir/$level.def
