@@ -206,9 +206,10 @@ flat-timing: $(FLAT_INPUTS)
 # One whole sign-off runs at a time. A level that fails does not stop the
 # others, and the target fails at the end.
 SIGNOFF_LEVEL_JOBS ?= 4
+SIGNOFF_ARGS       ?=
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$*
 
 signoff: $(call stamp,pmc_bank,abstract) $(call stamp,pmc_xlate,abstract) $(call stamp,pmc_top,final)
 	status=0; \

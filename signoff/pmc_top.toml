@@ -2,7 +2,7 @@
 # pmc_top.toml : sign-off of the top level
 # =============================================================================
 
-include = "signoff/pmc_top.limits.toml"
+include = ["signoff/pmc_top.limits.toml", "signoff/pmc_top.power.toml"]
 design  = "designs/pmc_top.json"
 
 [files]
