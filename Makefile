@@ -64,6 +64,13 @@ PARTITION_GDS_pmc_top  := $(foreach p,$(PARTITIONS),build/$(p)/final/$(p).gds)
 # Cell layouts for the GDS merge
 CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+PICTURE_WIDTH_pmc_bank   := 360
+PICTURE_HEIGHT_pmc_bank  := 800
+PICTURE_WIDTH_pmc_xlate  := 400
+PICTURE_HEIGHT_pmc_xlate := 800
+PICTURE_WIDTH_pmc_top    := 1200
+PICTURE_HEIGHT_pmc_top   := 600
+
 # ---------------------------------------------------------------------------
 # Stages of one level
 # ---------------------------------------------------------------------------
@@ -161,9 +168,12 @@ eco-$(1):       $$(call stamp,$(1),eco)
 final-$(1):     $$(call stamp,$(1),final)
 abstract-$(1):  $$(call stamp,$(1),abstract)
 
+# Picture of the final GDS, M2 to M5 and the outlines only
 picture-$(1): $$(call stamp,$(1),final)
-	$$(call stage_env,$(1),final) DEF=build/$(1)/final/$(1).def PNG=build/$(1)/final/$(1).png RESOLUTION=0.4 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/$(1)/final/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd gds=build/$(1)/final/$(1).gds \
+	  -rd lyp=$$(PLATFORM_DIR)/KLayout/asap7.lyp -rd layers_shown="20 30 40 50 100" \
+	  -rd png=build/$(1)/final/$(1).png -rd width=$(PICTURE_WIDTH_$(1)) -rd height=$(PICTURE_HEIGHT_$(1)) \
+	  > build/$(1)/final/picture.log 2>&1
 
 check-floorplan-$(1): $$(call stamp,$(1),place)
 	@$$(call stage_env,$(1),check) DB=build/$(1)/place/$(1).odb \
