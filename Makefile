@@ -199,16 +199,25 @@ FLAT_DIR        := build/flat
 FLAT_MACRO_LIBS := $(call macro_libs,pmc_bank) $(call macro_libs,pmc_xlate)
 FLAT_INPUTS     := $(foreach level,$(LEVELS),$(call stamp,$(level),final))
 
-flat_run = mkdir -p $(FLAT_DIR) && CORNER=$(1) MODE=$(2) LIBS="$(3)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
-           OUT_DIR=$(FLAT_DIR)/$(1)_$(2) $(RUN_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
-           || { tail -5 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
-
 flat-timing: $(FLAT_INPUTS)
-	$(call flat_run,ss,func,$(SLOW_LIBS))
-	$(call flat_run,ff,func,$(FAST_LIBS))
-	$(call flat_run,ss,shift,$(SLOW_LIBS))
-	$(call flat_run,ff,shift,$(FAST_LIBS))
-	cat $(FLAT_DIR)/*/summary.txt
+	status=0; \
+	for run in "ss func" "ff func" "ss shift" "ff shift"; do \
+	  set -- $$run; libs="$(SLOW_LIBS)"; [ $$1 = ff ] && libs="$(FAST_LIBS)"; \
+	  mkdir -p $(FLAT_DIR) && CORNER=$$1 MODE=$$2 LIBS="$$libs" MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	    OUT_DIR=$(FLAT_DIR)/$$1_$$2 $(RUN_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$$1_$$2.log 2>&1 || status=1; \
+	  grep -E '^flat ' $(FLAT_DIR)/$$1_$$2.log || { tail -5 $(FLAT_DIR)/$$1_$$2.log; status=1; }; \
+	done; \
+	exit $$status
+
+# A known bad input, which the flat timing must fail
+flat-timing-bad-case: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@CORNER=ss MODE=func LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" OUT_DIR=$(FLAT_DIR)/bad_case \
+	  FLAT_SDC=tests/cases/flat_tight_uncertainty.sdc $(RUN_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_case.log 2>&1; \
+	  status=$$?; grep -E '^flat ' $(FLAT_DIR)/bad_case.log; \
+	  if [ $$status -eq 0 ]; then echo "bad case passed the flat timing"; exit 1; fi; \
+	  if ! grep -qE '^flat .*FAIL' $(FLAT_DIR)/bad_case.log; then echo "bad case failed without the verdict line"; exit 1; fi; \
+	  echo "bad case rejected as expected"
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level from this checkout, then the own checks
@@ -264,5 +273,5 @@ test:
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
-.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test flat-timing signoff \
+.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test flat-timing flat-timing-bad-case signoff \
         $(addprefix signoff-,$(LEVELS))

@@ -45,6 +45,8 @@ Clock insertion, skew  at most 595 ps to every flop and macro        section 9.3
                        clock pin, at most 100 ps of skew             Notes section 3
 IR drop split          top 2%, each partition 1%, top and worst      section 10, Integration Notes    ``check-ir-split``
                        partition together 3%                         section 6
+Flat timing            setup and hold slack at least 0 across both   section 9, Budgets section 1.4   ``flat-timing``
+                       levels, SS and FF, func and shift
 =====================  ============================================  ===============================  ==============================
 
 The inputs of each check are listed below.
@@ -62,6 +64,8 @@ Cell total             ``build/LEVEL/place/LEVEL.def`` of all three levels
 Clock insertion, skew  ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all three levels, slow corner
                        Liberty, ``constraints/pmc_top.func.sdc``
 IR drop split          ``build/signoff/LEVEL/report.json`` of all three levels, ``signoff/*.limits.toml``
+Flat timing            ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all three levels, each bank
+                       copy by its instance path, Liberty of one corner, ``constraints/pmc_top.MODE.sdc``
 =====================  ==================================================================================
 
 2 Method
@@ -134,6 +138,7 @@ SLVT share             the share of area or leakage
 Cell total             nothing, the figure is reported
 Clock insertion, skew  the fast corner, ``apb_clk``, clock gate pins, and hold or setup slack
 IR drop split          current density and drop above the top's pins
+Flat timing            the typical corner, and the SRAMs beyond their typical-only views
 =====================  ==================================================================================
 
 4 Bad Cases
@@ -157,4 +162,6 @@ Target                            Bad input                                     
 ``check-clock-bad-case``          a bank SPEF with no clock net                         clock nets without
                                                                                         parasitics
 ``check-ir-split-bad-case``       drops of 2.4%, 0.9% and 0.6%                          rail
+``flat-timing-bad-case``          the functional constraints with 400 ps of setup       ``flat ss func``
+                                  uncertainty
 ================================  ====================================================  ============================

@@ -16,8 +16,7 @@ port and the APB registers. What is seen at the pins and registers is given in
 the Buchite-PMC Interface Specification, and this document does not repeat its
 tables.
 
-Figures in this document are plan figures unless a run is named. No synthesis,
-placement or routing result is quoted yet. Every figure that uses the SRAM
+Figures in this document are plan figures unless a run is named. Every figure that uses the SRAM
 timing views is an estimate, because those views exist only for the typical
 corner (0.7 V, 25 C).
 
@@ -657,7 +656,32 @@ chains.
 12 Status
 =========
 
-RTL freeze has not been declared. The outlines are added to the limits at RTL
-freeze, after they have been restated from the synthesized cell area. The runs
-that cover each finding against this plan are named in the Buchite-PMC Design
-Review.
+RTL freeze is declared at commit 90bc481, the last change that the runs called
+for (a spare response register in each port and registered queue heads, R22).
+From then on an RTL change needs a reason from a report, a review or a failing
+test. The runs that cover each finding against this plan are named in the
+Buchite-PMC Design Review.
+
+The outlines at freeze follow from 54% utilization of the free area, as
+section 8.1 derives them, with the placed cell area of the frozen RTL. They are
+given below, with the figures of the utilization check on the placed
+partitions (R24).
+
+==========  ======================  ==========  ===========  =========  ===========  ===========
+Level       Outline                 Core        Macros       Halos      Free area    Utilization
+==========  ======================  ==========  ===========  =========  ===========  ===========
+Bank        79.218 x 174.960 um     13,879 um2  5,969 um2    1,089 um2  6,821 um2    53.5%
+Translator  75.330 x 149.940 um     11,304 um2  4,213 um2    750 um2    6,341 um2    53.2%
+Top         470.340 x 235.170 um    110,610 um2 row of five partitions, channels of 11.970 um
+==========  ======================  ==========  ===========  =========  ===========  ===========
+
+The height of each partition is set by its macros and its port strip, and its
+width is the core area over that height. The widths were set from the
+synthesized area with the scan and repair growth of section 8.1. The placed
+area of the frozen RTL gives nearly the same. The bank places 3,647 um2 of
+cells, which at 54% needs 6,754 um2 of free area and, with its macros and
+halos, 13,812 um2 of core, 78.9 um at 174.96 um against 79.2 um built. The
+translator places 3,373 um2, which needs 6,246 um2 of free area and 11,209 um2
+of core, 74.8 um at 149.94 um against 75.3 um built. The top is twice its
+height, which is the south band, the bank height and the north band
+(25 + 175 + 35 = 235 um).

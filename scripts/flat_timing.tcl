@@ -24,7 +24,8 @@ foreach {instance level} $copies {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/pmc_top.$mode.sdc
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/pmc_top.$mode.sdc"}]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
@@ -116,4 +117,11 @@ foreach {instance level} $copies {
 close $table
 
 close $report
-puts "flat timing: $out_dir"
+
+# Verdict
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+set passed [expr {$setup >= 0 && $hold >= 0}]
+puts [format "flat  %s %-5s  setup %.1f ps  hold %.1f ps  limit 0  %s" $corner $mode $setup $hold \
+        [expr {$passed ? "PASS" : "FAIL"}]]
+if {!$passed} { exit 1 }
