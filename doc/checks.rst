@@ -45,7 +45,7 @@ Clock insertion, skew  at most 595 ps to every flop and macro        section 9.3
                        clock pin, at most 100 ps of skew             Notes section 3
 IR drop split          top 2%, each partition 1%, top and worst      section 10, Integration Notes    ``check-ir-split``
                        partition together 3%                         section 6
-Flat timing            setup and hold slack at least 0 across both   section 9, Budgets section 1.4   ``flat-timing``
+Flat timing            setup and hold slack at least 0 across both   Partition Budgets section 1.4    ``flat-timing``
                        levels, SS and FF, func and shift
 =====================  ============================================  ===============================  ==============================
 

@@ -667,13 +667,13 @@ section 8.1 derives them, with the placed cell area of the frozen RTL. They are
 given below, with the figures of the utilization check on the placed
 partitions (R24).
 
-==========  ======================  ==========  ===========  =========  ===========  ===========
-Level       Outline                 Core        Macros       Halos      Free area    Utilization
-==========  ======================  ==========  ===========  =========  ===========  ===========
-Bank        79.218 x 174.960 um     13,879 um2  5,969 um2    1,089 um2  6,821 um2    53.5%
-Translator  75.330 x 149.940 um     11,304 um2  4,213 um2    750 um2    6,341 um2    53.2%
-Top         470.340 x 235.170 um    110,610 um2 row of five partitions, channels of 11.970 um
-==========  ======================  ==========  ===========  =========  ===========  ===========
+==========  ======================  ===========  ===========  =========  ===========  ===========
+Level       Outline                 Core         Macros       Halos      Free area    Utilization
+==========  ======================  ===========  ===========  =========  ===========  ===========
+Bank        79.218 x 174.960 um     13,879 um2   5,969 um2    1,089 um2  6,821 um2    53.5%
+Translator  75.330 x 149.940 um     11,304 um2   4,213 um2    750 um2    6,341 um2    53.2%
+Top         470.340 x 235.170 um    110,610 um2  partitions   n/a        n/a          n/a
+==========  ======================  ===========  ===========  =========  ===========  ===========
 
 The height of each partition is set by its macros and its port strip, and its
 width is the core area over that height. The widths were set from the
