@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and ordering rules of Buchite-PMC
 .. ============================================================================
 
-==================================
+===================================
 Buchite-PMC Interface Specification
-==================================
+===================================
 
 Buchite-PMC is the packet-memory front cache between four packet-engine
 clusters and one HBM3 stack. Clusters address packet data by 16-bit handle and
@@ -46,24 +46,24 @@ at ``LINK_BASE + 4*P``. Address arithmetic wraps at 32 bits.
 
 The handle table entry is laid out as follows.
 
-==========  ================================================
-Bits        Field
-==========  ================================================
-``[23:0]``  head segment pointer
-``[39:24]`` packet length in bytes (valid offsets are 0 to length-1)
-``[62:40]`` ignored
-``[63]``    valid; clear for an unknown handle
-==========  ================================================
+===========  ================================================
+Bits         Field
+===========  ================================================
+``[23:0]``   head segment pointer
+``[39:24]``  packet length in bytes (valid offsets are 0 to length-1)
+``[62:40]``  ignored
+``[63]``     valid; clear for an unknown handle
+===========  ================================================
 
 The link table entry is laid out as follows.
 
-==========  ================================================
-Bits        Field
-==========  ================================================
-``[23:0]``  next segment pointer
-``[30:24]`` ignored
-``[31]``    valid; clear at the end of a chain
-==========  ================================================
+===========  ================================================
+Bits         Field
+===========  ================================================
+``[23:0]``   next segment pointer
+``[30:24]``  ignored
+``[31]``     valid; clear at the end of a chain
+===========  ================================================
 
 Segment ``i`` of a packet is found by following ``i`` links from the head
 pointer.
@@ -241,19 +241,19 @@ all its beats.
 
 The outcome of requests that meet on one address or resource is given below.
 
-=======================================  =====================================================
-Case                                     Outcome
-=======================================  =====================================================
-two clusters on one line                 served in grant order; a read after a write in grant order sees the write
-a write, then a read of the same bytes   the read returns the written bytes (one cluster, or across clusters in grant order)
-two writes to the same bytes             the later in grant order wins
-a hit under a miss to the same set       the hit is answered after the miss (banks deliver in order) with correct data
-two misses to the same line              one fill; both see the filled line, the second after the first
-a fill of a line still in the write-back buffer   the fill is issued only after the write-back's response, so it reads the written-back data
-a miss that evicts a line that a later request in the same bank reads   the later request misses and refetches the line after its write-back completes
-a translator table read against an invalidate   a table read outstanding when an invalidate or release touches its entry is not installed; a request waiting for it restarts its translation from the handle lookup
-an invalidate against a cursor          a link invalidate clears all 32 cursors; a handle invalidate or release clears the cursors that hold the handle; a walk in progress is restarted
-=======================================  =====================================================
+=====================================================================  ============================================================
+Case                                                                   Outcome
+=====================================================================  ============================================================
+two clusters on one line                                               served in grant order; a read after a write in grant order sees the write
+a write, then a read of the same bytes                                 the read returns the written bytes (one cluster, or across clusters in grant order)
+two writes to the same bytes                                           the later in grant order wins
+a hit under a miss to the same set                                     the hit is answered after the miss (banks deliver in order) with correct data
+two misses to the same line                                            one fill; both see the filled line, the second after the first
+a fill of a line still in the write-back buffer                        the fill is issued only after the write-back's response, so it reads the written-back data
+a miss that evicts a line that a later request in the same bank reads  the later request misses and refetches the line after its write-back completes
+a translator table read against an invalidate                          a table read outstanding when an invalidate or release touches its entry is not installed; a request waiting for it restarts its translation from the handle lookup
+an invalidate against a cursor                                         a link invalidate clears all 32 cursors; a handle invalidate or release clears the cursors that hold the handle; a walk in progress is restarted
+=====================================================================  ============================================================
 
 3.7 Table updates
 -----------------
@@ -365,20 +365,20 @@ a read-only register, completes with ``apb_pslverr`` = 1 and changes nothing.
 
 The registers are listed below. Reset values apply after ``rst_n``.
 
-=========  ===============  ======  ========  ===================================================
-Address    Name             Access  Reset     Fields
-=========  ===============  ======  ========  ===================================================
-``0x000``  ``CTRL``         RW      0         [0] ENABLE: cluster and AXI ports may run
-``0x004``  ``STATUS``       RO      0         [0] READY: sweeps finished; [1] BUSY: a command runs
-``0x008``  ``HANDLE_BASE``  RW      0         [31:3] base of the handle table; [2:0] read 0
-``0x00C``  ``LINK_BASE``    RW      0         [31:2] base of the link table; [1:0] read 0
-``0x010``  ``COMMAND``      WO      --        [1:0] kind; [31:8] argument
-``0x014``  ``ERRORS``       RW1C    0         sticky error flags, listed below
-``0x018``  ``WB_ADDRESS``   RO      0         line address of the first write-back error
-``0x01C``  ``PARITY_LOG``   RO      0         [1:0] bank, [7:2] set, [9:8] way of the first tag parity error
-``0x020``  ``INJECT``       WO      0         parity injection, listed below
+=========  ===============  ======  ==========  ===================================================
+Address    Name             Access  Reset       Fields
+=========  ===============  ======  ==========  ===================================================
+``0x000``  ``CTRL``         RW      0           [0] ENABLE: cluster and AXI ports may run
+``0x004``  ``STATUS``       RO      0           [0] READY: sweeps finished; [1] BUSY: a command runs
+``0x008``  ``HANDLE_BASE``  RW      0           [31:3] base of the handle table; [2:0] read 0
+``0x00C``  ``LINK_BASE``    RW      0           [31:2] base of the link table; [1:0] read 0
+``0x010``  ``COMMAND``      WO      --          [1:0] kind; [31:8] argument
+``0x014``  ``ERRORS``       RW1C    0           sticky error flags, listed below
+``0x018``  ``WB_ADDRESS``   RO      0           line address of the first write-back error
+``0x01C``  ``PARITY_LOG``   RO      0           [1:0] bank, [7:2] set, [9:8] way of the first tag parity error
+``0x020``  ``INJECT``       WO      0           parity injection, listed below
 ``0x024``  ``ID``           RO      0x504D4301
-=========  ===============  ======  ========  ===================================================
+=========  ===============  ======  ==========  ===================================================
 
 ``COMMAND`` and ``INJECT`` read as 0. An address with ``paddr[1:0]`` not
 zero is not in the map. ``COMMAND`` starts an invalidate; kind 0 does nothing
@@ -424,13 +424,13 @@ selects shift. In functional mode ``scan_en`` is 0 and ``scan_in`` is
 ignored, and ``scan_out`` shows the last flop of each chain and carries no
 meaning.
 
-==================  ===  ==  ===========================================
-Signal              Dir  Bits
-==================  ===  ==  ===========================================
-``scan_en``         in   1   shift enable, also the clock gates' test enable
-``scan_in``         in   25  chain inputs
-``scan_out``        out  25  chain outputs
-==================  ===  ==  ===========================================
+==================  ===  ====  ===========================================
+Signal              Dir  Bits  Description
+==================  ===  ====  ===========================================
+``scan_en``         in   1     shift enable, also the clock gates' test enable
+``scan_in``         in   25    chain inputs
+``scan_out``        out  25    chain outputs
+==================  ===  ====  ===========================================
 
 Chains 0 to 3 run through ``u_bank0``, 4 to 7 through ``u_bank1``, 8 to 11
 through ``u_xlate``, 12 to 15 through ``u_bank2``, 16 to 19 through

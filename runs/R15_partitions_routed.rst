@@ -73,26 +73,24 @@ The runs of the stage chain are compared below. Runs a and b are read at
 global route, the others after detailed routing on the flow's own extraction.
 Insertion is the latest mean arrival at SS over registers and memories.
 
-======  ==========================================  =======  ==========  ==========  =========
-Run     Change                                      Markers  Setup, SS   Hold, FF    Insertion
-======  ==========================================  =======  ==========  ==========  =========
+==========  ==========================================  =======  ==========  ==========  =========
+Run         Change                                      Markers  Setup, SS   Hold, FF    Insertion
+==========  ==========================================  =======  ==========  ==========  =========
 Bank
------------------------------------------------------------------------------------------------
-a       memory clock pins on leaf nets              n/r      -17.6 ps    -1.0 ps     262 ps
-b       a buffer for each memory                    153      +2.3 ps     +6.0 ps     232 ps
-c       pins placed after the grid                  4        -2.8 ps     +5.6 ps     208 ps
-d       stacked macros apart, setup margin 20 ps    0        -6.3 ps     +5.0 ps     221 ps
-e       repair on extracted wires                   0        +5.8 ps     +8.9 ps     221 ps
-f       scan outputs through a gate and a buffer    0        +4.3 ps     +8.1 ps     222 ps
+a           memory clock pins on leaf nets              n/r      -17.6 ps    -1.0 ps     262 ps
+b           a buffer for each memory                    153      +2.3 ps     +6.0 ps     232 ps
+c           pins placed after the grid                  4        -2.8 ps     +5.6 ps     208 ps
+d           stacked macros apart, setup margin 20 ps    0        -6.3 ps     +5.0 ps     221 ps
+e           repair on extracted wires                   0        +5.8 ps     +8.9 ps     221 ps
+f           scan outputs through a gate and a buffer    0        +4.3 ps     +8.1 ps     222 ps
 Translator
------------------------------------------------------------------------------------------------
-a       memory clock pins on leaf nets              n/r      -1.4 ps     +4.3 ps     274 ps
-b       a buffer for each memory                    53       -2.5 ps     +4.1 ps     244 ps
-c       pins placed after the grid                  2        -0.3 ps     +3.8 ps     227 ps
-d       stacked macros apart, setup margin 20 ps    0        +1.5 ps     +1.8 ps     219 ps
-e       repair on extracted wires                   0        +4.9 ps     +1.8 ps     219 ps
-f       scan outputs through a gate and a buffer    0        +1.4 ps     +10.3 ps    223 ps
-======  ==========================================  =======  ==========  ==========  =========
+a           memory clock pins on leaf nets              n/r      -1.4 ps     +4.3 ps     274 ps
+b           a buffer for each memory                    53       -2.5 ps     +4.1 ps     244 ps
+c           pins placed after the grid                  2        -0.3 ps     +3.8 ps     227 ps
+d           stacked macros apart, setup margin 20 ps    0        +1.5 ps     +1.8 ps     219 ps
+e           repair on extracted wires                   0        +4.9 ps     +1.8 ps     219 ps
+f           scan outputs through a gate and a buffer    0        +1.4 ps     +10.3 ps    223 ps
+==========  ==========================================  =======  ==========  ==========  =========
 
 Run f adds the scan output gate and buffer of R16 and R17, and is the
 layout signed off in R18. Global routing overflowed in none of the runs.

@@ -21,15 +21,15 @@ stage lost one window in seven.
 The credit counts of ``rtl/pmc_pkg.sv`` were swept one at a time in the
 simulator on the workload run alone (about one second a run).
 
-=====================================  ======================
-Setting                                read_bits_per_cycle
-=====================================  ======================
-as planned (``RSP_CREDITS`` = 6)       878
-``BANK_QUEUE_DEPTH`` = 5 or 6          878
-``RSP_CREDITS`` = 7                    1,013
-``RSP_CREDITS`` = 8, 9, 10, 12         1,013
+================================================  ======================
+Setting                                           read_bits_per_cycle
+================================================  ======================
+as planned (``RSP_CREDITS`` = 6)                  878
+``BANK_QUEUE_DEPTH`` = 5 or 6                     878
+``RSP_CREDITS`` = 7                               1,013
+``RSP_CREDITS`` = 8, 9, 10, 12                    1,013
 ``RSP_CREDITS`` = 7, ``BANK_QUEUE_DEPTH`` = 5     1,013
-=====================================  ======================
+================================================  ======================
 
 A bank starts a line's data read only with a response credit for each beat,
 and the credit comes back seven cycles after it is spent, not six: the pulse
