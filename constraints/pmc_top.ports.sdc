@@ -69,6 +69,7 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # rst_n clears a two-flop synchronizer in the APB domain, which brings the
-# release into apb_clk. The crossing bound above would time it against the
-# fabric clock's arrival, which that synchronizer never sees.
-set_false_path -from [get_ports rst_n] -to [get_clocks apb_clk]
+# release into apb_clk. Its input delay counts from the fabric clock's mean
+# arrival (450 ps after about 530 ps), which the bound above adds in full to
+# 38 ps of wire, so this crossing is bounded at two fabric cycles instead.
+set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks apb_clk]
