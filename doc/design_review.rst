@@ -132,7 +132,8 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - medium
      - Each partition's width is derived from its synthesized area with scan
        and flow growth, and the top's outline from the row and the bands.
-     - Utilization script on each placed partition (R20: 53.5% and 52.9%)
+     - Utilization script on each placed partition (R20: 53.5% and 52.9%;
+       R24 on the frozen RTL: 53.5% and 53.2%)
    * - B4
      - From a bank's south-edge clock pin to its north-edge registers is about
        175 um through a root buffer, trunk, clock gate and leaf buffer, about
@@ -150,7 +151,8 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - Cells are counted at the first synthesis and again after the first
        placement, and the parameter is set from the placed count.
      - Cell-count script on the first placed database of every level (R01,
-       R02, R04, and R20 at the chosen value)
+       R02, R04, and R20 at the chosen value); R24 on the frozen RTL: 137,960
+       placed cells, 22% over the plan (open)
    * - S1
      - After a link invalidate, a cursor still holds the old next segment as
        its next pointer and reads the wrong segment on its next request.
@@ -223,4 +225,5 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - None to the architecture. The count at the first synthesis and
        placement sets ``BUFFER_ENTRIES`` as for B5.
      - Cell-count script on the first placed database of every level (R01,
-       R02, R04, and R20 at the chosen value)
+       R02, R04, and R20 at the chosen value); R24 on the frozen RTL: 137,960
+       placed cells, 22% over the plan (open)
