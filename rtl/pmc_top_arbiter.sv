@@ -198,13 +198,10 @@ module pmc_top_arbiter
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Each check waits for four cycles of reset high. The registered reset
-  // copies reach this module up to three cycles after the port, and the
-  // state before them is unknown.
   single_request_check : assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n [*4] |-> ((request_valid & (request_valid - 4'd1)) == 4'b0) && ((request_valid == 4'b0) || grant_window));
+    ((request_valid & (request_valid - 4'd1)) == 4'b0) && ((request_valid == 4'b0) || grant_window));
 
   credit_check : assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n [*4] |-> !(send && (credit_q == '0)));
+    !(send && (credit_q == '0)));
 
 endmodule

@@ -1290,17 +1290,14 @@ module pmc_xlate
   // Checks
   // ===========================================================================
 
-  // Each check waits for four cycles of reset high. The registered reset
-  // copies reach this module up to three cycles after the port, and the
-  // state before them is unknown.
   result_credit_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    reset_n [*4] |-> !(res_credit_in && result_credits == 2'(RESULT_CREDITS) && !res_valid));
+    !(res_credit_in && result_credits == 2'(RESULT_CREDITS) && !res_valid));
 
   claim_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    reset_n [*4] |-> !((chain_engine_read || chain_engine_write) && !chain_engine_claim));
+    !((chain_engine_read || chain_engine_write) && !chain_engine_claim));
 
   // The engine and a prefetch never share the compare stage.
   compare_owner_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    reset_n [*4] |-> !(chain_compare_engine && prefetch_compare_valid));
+    !(chain_compare_engine && prefetch_compare_valid));
 
 endmodule

@@ -161,11 +161,8 @@ module pmc_xlate_cursors (
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Each check waits for four cycles of reset high. The registered reset
-  // copies reach this module up to three cycles after the port, and the
-  // state before them is unknown.
   // Clears and translation writes never meet in one cycle.
   clear_write_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    rst_n [*4] |-> !(write_enable && (clear_all || clear_handle_enable)));
+    !(write_enable && (clear_all || clear_handle_enable)));
 
 endmodule

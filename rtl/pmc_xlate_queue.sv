@@ -168,14 +168,11 @@ module pmc_xlate_queue
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Each check waits for four cycles of reset high. The registered reset
-  // copies reach this module up to three cycles after the port, and the
-  // state before them is unknown.
   // The sender holds one credit for each entry.
   overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    rst_n [*4] |-> !(into_backlog && !backlog_pop && count == 2'(BACKLOG)));
+    !(into_backlog && !backlog_pop && count == 2'(BACKLOG)));
 
   pop_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    rst_n [*4] |-> !(pop && !(head_valid && pop_possible)));
+    !(pop && !(head_valid && pop_possible)));
 
 endmodule

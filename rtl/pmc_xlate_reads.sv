@@ -412,13 +412,10 @@ module pmc_xlate_reads
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Each check waits for four cycles of reset high. The registered reset
-  // copies reach this module up to three cycles after the port, and the
-  // state before them is unknown.
   alloc_full_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    rst_n [*4] |-> !(alloc_enable && !free_one));
+    !(alloc_enable && !free_one));
 
   credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    rst_n [*4] |-> !(ar_credit_in && ar_credits == 2'(MEM_AR_CREDITS) && !issue));
+    !(ar_credit_in && ar_credits == 2'(MEM_AR_CREDITS) && !issue));
 
 endmodule
