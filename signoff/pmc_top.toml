@@ -45,6 +45,28 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# Packet-memory outputs that the AXI use fixes
+[[allow]]
+what   = "constant_output"
+names  = ["pm_arburst", "pm_awburst", "pm_arsize", "pm_awsize", "pm_awlen",
+          "pm_arlen[1]", "pm_arlen[2]", "pm_arlen[3]", "pm_arlen[4]", "pm_arlen[5]", "pm_arlen[6]", "pm_arlen[7]"]
+reason = "every burst is INCR of 32-byte beats; a write-back is always two beats and a read one or two, so only pm_arlen[0] moves (Interface Specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["pm_awaddr[0]", "pm_awaddr[1]", "pm_awaddr[2]", "pm_awaddr[3]", "pm_awaddr[4]", "pm_awaddr[5]", "pm_wstrb"]
+reason = "a write-back always writes a whole 64-byte line, so its address is line-aligned and every byte strobe is set (Interface Specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["pm_awid[5]"]
+reason = "pm_awid is {source, entry}, and only the banks, source 0, write back (Interface Specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["pm_bready", "pm_rready"]
+reason = "the block takes every response beat when it arrives, since each outstanding read and write-back has its place reserved (Interface Specification, section 4.1)"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
