@@ -80,6 +80,33 @@ scheme = "reset"
 from   = ["rst_n", "apb_rst_n"]
 reason = "asynchronous resets, released through their own synchronizers"
 
+# APB bridge: four-phase request and acknowledge between apb_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.abort_q", "u_apb_bridge.acknowledge_q"]
+reason = "the clean and acknowledge levels of the handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_bridge.request_q"]
+gated_by = ["u_apb_bridge.u_clean_sync.stage2"]
+reason   = "the request level into a two-flop synchronizer, whose clear also waits for the clean level from the APB side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_bridge.u_fabric_reset_apb.stage2"]
+reason = "the fabric reset as the APB side has synchronized it, which the clean synchronizer takes back into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.reg_address", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
+reason = "held still from the request until the acknowledge returns; the fabric side reads them only when the request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_error_q", "u_apb_bridge.response_rdata_q"]
+reason = "held still from the acknowledge until the request falls; the APB side loads them only when the acknowledge synchronizer shows the acknowledge"
+
 # Port budgets beyond the specification's: resets, scan and shift mode
 [[timing.port]]
 name      = "rst_n"
