@@ -9,8 +9,8 @@ R24 Whole Sign-off on the Frozen RTL
 1 Result
 ========
 
-Every level was built from commit 4343b05 (RTL frozen at 90bc481, partition
-budgets set from R23), and ``make signoff SIGNOFF_ARGS=--record`` ran the
+Every level was built from the RTL frozen at 90bc481 with the partition
+budgets set from R23 (the top last from commit 4343b05), and ``make signoff SIGNOFF_ARGS=--record`` ran the
 sign-off command on each level in turn, then flat timing and the own checks.
 No level is signed off. The verdicts and the checks that failed are given
 below.
@@ -59,24 +59,89 @@ levels, each bank copy by its instance path, one corner and mode a session.
 =========  ======  ===========  ==========  ==========================
 Corner     Mode    Setup WNS    Hold WNS    Insertion of ``clk``
 =========  ======  ===========  ==========  ==========================
-SS         func    +10.6 ps     +25.8 ps    404 to 454 ps, 49.6 ps
-FF         func    +188.9 ps    +7.9 ps     265 to 313 ps, 48.3 ps
-SS         shift   +180.5 ps    +25.8 ps    404 to 454 ps
-FF         shift   +550.1 ps    +7.9 ps     265 to 313 ps
+SS         func    +11.5 ps     +25.8 ps    387 to 445 ps, 58.5 ps
+FF         func    +182.2 ps    +5.5 ps     253 to 301 ps, 48.6 ps
+SS         shift   +153.5 ps    +25.8 ps    387 to 445 ps
+FF         shift   +547.5 ps    +5.5 ps     253 to 301 ps
 =========  ======  ===========  ==========  ==========================
 
 The final budget and the flat slack of every port group of every copy are
 given below (``scripts/port_report.py``). Every group meets setup and hold in
 all four positions of the bank.
 
-@PORTS@
+========  ========  ======  ========  ==========  ==========
+Copy      Group     Pins    Budget    Setup, SS   Hold, FF
+========  ========  ======  ========  ==========  ==========
+u_bank0   req_in       172    645 ps    338.0 ps     50.6 ps
+u_bank0   req_out        1    650 ps    460.3 ps     48.7 ps
+u_bank0   rsp_in         1    380 ps    488.5 ps     85.5 ps
+u_bank0   rsp_out      259    660 ps     96.6 ps     69.0 ps
+u_bank0   mem_in       270    580 ps     86.8 ps    111.6 ps
+u_bank0   mem_out      314    685 ps     47.6 ps     66.4 ps
+u_bank0   ctl_in         1    520 ps    133.4 ps    248.6 ps
+u_bank0   sts_out       35    665 ps     76.0 ps     97.5 ps
+u_bank1   req_in       172    645 ps    310.5 ps     64.2 ps
+u_bank1   req_out        1    650 ps    421.7 ps     72.2 ps
+u_bank1   rsp_in         1    380 ps    327.0 ps    149.7 ps
+u_bank1   rsp_out      259    660 ps    143.4 ps     28.3 ps
+u_bank1   mem_in       270    580 ps    146.9 ps     94.9 ps
+u_bank1   mem_out      314    685 ps    186.0 ps     33.9 ps
+u_bank1   ctl_in         1    520 ps    274.9 ps    185.6 ps
+u_bank1   sts_out       35    665 ps    142.7 ps     52.8 ps
+u_bank2   req_in       172    645 ps     38.7 ps    137.3 ps
+u_bank2   req_out        1    650 ps    246.9 ps    138.5 ps
+u_bank2   rsp_in         1    380 ps    345.4 ps    145.3 ps
+u_bank2   rsp_out      259    660 ps    145.4 ps     36.8 ps
+u_bank2   mem_in       270    580 ps    157.1 ps     77.8 ps
+u_bank2   mem_out      314    685 ps    377.5 ps     29.6 ps
+u_bank2   ctl_in         1    520 ps    234.2 ps    200.5 ps
+u_bank2   sts_out       35    665 ps     58.7 ps     72.8 ps
+u_bank3   req_in       172    645 ps     65.5 ps    184.8 ps
+u_bank3   req_out        1    650 ps     99.5 ps    228.2 ps
+u_bank3   rsp_in         1    380 ps    415.0 ps    121.8 ps
+u_bank3   rsp_out      259    660 ps     64.2 ps     28.3 ps
+u_bank3   mem_in       270    580 ps    118.1 ps    146.6 ps
+u_bank3   mem_out      314    685 ps    187.8 ps     55.3 ps
+u_bank3   ctl_in         1    520 ps    200.1 ps    237.0 ps
+u_bank3   sts_out       35    665 ps     54.1 ps    126.6 ps
+u_xlate   req_in        53    335 ps    136.4 ps     84.7 ps
+u_xlate   req_out        1    385 ps    283.3 ps    115.0 ps
+u_xlate   mem_in       262    380 ps    296.5 ps    101.0 ps
+u_xlate   mem_out       36    325 ps    451.9 ps     27.3 ps
+u_xlate   ctl_in        94    340 ps    329.3 ps     98.4 ps
+u_xlate   sts_out        5    305 ps    454.7 ps     47.0 ps
+u_xlate   res_in         1    435 ps    432.2 ps    120.4 ps
+u_xlate   res_out       27    630 ps     41.8 ps     33.0 ps
+========  ========  ======  ========  ==========  ==========
 
 4 Own Checks
 ============
 
 The own checks gave the lines below.
 
-@CHECKS@
+.. code-block:: text
+
+   xcheck  unknown control samples      0  limit 0  PASS
+   xcheck  AXI requests while idle      0  limit 0  PASS
+   utilization  pmc_bank   53.5% of free area  limit 54% +/- 3  PASS
+   utilization  pmc_xlate  53.2% of free area  limit 54% +/- 3  PASS
+   outline  aspect ratio                  2.00                    limit 1.8 to 2.2          PASS
+   outline  channel u_bank0, u_bank1      11.970 um               limit at most 12 um       PASS
+   outline  channel u_bank1, u_xlate      11.970 um               limit at most 12 um       PASS
+   outline  channel u_xlate, u_bank2      11.970 um               limit at most 12 um       PASS
+   outline  channel u_bank2, u_bank3      11.970 um               limit at most 12 um       PASS
+   slvt  design       10862 of  137757 cells    7.9%  limit 28%  PASS
+   cells  total       137757  plan 113000  difference +24757 (+21.9%)  REPORT
+   clock  insertion top                   445.3 ps        limit 595 ps      PASS
+   clock  skew, 47871 sinks               58.5 ps         limit 100 ps      PASS
+
+The scan flush passed every chain:
+
+.. code-block:: text
+
+   scan flush  pmc_bank: 4 chains, 6716 flops
+   scan flush  pmc_xlate: 4 chains, 4733 flops
+   scan flush  pmc_top: 25 chains, 47916 flops
 
 5 Not Run
 =========
