@@ -9,18 +9,38 @@ R24 Whole Sign-off on the Frozen RTL
 1 Result
 ========
 
-Every level was built from the RTL frozen at 90bc481 with the partition
-budgets set from R23 (the top last from commit 4343b05), and ``make signoff SIGNOFF_ARGS=--record`` ran the
-sign-off command on each level in turn, then flat timing and the own checks.
-No level is signed off. The verdicts and the checks that failed are given
+Every level was built from the RTL frozen at 90bc481, with the partition
+budgets set from R23 and the top last built at commit 4343b05.
+``make signoff SIGNOFF_ARGS=--record`` ran the sign-off command on each level
+in turn, then flat timing and the own checks. The verdicts and the checks that failed are given
 below.
 
-@VERDICTS@
+=============  ============  ===================
+Level          Verdict       Failed checks
+=============  ============  ===================
+``pmc_bank``   FAIL          gatesim, drc, slack
+``pmc_xlate``  PASS          none
+``pmc_top``    not finished  none
+=============  ============  ===================
 
 The main figures of the three runs are given below. Slack is the sign-off's,
 on its own extraction, with 5% OCV.
 
-@FIGURES@
+========================  ===============  ===============  ===
+Figure                    Bank             Translator       Top
+========================  ===============  ===============  ===
+Setup WNS, SS             +4.0 ps          +40.4 ps         n/r
+Hold WNS, FF              +7.8 ps          +11.8 ps         n/r
+Setup WNS, shift, SS      +4671.1 ps       +4661.1 ps       n/r
+Static IR drop            0.82%            0.35%            n/r
+Power, workload           51.2 mW          35.9 mW          n/r
+Lines, branches covered   99.3%, 99.0%     97.7%, 96.8%     n/r
+Mutants, all and control  87%, 95%         93%, 70%         n/r
+Router markers            0                0                n/r
+DRC markers               1                0                n/r
+Clock latency, skew       213 ps, 17.1 ps  212 ps, 18.6 ps  n/r
+Placed cells              20,721           22,203           n/r
+========================  ===============  ===============  ===
 
 2 Failures
 ==========
@@ -48,7 +68,7 @@ Slack. The bank's run read an open item that R24's own build had already met
 (the -2.3 ps of R18) and failed the slack check for it. The item was removed
 and ``--only slack`` then passed 36 of 36 items.
 
-@TOPFAIL@
+The top's run had not finished when this record was written.
 
 3 Flat Timing
 =============
