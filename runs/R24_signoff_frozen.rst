@@ -12,15 +12,15 @@ R24 Whole Sign-off on the Frozen RTL
 Every level was built from the RTL frozen at 90bc481, with the partition
 budgets set from R23 and the top last built at commit 4343b05.
 ``make signoff SIGNOFF_ARGS=--record`` ran the sign-off command on each level
-in turn, then flat timing and the own checks. The verdicts and the checks that failed are given
-below.
+in turn, then flat timing and the own checks. The verdicts and the checks
+that failed are given below.
 
 =============  ============  ===================
 Level          Verdict       Failed checks
 =============  ============  ===================
 ``pmc_bank``   FAIL          gatesim, drc, slack
 ``pmc_xlate``  PASS          none
-``pmc_top``    not finished  none
+``pmc_top``    not finished  structure, crossings, electrical, ir
 =============  ============  ===================
 
 The main figures of the three runs are given below. Slack is the sign-off's,
@@ -29,10 +29,10 @@ on its own extraction, with 5% OCV.
 ========================  ===============  ===============  ===
 Figure                    Bank             Translator       Top
 ========================  ===============  ===============  ===
-Setup WNS, SS             +4.0 ps          +40.4 ps         n/r
-Hold WNS, FF              +7.8 ps          +11.8 ps         n/r
+Setup WNS, SS             +4.0 ps          +40.4 ps         all met
+Hold WNS, FF              +7.8 ps          +11.8 ps         all met
 Setup WNS, shift, SS      +4671.1 ps       +4661.1 ps       n/r
-Static IR drop            0.82%            0.35%            n/r
+Static IR drop            0.82%            0.35%            9.95%
 Power, workload           51.2 mW          35.9 mW          n/r
 Lines, branches covered   99.3%, 99.0%     97.7%, 96.8%     n/r
 Mutants, all and control  87%, 95%         93%, 70%         n/r
@@ -68,7 +68,25 @@ Slack. The bank's run read an open item that R24's own build had already met
 (the -2.3 ps of R18) and failed the slack check for it. The item was removed
 and ``--only slack`` then passed 36 of 36 items.
 
-The top's run had not finished when this record was written.
+Top. The whole run had not finished when this record was written, after 76
+minutes. Routing, DRC, gate-level simulation, mutants and the clock and
+constraint checks had not reported. It failed two checks on its configuration,
+which was then corrected: 66 constant AXI outputs were not listed (INCR bursts
+of 32-byte beats, whole-line write-backs, always-ready responses, all fixed by
+the Interface Specification, section 4.1), and 1,470 crossings of the APB
+bridge had no entry. With both listed, ``--only structure`` passed 7 of 7
+items and ``--only crossings`` 8 of 8. The electrical check found 125
+scan-enable pins of port 0 over the 0.32 ns slew limit at SS (worst 0.48 ns on
+``u_port0.u_request_gate.u_icg/SE``), where the top's scan_en tree leaves one
+long branch. Setup and hold passed in every mode and corner (48 of 48 items).
+The static drop, fed at the bump points on M9, is 6.67% on VDD and 9.95% on
+VSS against 2%, worst inside ``u_xlate`` and ``u_bank1``, which the top feeds
+only from M8 down to their M5 straps:
+
+.. code-block:: text
+
+   fail drop/VDD: 6.6733 % (at most 2), 46.7 mV at u_xlate (234.962, 131.811)
+   fail drop/VSS: 9.947 % (at most 2), 69.6 mV at u_bank1 (145.626, 170.25)
 
 3 Flat Timing
 =============
@@ -166,5 +184,8 @@ The scan flush passed every chain:
 5 Not Run
 =========
 
-An ECO for the bank's DRC marker, and a gate-level run of the netlists from
-random starts that gets past the RTL checks.
+The rest of the top's whole run, an ECO for the bank's DRC marker, a repair of
+the top's scan_en tree, a power grid that feeds the partitions from the bumps
+within the limits, and a gate-level run of the netlists from random starts
+that gets past the RTL checks. The IR split script was not run, because the
+top's drop alone exceeds its limit.
