@@ -1290,14 +1290,19 @@ module pmc_xlate
   // Checks
   // ===========================================================================
 
-  result_credit_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // The checks hold while the port reset and its registered copy are both
+  // high. From a random power-up state a simulator can see a clock edge
+  // at time zero, before the bench has driven rst_n and before reset_n has
+  // taken it, so no check is taken at time zero.
+
+  result_credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1 || $time == 0)
     !(res_credit_in && result_credits == 2'(RESULT_CREDITS) && !res_valid));
 
-  claim_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  claim_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1 || $time == 0)
     !((chain_engine_read || chain_engine_write) && !chain_engine_claim));
 
   // The engine and a prefetch never share the compare stage.
-  compare_owner_check : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  compare_owner_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1 || $time == 0)
     !(chain_compare_engine && prefetch_compare_valid));
 
 endmodule
