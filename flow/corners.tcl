@@ -24,6 +24,16 @@ set platform_dir $::env(PLATFORM_DIR)
 # 170 ps buffer on a memory's data input.
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+# The func SDC holds scan_en at 0, and a constant net has no slew, so repair
+# never sees the scan-enable tree: at the top, a setup repair buffer drove 16
+# scan pins across 150 um and left 0.48 ns at SS against 0.32. Its tree is
+# repaired with the enable free, after each timing repair.
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Steps where the router's own commands do better. The router's include names
 # a file of hooks that redefines these.
 proc clock_tree_options {} { return {} }

@@ -54,5 +54,45 @@ while {[worst_slack -max -scene ss] < $eco_setup_margin && $rounds < 10} {
 }
 puts [format "eco: %d cells swapped in %d rounds" $swapped $rounds]
 
+# Slews. Extraction of the routed wires adds a little to what repair saw, so
+# a pin within eco_slew_margin of its limit gets a faster driver, by the same
+# swaps. The func SDC holds scan_en at 0 and hides its tree, which is timed
+# free here.
+set eco_slew_margin 20
+unset_case_analysis [get_ports scan_en]
+set_max_transition [expr {320 - $eco_slew_margin}] [current_design]
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  set progress 0
+  foreach cell [dict values $drivers] {
+    set master [get_property $cell ref_name]
+    set target [string map $faster $master]
+    if {$target eq $master || [get_lib_cells -quiet */$target] eq ""} continue
+    set hold_before [worst_slack -min -scene ff]
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    if {[worst_slack -min -scene ff] < min($hold_before, 0.0)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    incr slew_swaps
+    incr progress
+  }
+  puts [format "eco slew round %d: %d drivers of %d swapped" $round $progress [dict size $drivers]]
+  if {!$progress} break
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "eco: %d drivers swapped for slew" $slew_swaps]
+
 write_db  $out_dir/$level.odb
 write_def $out_dir/$level.def

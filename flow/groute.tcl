@@ -27,6 +27,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+repair_scan_enable
 detailed_placement
 check_placement -verbose
 
