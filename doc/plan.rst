@@ -643,6 +643,15 @@ carries its supply on M8 and M9, dropping to the partitions' M5 straps. The
 drops of the two levels add, so the limit of 3% per rail is shared as 2% for
 the top and 1% for each partition.
 
+The top is fed at its bumps, 16 um pads on a 50 um grid for each rail with
+the other rail's bumps offset by half a pitch in both directions; each pad
+feeds every M9 strap of its net that lies wholly under it. M9 runs in pairs of
+1.8 um straps on a 6 um pitch, and M8 in pairs of 1.6 um straps on a 16 um
+pitch, placed so that the partitions' north and south edges fall in gaps. M8
+drops to the partitions' M5 straps through stacks of eight rows of cuts,
+since the kit allows an M6 shape at most 0.64 um tall. M7 straps of 0.544 um
+on a 9.6 um pitch join the M1 and M2 rails of the top's own cells to M8.
+
 11 Scan
 =======
 

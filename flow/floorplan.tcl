@@ -83,6 +83,8 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
       if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL" || [$box getDY] < [$box getDX]} continue
+      # M8 and M9 carry no signal and stand no stack at an edge
+      if {[$layer getRoutingLevel] > 7} continue
       set low  [expr {double([$box xMin]) / $dbu - $strap_margin}]
       set high [expr {double([$box xMax]) / $dbu + $strap_margin}]
       if {[$box yMin] <= [$die yMin]} { exclude_stretch bottom $low $high }

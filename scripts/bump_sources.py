@@ -5,18 +5,19 @@
 """Write the [power] sources of the top's sign-off configuration.
 
 The bumps stand on a 50 um grid for each rail, VDD and VSS offset by half a
-pitch in both directions. A bump pad is 16 um across, so each bump feeds the
-M9 strap of its net that runs under the pad centre at three points, 6 um
-apart. Strap centres follow the top grid as built: M9 straps 1.6 um wide on a
-16 um pitch, VSS centred at 4.0 um and VDD 3.2 um east of it.
+pitch in both directions. A bump pad is 16 um across, so each bump feeds
+every M9 strap of its net that runs wholly under the pad, at three points on
+each, 6 um apart. Strap centres follow the top grid as built: M9 straps
+1.8 um wide on a 6 um pitch, VSS centred at 2.0 um and VDD 3.0 um east of it.
 """
 
 import argparse
 
-STRAP_WIDTH = 1.6
-STRAP_SPACING = 1.6
-STRAP_PITCH = 16.0
-STRAP_OFFSET = 4.0
+STRAP_WIDTH = 1.8
+STRAP_SPACING = 1.2
+STRAP_PITCH = 6.0
+STRAP_OFFSET = 2.0
+PAD_WIDTH = 16.0
 BUMP_PITCH = 50.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 
@@ -49,10 +50,13 @@ def sources(net, start, width, height):
     centres = strap_centres(net, width)
     points = []
     for x, y in bumps(start, width, height):
-        strap = min(centres, key=lambda centre: abs(centre - x))
-        for step in PAD_POINTS:
-            feed = min(max(y + step, 0.5), height - 0.5)
-            points.append((strap, feed))
+        under = [c for c in centres if abs(c - x) <= (PAD_WIDTH - STRAP_WIDTH) / 2]
+        if not under:
+            raise SystemExit(f"bump_sources: no {net} strap under the bump at {x}, {y}")
+        for strap in under:
+            for step in PAD_POINTS:
+                feed = min(max(y + step, 0.5), height - 0.5)
+                points.append((strap, feed))
     return points
 
 
