@@ -87,7 +87,43 @@ set clock_max_skew     30
 set setup_margin       20
 set hold_margin        5
 set route_setup_margin 25
-set route_hold_margin  2
+set route_hold_margin  10
+
+# Hold on the routes aims 10 ps high: with 2 ps, one port path of R25 read
+# +5.7 ps in the flow and -1.6 ps in sign-off (cl0_req_wdata[191]).
+
+# A setup repair at global route rebuilt the logic behind cl0_rsp_ready so that
+# the port drove two gates and a hold buffer directly (R25), and sign-off wants
+# a buffer between each port and its logic. After the repairs of the clock-tree
+# and global-route stages, the top puts a buffer back on any input port that
+# drives anything but buffers.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set name [$port getName]
+    if {$name in {clk apb_clk scan_en}} continue
+    set bare 0
+    foreach load [$net getITerms] {
+      if {![string match BUF* [[[$load getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    incr count
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+                  -buffer_name port_buffer_$count -net_name port_buffer_net_$count
+    puts "input port $name: buffer port_buffer_$count put back"
+  }
+  puts "input ports buffered again: $count"
+}
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  buffer_bare_inputs
+}
 
 # Power grid
 set grid_style top
