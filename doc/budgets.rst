@@ -106,7 +106,8 @@ Against the first budget, the translator gains 29 to 354 ps on every group,
 since the top's ends of its ports lie beside it. The bank's inputs gain 14 to
 279 ps, its memory, status and response outputs lose 26, 6 and 1 ps, and its
 request credit gains 9 ps. The reset inputs keep 659 ps. The final budget and the flat slack of every port group of every
-copy are listed in the run record of the sign-off (R24).
+copy are listed in the run records of the sign-off: R24, and R26 for the last
+build (in the record of R25).
 
 2 Outlines
 ==========

@@ -26,3 +26,8 @@ R22,pmc_top,cts,28.8,0,7.2,0,n/a,9397.0,52209,n/a,n/a,R22_top_global_route.rst
 R22,pmc_top,groute,-37.5,-83.6,-5.5,0,n/a,10114.4,61953,n/a,n/a,R22_top_global_route.rst
 R23,pmc_top,routed,6.9,0,9.8,0,2,10005.1,60432,n/a,n/a,R23_top_routed_flat.rst
 R23,flat,routed,-11.8,-24.2,8.9,0,n/a,n/a,n/a,n/a,n/a,R23_top_routed_flat.rst
+R25,pmc_bank,final,10.5,0,6.3,0,0,3861.9,20758,15930,9.4,R25_signoff_fixes.rst
+R25,pmc_xlate,final,39.4,0,12.1,0,0,3511.3,22178,18861,8.8,R25_signoff_fixes.rst
+R25,pmc_top,final,26.3,0,5.7,0,0,10084.4,60422,35105,n/r,R25_signoff_fixes.rst
+R26,pmc_top,final,47.9,0,10.7,0,0,9832.5,57884,35105,8.3,R25_signoff_fixes.rst
+R26,flat,final,34.1,0,1.5,n/a,n/a,n/a,n/a,n/a,9.0,R25_signoff_fixes.rst
