@@ -668,8 +668,10 @@ chains.
 RTL freeze is declared at commit 90bc481, the last change that the runs called
 for (a spare response register in each port and registered queue heads, R22).
 From then on an RTL change needs a reason from a report, a review or a failing
-test. The runs that cover each finding against this plan are named in the
-Buchite-PMC Design Review.
+test. One change has been made since, to the translator's simulation checks
+(851af1b), for a failing gate-level run of R24; the logic is unchanged. The
+runs that cover each finding against this plan are named in the Buchite-PMC
+Design Review.
 
 The outlines at freeze follow from 54% utilization of the free area, as
 section 8.1 derives them, with the placed cell area of the frozen RTL. They are
