@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at 54% utilization of the free area, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 13900

@@ -84,3 +84,8 @@ max = 12
 [[goal]]
 figure = "bench_chain_hop_cycles"
 max = 2
+
+# Outline of the partition row at 2:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 110700
