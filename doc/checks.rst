@@ -34,7 +34,7 @@ Four-state reset       no control output unknown after reset, no     section 2.2
                        AXI request while idle
 Scan shift             every chain passes a pattern at its length    section 11, Interface            ``check-scan-LEVEL``
                        and polarity                                  Specification section 6
-Partition utilization  54% of free area, within 3 points             section 8.1                      ``check-utilization-PARTITION``
+Partition utilization  54% of free area, within 1 point              section 8.1                      ``check-utilization-PARTITION``
 Top outline            aspect ratio 2.0 within 10%, long edges N     sections 8.1 and 8.2,            ``check-outline``
                        and S, pin edges and cluster order,           Integration Notes section 2
                        channels at most 12 um
@@ -96,9 +96,11 @@ only, so LVT and SLVT copies are made at run time by renaming.
 
 Free area is the core less each macro grown by its 2 um halo and clipped to
 the core, with overlapping halos counted once. Cell area counts every standard
-cell with its taps and without fill and decap. The outline is rounded to a
-site and its repair growth of 8% is a plan figure, so 3 points either side of
-54% are allowed.
+cell with its taps and without fill and decap. The outlines were fixed at
+RTL freeze from the placed cell area of the frozen RTL, so the placed
+partitions must stay within 1 point of 54%. At freeze they placed at 53.5%
+and 53.2% (R24), below 54% by the rounding of each width up to the placement
+grid.
 
 2.4 Clock insertion and skew
 ----------------------------

@@ -463,6 +463,12 @@ and the width follows from the formula. The bank's height of 175 um is set by
 two stacked data macros (168 um) and a strip for the port registers along its
 north edge, and the translator's 150 um by a column of three 42 um macros.
 
+The utilization check holds each placed partition within 1 point of 54%.
+Once the outlines were fixed at RTL freeze from the placed area of the frozen
+RTL, the only remaining difference is the rounding of each width up to the
+placement grid, about half a point, so a wider band would hide a change in
+the logic or in the repair growth.
+
 The top's width is the partition row with its channels and edge margins
 (4 x 85 + 70 + 4 x 12 + 2 x 6 = 470 um). Its height was planned as the north
 band, the row and the south band (35 + 175 + 35 = 245 um). The top is built

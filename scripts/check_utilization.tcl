@@ -3,7 +3,7 @@
 # =============================================================================
 
 set target    0.54
-set tolerance 0.03
+set tolerance 0.01
 set halo      2.0
 
 set level $::env(LEVEL)
