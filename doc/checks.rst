@@ -10,9 +10,7 @@ Sign-off judges each level on its own. The checks below cover the figures of
 the specification that it leaves out, mostly those that span both levels or
 come from the plan rather than the locked limits. Each check prints one line
 per figure with its limit and PASS or FAIL, and exits non-zero on a failure
-or when an input is missing. The cell total is the one exception, because it
-reports its difference from the plan and fails only when a count cannot be
-read.
+or when an input is missing.
 
 The targets are defined in ``tools/checks.mk``, which uses the Makefile's
 variables. It is read as ``make -f Makefile -f tools/checks.mk TARGET`` or
@@ -40,7 +38,8 @@ Top outline            aspect ratio 2.0 within 10%, long edges N     sections 8.
                        channels at most 12 um
 SLVT share             at most 28% of cells, per level and for the   section 9.4                      ``check-slvt``
                        whole design
-Cell total             reported against 113,000                      section 1.1                      ``check-cell-total``
+Cell total             each level and the total within 5% of the     section 1.1                      ``check-cell-total``
+                       planned cells
 Clock insertion, skew  at most 595 ps to every flop and macro        section 9.3, Integration         ``check-clock``
                        clock pin, at most 100 ps of skew             Notes section 3
 IR drop split          top 2%, each partition 1%, top and worst      section 10, Integration Notes    ``check-ir-split``
@@ -137,7 +136,7 @@ Scan shift             capture, shift timing, and a chain whose fault matches th
 Partition utilization  the top, which is held only to an upper limit by the floorplan check
 Top outline            pin layers and spacing, the north and south bands, the order of pins within a group
 SLVT share             the share of area or leakage
-Cell total             nothing, the figure is reported
+Cell total             the synthesized and routed counts
 Clock insertion, skew  the fast corner, ``apb_clk``, clock gate pins, and hold or setup slack
 IR drop split          current density and drop above the top's pins
 Flat timing            the typical corner, and the SRAMs beyond their typical-only views
@@ -161,6 +160,7 @@ Target                            Bad input                                     
                                                                                         ``u_xlate``
 ``check-slvt-bad-case``           a bank layout with 4 SLVT cells in 9                  ``pmc_bank``
 ``check-cell-total-bad-case``     a bank layout cut off before its components           count cannot be read
+``check-cell-size-bad-case``      a bank layout of 8 placed cells                       ``pmc_bank``
 ``check-clock-bad-case``          a bank SPEF with no clock net                         clock nets without
                                                                                         parasitics
 ``check-ir-split-bad-case``       drops of 2.4%, 0.9% and 0.6%                          rail

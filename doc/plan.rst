@@ -32,16 +32,30 @@ the locked limits, the constraints and the flow, and must not change.
 =====================  ==============  ======================  ===============  ======================================
 Level                  Module          Instances               Planned cells    Macros
 =====================  ==============  ======================  ===============  ======================================
-Top                    ``pmc_top``     one                     30,000 own       none
-Translator partition   ``pmc_xlate``   ``u_xlate``             18,000           6 x ``fakeram_256x64``
-Bank partition         ``pmc_bank``    ``u_bank0`` to          20,000 each      4 x ``fakeram_256x128``,
+Top                    ``pmc_top``     one                     45,000 own       none
+Translator partition   ``pmc_xlate``   ``u_xlate``             21,000           6 x ``fakeram_256x64``
+Bank partition         ``pmc_bank``    ``u_bank0`` to          18,000 each      4 x ``fakeram_256x128``,
                                        ``u_bank3``                              4 x ``fakeram7_64x28``
 =====================  ==============  ======================  ===============  ======================================
 
-The total is about 113,000 placed cells and 38 macros. Placed cells are
+The total is about 138,000 placed cells and 38 macros. Placed cells are
 counted after detailed placement and its repair, without fill, decap and tap
 cells, and the bank is counted four times. The bank is hardened once and the
 same netlist, abstract and constraints are used in all four positions.
+
+The requirements estimate about 113,000 placed cells, and that estimate stands
+as the requirements' figure. The planned cells above are the placed counts of
+run R26 rounded to the thousand, and section 1.2 shows where they go. The
+design is neither padded nor cut to meet either figure. It is above the
+requirements' estimate because ``BUFFER_ENTRIES`` is already at its lowest
+accepted value, while the top holds more registers than the estimate allowed
+for and needs repeaters on its 256-bit buses.
+
+Each level, and the total with four banks, must stay within 5% of its planned
+figure. That margin is wider than the rounding of the planned figures (1.4% at
+most) and than the change in the translator's placed count between R21 and
+R26 (2.8%). It is narrower than one step of ``BUFFER_ENTRIES``, which moves a
+bank by about 13% and the total by about 7%.
 
 Every macro is used through a project wrapper (``pmc_sram_256x64``,
 ``pmc_sram_256x128``, ``pmc_sram_64x28``), as are the clock gate
@@ -85,6 +99,67 @@ cells. Its own flops alone are about 14,000: the receive queues (7 beats of
 write-data queue and the AXI registers. Placement adds about 20,000 repeaters
 and repair cells on the 256-bit buses that cross the 500 um die. No function
 is cut to close the gap.
+
+The RTL was frozen with ``BUFFER_ENTRIES`` = 2, and the planned cells of
+section 1.1 were restated from the R26 build. The counts of each level at each
+stage are given below, measured on the R26 build. Synthesized cells and flops
+are those of the synthesis report, and placed and routed cells are the
+standard cells of the placed and final DEF without fill, decap and tap cells.
+
+==============  ===================  ========  ========
+Level           Synthesized (flops)  Placed    Routed
+==============  ===================  ========  ========
+``pmc_bank``    15,930 (6,716)       17,889    20,758
+``pmc_xlate``   18,861 (4,733)       20,700    22,178
+``pmc_top``     35,105 (16,325)      45,090    57,884
+Total           117,686 (47,922)     137,346   163,094
+==============  ===================  ========  ========
+
+Placement adds repair buffers (1,982 in the bank, 1,748 in the translator and
+10,146 at the top) and removes or rebuilds a few hundred synthesized cells.
+Routing adds hold buffers, the clock tree and port buffers, which the planned
+figures leave out. At ``BUFFER_ENTRIES`` = 2 the fill and write-back beats
+take 2,048 of the bank's 6,716 flops.
+
+The top's own placed cells are split by function below. Registers and clock
+gates are counted by their instance names in the placed DEF. The top's logic
+cells carry no module name, so they are split as in a hierarchical synthesis
+of the top's RTL in Yosys to the kit's RVT cells, with ``pmc_bank`` and
+``pmc_xlate`` as black boxes, and scaled by 0.734 from its 24,941 logic cells
+to the 18,317 placed. The repeaters and repair buffers are named by placement
+and counted directly.
+
+=================================================  ==========  ==========  ========
+Function                                           Registers   Logic and   Placed
+                                                   and gates   buffers
+=================================================  ==========  ==========  ========
+Cluster ports (``u_port0`` to ``u_port3``)         3,508       2,582       6,090
+Receive queues                                     7,288       5,655       12,943
+Read crossbar, without the receive queues          1,044       3,622       4,666
+Write crossbar                                     1,755       2,589       4,344
+Issue stage and arbiter                            979         1,176       2,155
+Miss arbiter and AXI port                          1,767       2,233       4,000
+APB bridge and register file                       265         452         717
+Top registers, reset synchronizers, scan out       11          18          29
+Repeaters and repair buffers added by placement    0           10,146      10,146
+Total                                              16,617      28,473      45,090
+=================================================  ==========  ==========  ========
+
+The receive queues hold 7 beats of 258 bits for each bank, and each cluster
+port registers a 256-bit request, response and spare beat. Together they take
+10,796 of the top's 16,617 registers and clock gates. About 5,400 of the
+repeaters and repair buffers drive or are driven by the 256-bit read, write
+and AXI data paths, and about 970 sit on the scan enable and scan chains. The
+rest are on control and address nets and between logic cells. These shares
+were found by tracing each buffer to the cells that drive it and that it
+drives.
+
+The requirements' estimate is the total of the first plan (a top of 15,000
+cells, a translator of 18,000 and banks of 20,000). Against it the four banks
+are 8,444 cells below, the translator is 2,700 above and the top is 30,090
+above.
+The top's registers alone exceed its first planned size, and
+``BUFFER_ENTRIES`` has no lower value to offset them.
 
 2 Clocks, Resets and Modes
 ==========================

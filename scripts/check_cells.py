@@ -9,21 +9,26 @@ import sys
 from collections import Counter
 
 SLVT_LIMIT = 0.28
-PLANNED_CELLS = 113000
 COPIES = {"pmc_top": 1, "pmc_bank": 4, "pmc_xlate": 1}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+
+# Planned placed cells of one copy, Design Specification section 1.1
+PLANNED_CELLS = {"pmc_top": 45000, "pmc_bank": 18000, "pmc_xlate": 21000}
+PLANNED_TOLERANCE = 0.05
 
 
 # Placed standard cells of one DEF, by threshold flavour
 def read_cells(path):
     flavours = Counter()
     in_components = False
+    closed = False
     with open(path) as layout:
         for line in layout:
             if line.startswith("COMPONENTS"):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
+                closed = True
                 break
             elif in_components and line.lstrip().startswith("- "):
                 master = line.split()[2]
@@ -32,7 +37,18 @@ def read_cells(path):
                     flavours[found.group(1)] += 1
     if not in_components:
         raise ValueError("no COMPONENTS section")
+    if not closed:
+        raise ValueError("COMPONENTS section cut off")
     return flavours
+
+
+# Count against its planned figure
+def compare(label, cells, planned):
+    difference = cells - planned
+    passed = abs(difference) <= PLANNED_TOLERANCE * planned
+    print(f"cells  {label}  plan {planned:>6}  difference {difference:+6d} ({100 * difference / planned:+.1f}%)"
+          f"  limit {100 * PLANNED_TOLERANCE:.0f}%  {'PASS' if passed else 'FAIL'}")
+    return passed
 
 
 parser = argparse.ArgumentParser()
@@ -83,9 +99,8 @@ else:
     for level in COPIES:
         level_cells = sum(counts[level].values())
         total += level_cells * COPIES[level]
-        print(f"cells  {level:<9}  {level_cells:>7} x {COPIES[level]}")
-    difference = total - PLANNED_CELLS
-    print(f"cells  total      {total:>7}  plan {PLANNED_CELLS}  difference {difference:+d}"
-          f" ({100 * difference / PLANNED_CELLS:+.1f}%)  REPORT")
+        failed |= not compare(f"{level:<9}  {level_cells:>7} x {COPIES[level]}", level_cells, PLANNED_CELLS[level])
+    planned_total = sum(PLANNED_CELLS[level] * COPIES[level] for level in COPIES)
+    failed |= not compare(f"{'total':<9}  {total:>7}    ", total, planned_total)
 
 sys.exit(1 if failed else 0)
