@@ -111,6 +111,11 @@ check-cell-total-bad-case:
 	@$(call expect_failure,python3 scripts/check_cells.py total $(PLACED_DEFS) --def pmc_bank=tests/cases/cells_truncated.def,\
 	  $(CHECK_DIR)/cell_total_bad.log,cannot be read.*FAIL)
 
+check-cell-size-bad-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,python3 scripts/check_cells.py total $(PLACED_DEFS) --def pmc_bank=tests/cases/cells_bank_small.def,\
+	  $(CHECK_DIR)/cell_size_bad.log,^cells  pmc_bank .*FAIL)
+
 # ---------------------------------------------------------------------------
 # Flat clock insertion and skew
 # ---------------------------------------------------------------------------
@@ -166,12 +171,13 @@ checks: check-xcheck $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-
         check-outline check-slvt check-cell-total check-clock check-ir-split
 
 check-bad-cases: check-xcheck-bad-case check-scan-bad-case check-utilization-bad-case check-outline-bad-case \
-                 check-slvt-bad-case check-cell-total-bad-case check-clock-bad-case check-ir-split-bad-case
+                 check-slvt-bad-case check-cell-total-bad-case check-cell-size-bad-case check-clock-bad-case \
+                 check-ir-split-bad-case
 
 .PHONY: checks check-bad-cases check-xcheck check-xcheck-bad-case check-scan-bad-case \
         $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
         check-utilization-bad-case check-outline check-outline-bad-case check-slvt check-slvt-bad-case \
-        check-cell-total check-cell-total-bad-case check-clock check-clock-estimates check-clock-estimated \
-        check-clock-bad-case check-ir-split check-ir-split-bad-case
+        check-cell-total check-cell-total-bad-case check-cell-size-bad-case check-clock check-clock-estimates \
+        check-clock-estimated check-clock-bad-case check-ir-split check-ir-split-bad-case
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
