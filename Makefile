@@ -255,23 +255,48 @@ model:
 # ---------------------------------------------------------------------------
 # Checks run on every landing
 # ---------------------------------------------------------------------------
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS    ?= 4
+CI_THREADS      ?= 4
+CI_DIR          := build/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/ci/function/$*
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function/$*
 
-early-pmc_bank early-pmc_xlate early-pmc_top: early-%: place-%
-	signoff run signoff/$*.toml --early build/$*/place/$*.def --out build/ci/early/$*
+# The top with both partitions as black boxes and without their views, so
+# that CI never waits for a routed partition. Sign-off does not read it.
+CI_TOP_SYNTH := $(CI_DIR)/pmc_top/synth
+
+ci-synth-pmc_top:
+	rm -rf $(CI_TOP_SYNTH) && mkdir -p $(CI_TOP_SYNTH)
+	LEVEL=pmc_top OUT_DIR=$(CI_TOP_SYNTH) SLOW_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS= MACRO_LIBS= DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES="$(BLACKBOXES_pmc_top)" \
+	  RTL_FILES="$(RTL_COMMON) $(RTL_pmc_top)" \
+	  $(RUN_SYNTH) pmc_top constraints/pmc_top.func.sdc $(CI_TOP_SYNTH) 2>&1 | tee $(CI_TOP_SYNTH)/synth.log
+
+# Early runs, the bank on its placed DEF and the others on their netlists
+EARLY_INPUT_pmc_bank  := build/pmc_bank/place/pmc_bank.def
+EARLY_INPUT_pmc_xlate := build/pmc_xlate/synth/pmc_xlate.v
+EARLY_INPUT_pmc_top   := $(CI_TOP_SYNTH)/pmc_top.v
+
+early-pmc_bank:  place-pmc_bank
+early-pmc_xlate: synth-pmc_xlate
+early-pmc_top:   ci-synth-pmc_top
+
+early-pmc_bank early-pmc_xlate early-pmc_top: early-%:
+	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early/$*
+
+# Layout and early checks, one at a time beside the function runs
+ci-layout:
+	$(MAKE) -j 1 ci-flow equiv-pmc_bank check-floorplan-bad-case place-pmc_xlate check-floorplan-pmc_xlate \
+	  early-pmc_bank early-pmc_xlate early-pmc_top
 
 test:
-	$(MAKE) -j 3 function-pmc_bank function-pmc_xlate function-pmc_top
-	$(MAKE) ci-flow equiv-pmc_bank check-floorplan-bad-case
-	$(MAKE) place-pmc_xlate place-pmc_top check-floorplan-pmc_xlate check-floorplan-pmc_top
-	$(MAKE) -j 3 early-pmc_bank early-pmc_xlate early-pmc_top
+	$(MAKE) -j 4 --output-sync=target THREADS=$(CI_THREADS) \
+	  function-pmc_bank function-pmc_xlate function-pmc_top ci-layout
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
 .PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test flat-timing flat-timing-bad-case signoff \
-        $(addprefix signoff-,$(LEVELS))
+        $(addprefix signoff-,$(LEVELS)) ci-synth-pmc_top ci-layout early-pmc_bank early-pmc_xlate early-pmc_top
