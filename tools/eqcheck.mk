@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 WORK      := $(realpath build)/$(LEVEL)/eqcheck
 WALL_S    ?= 900
+THREADS   ?= 8
 CELL_LIBS := $(filter-out %.gz,$(SLOW_LIBS)) $(patsubst %.gz,$(WORK)/in/%,$(notdir $(filter %.gz,$(SLOW_LIBS))))
 
 comma := ,
@@ -23,7 +24,7 @@ all:
 	gatesyn ref --top $(LEVEL) --lib "$(CELL_LIBS) $(MACRO_LIBS)" --remove-port scan_out \
 	  -o $(WORK)/in/reference.v $(RTL_FILES) > $(WORK)/ref.log 2>&1
 	python3 tools/remove_port.py scan_out build/$(LEVEL)/place/$(LEVEL).v $(WORK)/in/netlist.v
-	sed -e 's|@TOP@|$(LEVEL)|g' -e 's|@WALL@|$(WALL_S)|' \
+	sed -e 's|@TOP@|$(LEVEL)|g' -e 's|@WALL@|$(WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(LIB_LIST)|" \
 	    -e 's|@HINTS@|$(realpath build)/$(LEVEL)/synth/stages|' \
 	    tools/eqcheck_job.yaml > $(WORK)/job.yaml
