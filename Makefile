@@ -64,12 +64,18 @@ PARTITION_GDS_pmc_top  := $(foreach p,$(PARTITIONS),build/$(p)/final/$(p).gds)
 # Cell layouts for the GDS merge
 CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+# Pictures: size in pixels and the metals whose supply straps are drawn. The
+# top's M9 covers 60% of the die and would hide the rest, so it is left out.
 PICTURE_WIDTH_pmc_bank   := 360
 PICTURE_HEIGHT_pmc_bank  := 800
+PICTURE_POWER_pmc_bank   := 50
 PICTURE_WIDTH_pmc_xlate  := 400
 PICTURE_HEIGHT_pmc_xlate := 800
-PICTURE_WIDTH_pmc_top    := 1200
-PICTURE_HEIGHT_pmc_top   := 600
+PICTURE_POWER_pmc_xlate  := 50
+PICTURE_WIDTH_pmc_top    := 960
+PICTURE_HEIGHT_pmc_top   := 480
+PICTURE_POWER_pmc_top    := 70 80
+PICTURE_LEFS             := $(foreach level,$(LEVELS),$(call macro_lefs,$(level)))
 
 # ---------------------------------------------------------------------------
 # Stages of one level
@@ -168,10 +174,10 @@ eco-$(1):       $$(call stamp,$(1),eco)
 final-$(1):     $$(call stamp,$(1),final)
 abstract-$(1):  $$(call stamp,$(1),abstract)
 
-# Picture of the final GDS, M2 to M5 and the outlines only
+# Picture of the final GDS: partitions, memories, cell placement and straps
 picture-$(1): $$(call stamp,$(1),final)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd gds=build/$(1)/final/$(1).gds \
-	  -rd lyp=$$(PLATFORM_DIR)/KLayout/asap7.lyp -rd layers_shown="20 30 40 50 100" \
+	  -rd lefs="$$(PICTURE_LEFS)" -rd power_layers="$$(PICTURE_POWER_$(1))" \
 	  -rd png=build/$(1)/final/$(1).png -rd width=$(PICTURE_WIDTH_$(1)) -rd height=$(PICTURE_HEIGHT_$(1)) \
 	  > build/$(1)/final/picture.log 2>&1
 
