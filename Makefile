@@ -244,6 +244,35 @@ signoff: $(call stamp,pmc_bank,abstract) $(call stamp,pmc_xlate,abstract) $(call
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Hand-off views from the final databases
+# ---------------------------------------------------------------------------
+HANDOFF_DIR    := build/handoff
+HANDOFF_STAMPS := $(foreach level,$(LEVELS),$(call stamp,$(level),final)) \
+                  $(foreach level,$(PARTITIONS),$(call stamp,$(level),abstract))
+HANDOFF_MACROS := $(foreach level,$(PARTITIONS),$(call macro_lefs,$(level)) $(call macro_libs,$(level)))
+
+# The stamps, sign-off reports and flat timing are looked for, not made, so
+# that a missing or outdated stage stops the hand-off instead of running the
+# flow again.
+handoff:
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) $(addprefix --stamp ,$(HANDOFF_STAMPS)) \
+	  $(addprefix --macro ,$(HANDOFF_MACROS))
+
+check-handoff:
+	@python3 scripts/check_handoff.py $(HANDOFF_DIR)/MANIFEST.json
+
+# A manifest that names a view missing from the folder
+check-handoff-bad-case:
+	@mkdir -p $(CHECK_DIR)/handoff_bad
+	@sed -f tests/cases/handoff_missing_view.sed $(HANDOFF_DIR)/MANIFEST.json > $(CHECK_DIR)/handoff_bad/MANIFEST.json
+	@! cmp -s $(HANDOFF_DIR)/MANIFEST.json $(CHECK_DIR)/handoff_bad/MANIFEST.json || \
+	  { echo "bad case: the edit matched nothing"; exit 1; }
+	@$(call expect_failure,python3 scripts/check_handoff.py $(CHECK_DIR)/handoff_bad/MANIFEST.json --root $(HANDOFF_DIR),\
+	  $(CHECK_DIR)/handoff_bad/check.log,^handoff  pmc_xlate +liberty_ff +pmc_xlate/pmc_xlate_ff_corner.lib  missing file  FAIL)
+
+.PHONY: handoff check-handoff check-handoff-bad-case
+
+# ---------------------------------------------------------------------------
 # Continuous integration: the bank through placement and its checks
 # ---------------------------------------------------------------------------
 ci-flow: place-pmc_bank check-floorplan-pmc_bank

@@ -46,6 +46,9 @@ IR drop split          top 2%, each partition 1%, top and worst      section 10,
                        partition together 3%                         section 6
 Flat timing            setup and hold slack at least 0 across both   Partition Budgets section 1.4    ``flat-timing``
                        levels, SS and FF, func and shift
+Hand-off folder        every view of every level listed, present,    Integration Notes section 1      ``check-handoff``
+                       not empty and of the manifest's size and
+                       SHA-256, and no file left unlisted
 =====================  ============================================  ===============================  ==============================
 
 The inputs of each check are listed below.
@@ -65,6 +68,7 @@ Clock insertion, skew  ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all t
 IR drop split          ``build/signoff/LEVEL/report.json`` of all three levels, ``signoff/*.limits.toml``
 Flat timing            ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all three levels, each bank
                        copy by its instance path, Liberty of one corner, ``constraints/pmc_top.MODE.sdc``
+Hand-off folder        ``build/handoff/MANIFEST.json`` and every file under ``build/handoff/``
 =====================  ==================================================================================
 
 2 Method
@@ -122,6 +126,16 @@ rail figure is the top's drop plus the worst partition's. The per-level
 figures are read as sign-off reported them, and a level without a figure
 fails.
 
+2.6 Hand-off folder
+-------------------
+
+``make handoff`` copies the views and writes the manifest. It stops before
+copying when a stamp, sign-off report, extraction or flat timing run is
+missing, or when a layout, view or constraint file differs from the one that
+its level's sign-off read. The check then reads the manifest back, hashes
+every file again and looks for each view of the table in
+``scripts/check_handoff.py``. The sign-off verdicts are printed, not judged.
+
 3 Not Checked
 =============
 
@@ -140,6 +154,7 @@ Cell total             the synthesized and routed counts
 Clock insertion, skew  the fast corner, ``apb_clk``, clock gate pins, and hold or setup slack
 IR drop split          current density and drop above the top's pins
 Flat timing            the typical corner, and the SRAMs beyond their typical-only views
+Hand-off folder        the content of each view, and the sign-off verdicts
 =====================  ==================================================================================
 
 4 Bad Cases
@@ -166,4 +181,6 @@ Target                            Bad input                                     
 ``check-ir-split-bad-case``       drops of 2.4%, 0.9% and 0.6%                          rail
 ``flat-timing-bad-case``          the functional constraints with 400 ps of setup       ``flat ss func``
                                   uncertainty
+``check-handoff-bad-case``        the manifest with the translator's FF Liberty         ``pmc_xlate liberty_ff``,
+                                  renamed to a file that does not exist                 missing file
 ================================  ====================================================  ============================
