@@ -715,23 +715,132 @@ Macro                 mW each  Count   Per copy    All copies
 Total                                              88.6 mW
 ====================  =======  ======  ==========  ==================
 
-Logic power will come from the activity of the sustained workload run, and has
-not been estimated yet.
+The sign-off command adds the Liberty power of each macro's clock pin on the
+workload to these figures, so a tag memory counts 3.7 mW and a data memory
+7.2 mW in the bank's analysis. The workload runs of R25 give 51.2 mW for a
+bank and 35.9 mW for the translator, and 253.8 mW for the whole block with
+each copy at its own run's power.
+
+10.1 Levels and Split
+---------------------
 
 Partitions route on M1 to M5 and carry their supply on M1 and M2 rails with M5
-straps, which are their power pins. The top routes signals on M1 to M7 and
-carries its supply on M8 and M9, dropping to the partitions' M5 straps. The
-drops of the two levels add, so the limit of 3% per rail is shared as 2% for
-the top and 1% for each partition.
+straps. The top routes signals on M1 to M7 and carries its supply on M8 and
+M9, dropping to the partitions' M5 straps. The drops of the two levels add, so
+the limit of 3% per rail is shared as 2% for the top, up to a partition's
+supply pins, and 1% inside each partition.
 
-The top is fed at its bumps, 16 um pads on a 50 um grid for each rail with
-the other rail's bumps offset by half a pitch in both directions; each pad
-feeds every M9 strap of its net that lies wholly under it. M9 runs in pairs of
-1.8 um straps on a 6 um pitch, and M8 in pairs of 1.6 um straps on a 16 um
-pitch, placed so that the partitions' north and south edges fall in gaps. M8
-drops to the partitions' M5 straps through stacks of eight rows of cuts,
-since the kit allows an M6 shape at most 0.64 um tall. M7 straps of 0.544 um
-on a 9.6 um pitch join the M1 and M2 rails of the top's own cells to M8.
+A partition's supply pins are the short stretches of its M5 straps that lie
+under the top's M8 straps, not the whole straps. Both levels therefore analyse
+the same feed points: the partition's own run feeds it only there, and the
+top's run takes the partition's current into those points, straight under its
+stacks. With whole straps as pins, the top's analysis took each strap's
+current into its midpoint, up to 2.7 um of 0.12 um M5 from a stack (R25,
+9.11%), while the partition's own run fed the strap along its whole length.
+
+10.2 Currents
+-------------
+
+The currents per rail at 0.7 V follow from the workload power. A landing site
+is one M5 strap under one M8 strap.
+
+==============  =========  ========  ==============  ==============  =============
+Level           Power      Current   Straps per net  Sites per net   Per site
+==============  =========  ========  ==============  ==============  =============
+Bank, each      51.2 mW    73.1 mA   16              336             0.22 mA
+Translator      35.9 mW    51.3 mA   16              144             0.36 mA
+Top, own cells  13.1 mW    18.7 mA   n/a             n/a             n/a
+Whole block     253.8 mW   362.6 mA  n/a             98 bumps        7.4 mA a bump
+==============  =========  ========  ==============  ==============  =============
+
+The bank's current is not even. Its four tag memories draw 5.3 mA each from a
+14.6 by 5.8 um outline, through supply pins that are M4 bars 0.096 um wide,
+and its port strip along the north edge holds about a thousand registers.
+
+10.3 Grid
+---------
+
+The grid of both levels is given below. The widths are those of the kit's
+width table, and the resistances are the sign-off command's (M5 0.463, M8 and
+M9 0.401 ohm per square, a V5 cut 11.8 ohm and a V6 or V7 cut 8.2 ohm).
+
+=====  ====================  ====================================================  ==========
+Layer  Level                 Straps                                                Share used
+=====  ====================  ====================================================  ==========
+M1     both                  0.018 um rails on every row                           rails
+M2     both                  0.018 um rails on every row                           rails
+M5     bank                  pairs of 0.216 um, 0.072 um apart, 4.8 um pitch       9.0%
+M5     translator            pairs of 0.12 um, 0.072 um apart, 4.8 um pitch        5.0%
+M7     top                   0.544 um, 0.544 um apart, 9.6 um pitch                11.3%
+M8     top                   pairs of 1.6 um, 1.6 um apart, 8 um pitch             40%
+M9     top                   pairs of 1.8 um, 1.2 um apart, 6 um pitch             60%
+=====  ====================  ====================================================  ==========
+
+M8 carries VSS 2.3 um and VDD 5.5 um above the partitions' south edge and
+every 8 um after. Every pair lands on a bank, and every other pair on the
+translator, whose current per site is already below the bank's. No site lies
+within 2 um of a partition's north or south edge, where the top's wires reach
+its signal pins. The bank's M5 pair that runs nearest the west tag memories is
+placed on their centre line, so that their M4 bars reach an M5 strap within
+0.1 um of the point where the analysis takes their current. The east tag
+memories lie 0.74 um from a pair.
+
+A stack from M8 to a partition's strap holds eight rows of cuts, since the kit
+allows an M6 shape at most 0.64 um tall (M6.W.2), and its V6 cuts are 0.078 um
+apart against the kit's 0.045 um spacing (V6.S.1-2-3). Each stack is about
+3.5 ohm on a 0.12 um strap, less on the bank's wider straps.
+
+The bumps are 16 um pads on one 33.6 um grid, VDD and VSS alternating in a
+checkerboard, 49 of each. Each pad feeds every M9 strap of its net that lies
+wholly under it.
+
+10.4 Drop Budget
+----------------
+
+The drop allowed in each segment, and what the side builds gave for it, are
+listed below. Side builds are layouts of the R25 design with only the grid
+changed, analysed by ``signoff run --only power,ir``.
+
+=================================  ===========  ===================================================
+Segment                            Allowed      Side builds
+=================================  ===========  ===================================================
+Bumps, M9 and M8 to a stack        1.6%         top's own cells 1.00% VDD, 1.15% VSS (G2)
+Stack to the partition's M5        0.4%         about 0.4 mV a bank site, 1.3 mV a translator site
+M5 strap to a rail or memory pin   0.3%         see below
+M2 and M1 rails, memory pins       0.7%         0.82% at the tag memories with ideal straps (R25)
+=================================  ===========  ===================================================
+
+The top's figure (G2) was taken with the partitions' pins at every 16 um, the
+checkerboard bumps and the R25 partitions, and gave 1.00% on VDD and 1.15% on
+VSS at the top's cells and at most 0.77% at a partition's pins, against 2%.
+The 8 um M8 pitch halves the spread on M8 once more.
+
+Inside the bank, the tag memories set the figure. Fed at every 16 um, 0.12 um
+straps gave 2.85% on VDD and 3.55% on VSS at a tag memory (G1), 0.216 um
+straps 1.61% and 1.94% (V1), and an 8 um landing pitch with the sites 4 um
+from the upper tag memories 1.46% and 0.94% (V2). With whole straps as pins
+the tag memories read 0.82%, which is the part below M5. The grid above puts a
+site of each net within 1.6 um of every tag memory's centre and widens the
+straps, which V1 and V2 show to act separately. The 0.82% below M5 came with
+the tag memories' bars reaching their nearest strap 2 um from their centre,
+which the pair on their centre line shortens to 0.1 um in the west and
+0.74 um in the east. The stack figures above are estimates from the cut
+resistances. The translator, fed at every
+16 um on 0.12 um straps, read 0.51% and 0.50% (G1).
+
+10.5 Routing Cost
+-----------------
+
+A stack takes an M6 pad 0.60 um tall and an M7 pad on each partition strap
+under an M8 strap. Over a bank the stacks of both nets stand in two rows
+every 8 um, so that the top's horizontal M6 wires over the row lose about 15%
+of their tracks to them (7.5% over the translator). Of the row's 2,734 M6
+tracks about 2,320 stay free for the 1,200 wires that section 8 puts over the
+row. On the
+partition's own M5, the bank's wider straps take 9.0% of the tracks against
+5.0% before.
+The bank routed on them with 1 overflowed edge at global route and 0 markers
+(V1).
 
 11 Scan
 =======

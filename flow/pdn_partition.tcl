@@ -8,11 +8,11 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid, its M5 straps are the partition's power pins
-define_pdn_grid -name core -voltage_domains CORE -pins M5
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch 4.8 -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -21,3 +21,44 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# ---------------------------------------------------------------------------
+# Supply pins
+# ---------------------------------------------------------------------------
+# The pins are the stretches of M5 strap under the top's M8 straps, so that
+# the partition's own analysis and the top's feed it at the same points. In
+# partition coordinates the top's VSS straps are centred 2.3 um above the
+# south edge and every 8 um after, VDD 3.2 um above VSS, each 1.6 um wide. A
+# level with a landing pitch of 16 um takes every other pair. No pin is set
+# within 2 um of the north or south edge, where the top reaches the signal
+# pins. The top's grid script stops on a pin that no strap of its net covers.
+set landing_width  1.6
+set landing_margin [expr {round(2.0 * $dbu)}]
+set die [$block getDieArea]
+set landing_first [dict create VSS 2.3 VDD 5.5]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach name {VDD VSS} {
+  set net   [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $name] }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set pin [odb::dbBPin_create $bterm]
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getDY] < [$box getDX]} continue
+      for {set y [dict get $landing_first $name]} {1} {set y [expr {$y + $landing_pitch}]} {
+        set y0 [expr {round(($y - $landing_width / 2) * $dbu)}]
+        set y1 [expr {round(($y + $landing_width / 2) * $dbu)}]
+        if {$y1 > [$box yMax] || $y1 > [$die yMax] - $landing_margin} break
+        if {$y0 < [$box yMin] || $y0 < [$die yMin] + $landing_margin} continue
+        odb::dbBox_create $pin $m5 [$box xMin] $y0 [$box xMax] $y1
+        incr count
+      }
+    }
+  }
+  if {!$count} { error "pdn: no M5 strap of $name under a landing site" }
+  $pin setPlacementStatus FIRM
+  puts "pdn: $count supply pins on $name"
+}

@@ -26,6 +26,13 @@ set pin_layers_ver     {M3 M5}
 set max_routing_layer  M5
 set max_supply_layer   M5
 
+# Supply straps and the top's landing sites on them. A strap pair runs along
+# the centre line of the west tag memories, whose supply pins are thin M4
+# bars, and every M8 pair of the top lands on the bank.
+set strap_width        0.216
+set strap_offset       3.939
+set landing_pitch      8.0
+
 # Pin edges, checked after placement
 set pin_sides {
   req_*      north

@@ -23,6 +23,11 @@ set pin_layers_ver     {M3 M5}
 set max_routing_layer  M5
 set max_supply_layer   M5
 
+# Supply straps and the top's landing sites on them
+set strap_width        0.12
+set strap_offset       1.2
+set landing_pitch      16.0
+
 # Pin edges, checked after placement
 set pin_sides {
   req_*      north

@@ -4,11 +4,13 @@
 # =============================================================================
 """Write the [power] sources of the top's sign-off configuration.
 
-The bumps stand on a 50 um grid for each rail, VDD and VSS offset by half a
-pitch in both directions. A bump pad is 16 um across, so each bump feeds
-every M9 strap of its net that runs wholly under the pad, at three points on
-each, 6 um apart. Strap centres follow the top grid as built: M9 straps
-1.8 um wide on a 6 um pitch, VSS centred at 2.0 um and VDD 3.0 um east of it.
+The bumps stand on one square grid of 33.6 um, VDD and VSS alternating in a
+checkerboard, so that each rail has as many bumps as the other and every bump
+has bumps of the other rail on its four sides. A bump pad is 16 um across, so
+each bump feeds every M9 strap of its net that runs wholly under the pad, at
+three points on each, 6 um apart. Strap centres follow the top grid as built:
+M9 straps 1.8 um wide on a 6 um pitch, VSS centred at 2.0 um and VDD 3.0 um
+east of it.
 """
 
 import argparse
@@ -18,7 +20,7 @@ STRAP_SPACING = 1.2
 STRAP_PITCH = 6.0
 STRAP_OFFSET = 2.0
 PAD_WIDTH = 16.0
-BUMP_PITCH = 50.0
+BUMP_PITCH = 33.6
 PAD_POINTS = (-6.0, 0.0, 6.0)
 
 
@@ -34,22 +36,27 @@ def strap_centres(net, width):
     return centres
 
 
-def bumps(start, width, height):
+def bumps(net, width, height):
     points = []
-    y = start
-    while y < height:
-        x = start
-        while x < width:
-            points.append((x, y))
+    row = 0
+    y = BUMP_PITCH / 2
+    while y + PAD_WIDTH / 2 <= height:
+        column = 0
+        x = BUMP_PITCH / 2
+        while x + PAD_WIDTH / 2 <= width:
+            if ((row + column) % 2 == 0) == (net == "VDD"):
+                points.append((x, y))
+            column += 1
             x += BUMP_PITCH
+        row += 1
         y += BUMP_PITCH
     return points
 
 
-def sources(net, start, width, height):
+def sources(net, width, height):
     centres = strap_centres(net, width)
     points = []
-    for x, y in bumps(start, width, height):
+    for x, y in bumps(net, width, height):
         under = [c for c in centres if abs(c - x) <= (PAD_WIDTH - STRAP_WIDTH) / 2]
         if not under:
             raise SystemExit(f"bump_sources: no {net} strap under the bump at {x}, {y}")
@@ -71,8 +78,8 @@ def main():
         f"--width {arguments.width} --height {arguments.height}; do not edit",
         "[power]",
     ]
-    for net, start in (("VDD", BUMP_PITCH / 4), ("VSS", 3 * BUMP_PITCH / 4)):
-        points = sources(net, start, arguments.width, arguments.height)
+    for net in ("VDD", "VSS"):
+        points = sources(net, arguments.width, arguments.height)
         text = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{text}]")
     print("\n".join(lines))
