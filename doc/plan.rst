@@ -747,7 +747,7 @@ is one M5 strap under one M8 strap.
 ==============  =========  ========  ==============  ==============  =============
 Level           Power      Current   Straps per net  Sites per net   Per site
 ==============  =========  ========  ==============  ==============  =============
-Bank, each      51.2 mW    73.1 mA   16              336             0.22 mA
+Bank, each      51.2 mW    73.1 mA   16              294             0.25 mA
 Translator      35.9 mW    51.3 mA   16              144             0.36 mA
 Top, own cells  13.1 mW    18.7 mA   n/a             n/a             n/a
 Whole block     253.8 mW   362.6 mA  n/a             98 bumps        7.4 mA a bump
