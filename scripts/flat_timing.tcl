@@ -40,6 +40,12 @@ puts $report [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 20 -digits 1 > $out_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out_dir/hold_paths.txt
 
+# Five worst endpoints each way, with their start points
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary -digits 1 \
+  > $out_dir/worst_setup.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary -digits 1 \
+  > $out_dir/worst_hold.txt
+
 proc timed {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
 }
