@@ -87,10 +87,12 @@ set clock_max_skew     30
 set setup_margin       20
 set hold_margin        5
 set route_setup_margin 25
-set route_hold_margin  10
+set route_hold_margin  15
 
-# Hold on the routes aims 10 ps high: with 2 ps, one port path of R25 read
-# +5.7 ps in the flow and -1.6 ps in sign-off (cl0_req_wdata[191]).
+# Hold on the routes aims 15 ps high. With 2 ps, one port path of R25 read
+# +5.7 ps in the flow and -1.6 ps in sign-off (cl0_req_wdata[191]). With 10,
+# flat timing at FF read the worst input port (pm_awready) 9 ps below the
+# flow, +1.5 against +10.7 (R26), for the same mean-arrival reason as setup.
 
 # A setup repair at global route rebuilt the logic behind cl0_rsp_ready so that
 # the port drove two gates and a hold buffer directly (R25), and sign-off wants
