@@ -238,7 +238,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 
 signoff: $(call stamp,pmc_bank,abstract) $(call stamp,pmc_xlate,abstract) $(call stamp,pmc_top,final)
 	status=0; \
-	for target in $(addprefix signoff-,$(LEVELS)) flat-timing checks; do \
+	for target in $(addprefix signoff-,$(LEVELS)) flat-timing checks check-floorplan-pmc_top; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
