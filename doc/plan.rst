@@ -724,8 +724,8 @@ each copy at its own run's power.
 10.1 Levels and Split
 ---------------------
 
-Partitions route on M1 to M5 and carry their supply on M1 and M2 rails with M5
-straps. The top routes signals on M1 to M7 and carries its supply on M8 and
+Partitions route on M2 to M5 and carry their supply on M1 and M2 rails with M5
+straps. The top routes signals on M2 to M7 and carries its supply on M8 and
 M9, dropping to the partitions' M5 straps. The drops of the two levels add, so
 the limit of 3% per rail is shared as 2% for the top, up to a partition's
 supply pins, and 1% inside each partition.
@@ -750,7 +750,7 @@ Level           Power      Current   Straps per net  Sites per net   Per site
 Bank, each      51.2 mW    73.1 mA   16              294             0.25 mA
 Translator      35.9 mW    51.3 mA   16              144             0.36 mA
 Top, own cells  13.1 mW    18.7 mA   n/a             n/a             n/a
-Whole block     253.8 mW   362.6 mA  n/a             98 bumps        7.4 mA a bump
+Whole block     253.8 mW   362.6 mA  n/a             49 bumps        7.4 mA a bump
 ==============  =========  ========  ==============  ==============  =============
 
 The bank's current is not even. Its four tag memories draw 5.3 mA each from a
@@ -777,18 +777,26 @@ M9     top                   pairs of 1.8 um, 1.2 um apart, 6 um pitch          
 =====  ====================  ====================================================  ==========
 
 M8 carries VSS 2.3 um and VDD 5.5 um above the partitions' south edge and
-every 8 um after. Every pair lands on a bank, and every other pair on the
-translator, whose current per site is already below the bank's. No site lies
-within 2 um of a partition's north or south edge, where the top's wires reach
-its signal pins. The bank's M5 pair that runs nearest the west tag memories is
-placed on their centre line, so that their M4 bars reach an M5 strap within
-0.1 um of the point where the analysis takes their current. The east tag
-memories lie 0.74 um from a pair.
+every 8 um after. Every pair that lies more than 2 um inside a bank lands on
+it, so the bank's sites run from VSS at 10.3 um to VDD at 165.5 um, and every
+other pair lands on the translator, whose own run read 0.51% with sites every
+16 um (G1). No site lies within 2 um of a partition's north or south edge,
+where the top's wires reach its signal pins, so the bank's port strip above
+165.5 um is fed on VDD from one side. The tag memories' centres lie at
+155.9 um and 163.9 um, 1.6 um from a site of each net on the lower row and
+1.6 um and 1.8 um on the upper one. The bank's M5 pair that runs nearest the
+west tag memories is placed on their centre line, so that their M4 bars reach
+an M5 strap within 0.1 um of the point where the analysis takes their
+current. The east tag memories lie 0.74 um from a pair.
 
 A stack from M8 to a partition's strap holds eight rows of cuts, since the kit
 allows an M6 shape at most 0.64 um tall (M6.W.2), and its V6 cuts are 0.078 um
-apart against the kit's 0.045 um spacing (V6.S.1-2-3). Each stack is about
-3.5 ohm on a 0.12 um strap, less on the bank's wider straps.
+apart against the kit's 0.045 um spacing (V6.S.1-2-3). A 0.12 um strap takes
+one column of cuts, about 3.5 ohm a stack, and the bank's 0.216 um strap up to
+three, about 1.2 ohm. The same stacks on 0.12 um straps, and the top's M7 to
+M8 arrays, gave no DRC marker in the top's whole run of R26, the V6.M7 and
+V7.M8 cut-width rules of the deck included. The three-column stacks on the
+bank's wider straps are new and are judged by the next whole run.
 
 The bumps are 16 um pads on one 33.6 um grid, VDD and VSS alternating in a
 checkerboard, 49 of each. Each pad feeds every M9 strap of its net that lies
@@ -804,8 +812,9 @@ changed, analysed by ``signoff run --only power,ir``.
 =================================  ===========  ===================================================
 Segment                            Allowed      Side builds
 =================================  ===========  ===================================================
-Bumps, M9 and M8 to a stack        1.6%         top's own cells 1.00% VDD, 1.15% VSS (G2)
-Stack to the partition's M5        0.4%         about 0.4 mV a bank site, 1.3 mV a translator site
+Bumps, M9 and M8 to a stack        1.6%         0.77% at a partition's pins (G2)
+Stack to the partition's M5        0.4%         up to 2.0 mV at the sites beside a tag memory
+Top's own cells, M8 to the rails   2.0%         1.00% VDD, 1.15% VSS (G2)
 M5 strap to a rail or memory pin   0.3%         see below
 M2 and M1 rails, memory pins       0.7%         0.82% at the tag memories with ideal straps (R25)
 =================================  ===========  ===================================================
@@ -824,21 +833,23 @@ site of each net within 1.6 um of every tag memory's centre and widens the
 straps, which V1 and V2 show to act separately. The 0.82% below M5 came with
 the tag memories' bars reaching their nearest strap 2 um from their centre,
 which the pair on their centre line shortens to 0.1 um in the west and
-0.74 um in the east. The stack figures above are estimates from the cut
-resistances. The translator, fed at every
+0.74 um in the east. The stack figure above is an estimate: the
+two tag memories of a column share about 10.6 mA among three straps of a net
+and two sites on each, about 1.8 mA a site, through a three-column stack. The translator, fed at every
 16 um on 0.12 um straps, read 0.51% and 0.50% (G1).
 
 10.5 Routing Cost
 -----------------
 
 A stack takes an M6 pad 0.60 um tall and an M7 pad on each partition strap
-under an M8 strap. Over a bank the stacks of both nets stand in two rows
-every 8 um, so that the top's horizontal M6 wires over the row lose about 15%
-of their tracks to them (7.5% over the translator). Of the row's 2,734 M6
-tracks about 2,320 stay free for the 1,200 wires that section 8 puts over the
-row. On the
-partition's own M5, the bank's wider straps take 9.0% of the tracks against
-5.0% before.
+under an M8 strap. With the wide-metal spacing of 0.072 um, a row of pads
+blocks 12 horizontal M6 tracks for a wire that runs over the whole row. Over a
+bank the stacks of both nets stand in two rows every 8 um, 42 rows in all, so
+504 of the row's 2,734 M6 tracks are lost and about 2,230 stay free for the
+1,200 wires that section 8 puts over the row. Over a bank the M7 pads also
+block about 11 of the 75 vertical M7 tracks in every 4.8 um. On the
+partition's own M5, a strap pair blocks 14 of the 100 tracks in 4.8 um with
+0.216 um straps, against 10 with 0.12 um straps.
 The bank routed on them with 1 overflowed edge at global route and 0 markers
 (V1).
 

@@ -18,8 +18,10 @@ set stack_gap          0.54
 set port_strip         8.0
 set tag_gap            2.0
 
-# Layers
-set signal_layers      M1-M5
+# Layers. The router keeps off M1: a wire of its own that meets a cell's M1
+# pin beside its V0 makes the M1 wider than the V0 there (V0.M1.AUX.3, two
+# markers in the top of R26 and one in the bank of R24).
+set signal_layers      M2-M5
 set clock_layers       $signal_layers
 set pin_layers_hor     M4
 set pin_layers_ver     {M3 M5}

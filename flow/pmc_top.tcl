@@ -35,8 +35,10 @@ set row_width    [expr {4 * $bank_width + $xlate_width + 4 * $channel}]
 set fixed_width  [expr {max(2.0 * $core_height, $row_width + 2 * $edge_min)}]
 set edge         [expr {($fixed_width - $row_width) / 2.0}]
 
-# Layers
-set signal_layers      M1-M7
+# Layers. The router keeps off M1: a wire of its own that meets a cell's M1
+# pin beside its V0 makes the M1 wider than the V0 there (V0.M1.AUX.3, two
+# markers in the top of R26 and one in the bank of R24).
+set signal_layers      M2-M7
 
 # Clock nets stay on M4 and above, as the tree builder's M5 wire estimate
 # assumes. On all layers the top's deep branches came out 70 ps later at
