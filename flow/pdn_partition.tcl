@@ -32,6 +32,8 @@ pdngen
 # level with a landing pitch of 16 um takes every other pair. No pin is set
 # within 2 um of the north or south edge, where the top reaches the signal
 # pins. The top's grid script stops on a pin that no strap of its net covers.
+# The grid generator makes pins of every supply shape that meets the die's
+# edge, rail ends included, and those are taken off.
 set landing_width  1.6
 set landing_margin [expr {round(2.0 * $dbu)}]
 set die [$block getDieArea]
@@ -41,6 +43,7 @@ foreach name {VDD VSS} {
   set net   [$block findNet $name]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $name] }
+  foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   set pin [odb::dbBPin_create $bterm]
