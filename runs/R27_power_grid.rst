@@ -71,4 +71,22 @@ netlists as V5 (section 4).
 4 Result
 ========
 
-Not yet run.
+V5 was built from the synthesized R25 netlists with the grid of section 3 and
+the commit before 7833534 (the router still used M1), and analysed as the
+other side builds.
+
+=====  ===========  ===============  ===============  ==================
+Build  Level        VDD              VSS              Sites a net
+=====  ===========  ===============  ===============  ==================
+V5     bank         0.62%            0.87%            294
+V5     translator   0.50%            0.82%            144
+=====  ===========  ===============  ===============  ==================
+
+The grid generator had also made pins of every supply shape that met the
+die's edge (the M1 and M2 rail ends and six VSS strap ends), so V5 was fed at
+those points too. The whole run R28 is built without them.
+
+Both partitions met their 1% on the planned grid, and the bank routed with
+1 overflowed edge at global route, 0 markers and setup +10.2 ps, hold
++5.1 ps in the flow. The top was not built on this grid before the whole run
+(R28), which judges it with the partitions of that run.
