@@ -6,92 +6,489 @@
 Buchite-PMC Integration Notes
 ==============================
 
-Buchite-PMC is delivered as one hard block, ``pmc_top``, about 470 x 245 um
-in ASAP7, with two partitions inside it that the integrator never sees
-separately. The processor places four copies, one per HBM3 stack. Its ports,
-registers and ordering rules are given in the Buchite-PMC Interface
-Specification, and its floorplan and budgets in the Buchite-PMC Design
-Specification.
+Buchite-PMC is delivered as one hard block, ``pmc_top``, in ASAP7. It runs at
+909 ps (1.1 GHz) at the slow corner and measures 470.34 x 235.17 um (R26).
+Inside it stand four copies of the bank partition (``pmc_bank``, ``u_bank0``
+to ``u_bank3``) and one translator partition (``pmc_xlate``, ``u_xlate``),
+which hold the 38 SRAM macros. The processor places four copies of the block,
+one per HBM3 stack. The ports, registers and ordering rules are given in the
+Buchite-PMC Interface Specification, and the floorplan, clocks and budgets in
+the Buchite-PMC Design Specification.
+
+Each measured figure in these notes names the run that gave it. R25 holds the
+last whole sign-off of the partitions, and R26 that of the top with flat
+timing and the project checks. R27 holds the side builds of the new power
+grid. The final whole run, R28, judges the changes made since R26 and will
+restate the figures given here.
 
 1 Hand-off Views
 ================
 
-The views delivered for ``pmc_top`` are listed below. They are built by the
-Makefile from the final routed database.
+``make handoff`` collects the views of all three levels into ``build/handoff/``
+from the final build and its sign-off runs, without running the flow. It stops
+before copying when a stage, a sign-off report, an extraction or a flat timing
+run is missing, or when a layout, view or constraint file differs from the one
+that its level's sign-off read.
 
-==================  ==========================================================  ==============
-View                Content                                                     State
-==================  ==========================================================  ==============
-GDS                 the assembled top with both partitions merged               not produced
-LEF                 pins and blockages on M1 to M7, power on M8 and M9          not produced
-Liberty             slow (0.63 V, 100 C) and fast (0.77 V, 0 C)                 not produced
-Netlist             flat gate-level Verilog with scan stitched                  not produced
-SPEF                one file per corner, partitions included                    not produced
-SDC                 one file per mode, ``func`` and ``shift``                   not produced
-==================  ==========================================================  ==============
+1.1 Views and corners
+---------------------
 
-The SRAM macros have typical timing views only, so every Liberty arc that
-passes through a macro is an estimate.
+The views of each level are listed below, with their sizes in the hand-off of
+the R26 build. Each file is named after its level, corner or mode, for example
+``pmc_bank/pmc_bank_ss.lib`` or ``pmc_top/pmc_top.shift.sdc``.
 
-2 Ports and Budgets
-===================
+=========  ===========  ====================  ====================  ====================
+View       Corners      ``pmc_bank``          ``pmc_xlate``         ``pmc_top``
+=========  ===========  ====================  ====================  ====================
+GDS        n/a          38.8 MB               39.7 MB               278.6 MB, merged
+LEF        n/a          0.22 MB               0.12 MB               not built
+Liberty    ss, tt, ff   2.7 to 2.9 MB each    1.2 MB each           not built
+Netlist    n/a          6.8 MB                6.8 MB                47.2 MB
+SPEF       ss, tt, ff   46.6 MB each          47.9 MB each          206.3 MB each
+SDC        func, shift  15 kB each            14 kB each            16 kB each
+=========  ===========  ====================  ====================  ====================
 
-The cluster ports are on the north edge in cluster order from the west, the
-AXI port and ``clk`` and ``rst_n`` at the centre of the south edge, and APB
-and scan on the west edge. The external delays assumed at each port group, and
-what they leave inside the block, are given in the Design Specification,
-section 9.1. The block registers every port, so no path passes through it
-from input to output, apart from the reset path of section 4.
+The corners are those of the kit's cell libraries, as given below.
 
-3 Clocks and Insertion Delay
-============================
+======  =======  ===========  ==========================================
+Corner  Supply   Temperature  Use
+======  =======  ===========  ==========================================
+ss      0.63 V   100 C        setup, and hold with the fast corner
+tt      0.70 V   25 C         power, IR drop and clock slew
+ff      0.77 V   0 C          hold
+======  =======  ===========  ==========================================
 
-``clk`` runs at 909 ps and shares its root with the clusters and the memory
-controller. ``apb_clk`` runs at 10 ns and is asynchronous to ``clk``. The
-clock insertion delay from the ``clk`` pin to every flop and macro clock pin is
-at most 595 ps, and the skew inside the block at most 100 ps. The integrator
-balances the clusters and the memory controller to the block's measured
-insertion delay on the shared root. The plan figure is 550 ps (Design
-Specification, section 9.3).
-In ``shift`` mode both clocks run at 10 ns.
+The rest of the folder is listed below.
+
+==========================  ============================================================
+File or folder              Contents
+==========================  ============================================================
+``macros/``                 the kit's LEF and typical Liberty view of
+                            ``fakeram_256x128``, ``fakeram7_64x28`` and
+                            ``fakeram_256x64``
+``timing/``                 flat timing at SS and FF in ``func`` and ``shift``: log,
+                            summary, worst setup and hold paths, port groups
+``timing/port_report.rst``  final budget, setup slack at SS and hold slack at FF of
+                            every port group of every partition copy
+``NOTES.rst``               the views, sign-off verdicts and limits, as written by
+                            ``make handoff``
+``MANIFEST.json``           each file with its level, view, source, size and SHA-256,
+                            the commit and whether the tree was clean, the stage
+                            stamps, each level's sign-off report with its SHA-256,
+                            times and verdict, and the flat timing verdicts
+==========================  ============================================================
+
+``make check-handoff`` hashes each file again and fails on a view that is
+missing, empty or of another size or SHA-256 than the manifest gives, and on
+a file that the manifest does not list (Buchite-PMC Project Checks,
+section 2.6). It prints the sign-off verdicts but does not judge them.
+``make check-handoff-bad-case`` must fail on a manifest that names a missing
+view.
+
+1.2 Content of the views
+------------------------
+
+The top's GDS holds its own cells and wiring and the full layout of both
+partitions, each as one cell, with ``pmc_bank`` placed four times. The SRAM
+macros are black boxes of the kit (16 ``fakeram_256x128``, 16
+``fakeram7_64x28`` and 6 ``fakeram_256x64``). The GDS holds an empty cell of
+each macro's name, so the LEF files in ``macros/`` are the only physical view
+of the memories. The merge stops on any other cell without layout.
+
+The netlists are the router's and include the fill and tap instances (the
+netlists of R26 hold no decap cells). The top's netlist instantiates the
+partitions by module name, and their netlists are delivered separately.
+
+The SPEF files are the sign-off's own extraction of each level. The kit's
+extraction rules hold one RC model, so the ss, tt and ff files of a level are
+one extraction copied under three names. In R26 the three files of each level
+have the same SHA-256, and the top's wire capacitance is 256.3 pF at both
+the slow and the fast corner. The top's SPEF holds the top's nets only, so
+each partition's SPEF must be read into each copy by its instance path
+(``read_spef -path u_bank0``).
+
+The partitions' Liberty views are timing models of the routed partition, one
+corner at a time, made from the flow's own extraction and the functional
+constraints.
+
+Each SDC is self-contained. The files that it sources are inlined where they
+are sourced, among them the final port budgets and the sign-off command's
+procedures that find the mean clock arrival. The port delays count from that
+mean arrival, so ``::clock_tree_built`` must be set to 1 before ``read_sdc``
+on a layout with its clock tree, or they count from the ideal clock edge.
+
+2 Outline and Pins
+==================
+
+2.1 Outline
+-----------
+
+The die of ``pmc_top`` is 470.34 x 235.17 um (110,610 um2, R26). The
+partitions stand in one row on the south band, in the order and at the
+positions below, each in orientation ``N``. Positions are the lower left
+corners of the partitions in the top's coordinates (R26 top DEF).
+
+============  =============  ====================  ==================  ====================
+Instance      Cell           Size (um)             Origin (um)         x range (um)
+============  =============  ====================  ==================  ====================
+``u_bank0``   ``pmc_bank``   79.326 x 174.960      14.688, 24.816      14.688 to 94.014
+``u_bank1``   ``pmc_bank``   79.326 x 174.960      105.984, 24.816     105.984 to 185.310
+``u_xlate``   ``pmc_xlate``  75.438 x 149.940      197.280, 24.816     197.280 to 272.718
+``u_bank2``   ``pmc_bank``   79.326 x 174.960      284.688, 24.816     284.688 to 364.014
+``u_bank3``   ``pmc_bank``   79.326 x 174.960      375.984, 24.816     375.984 to 455.310
+============  =============  ====================  ==================  ====================
+
+The channels between partitions are 11.970 um wide (R26). The south band is
+24.816 um tall, and the north band 35.394 um above the banks and 60.414 um
+above the translator. The row leaves 14.688 um at the west edge and 15.030 um
+at the east edge.
+
+The block uses all layers up to M9 over its whole outline. Signals route on
+M2 to M7 at the top and on M2 to M5 in the partitions (M1 to M7 and M1 to M5
+in R26), and M8 and M9 carry the supply only (section 6).
+
+2.2 Pins
+--------
+
+The block has 3,238 signal pins and one pin each for ``VDD`` and ``VSS``. All
+signal pins lie on the north, south and west edges, and none on the east
+edge. Pins on the north and south edges are on M5 (0.024 x 0.084 um) and M7
+(0.032 x 0.069 um), and pins on the west edge on M4 (0.084 x 0.024 um) and M6
+(0.069 x 0.032 um). The pitch on each edge is given below (R26 top DEF).
+
+=====  =======  ========  ==================  ====================================
+Edge   Pins     Layers    Pins on each layer  Least pitch on one layer
+=====  =======  ========  ==================  ====================================
+North  2,428    M5, M7    1,418 and 1,010     0.096 um and 0.128 um
+South  676      M5, M7    405 and 271         0.096 um and 0.128 um, and 0.048 um
+                                              on M5 beside ``clk`` and ``rst_n``
+West   134      M4, M6    74 and 60           0.096 um and 0.128 um
+East   0        none      none                n/a
+=====  =======  ========  ==================  ====================================
+
+Most pins on one layer stand at the least pitch. The pins of an edge's two
+layers are interleaved, so that neighbouring pins on different layers can lie
+as little as 0.004 um apart along the edge.
+
+The floorplan scripts (``flow/pmc_top.pins.tcl``) fix the edge of each
+interface, the order of the clusters and the places of ``clk`` and ``rst_n``.
+Cluster ``N`` is held to quarter ``N`` of the north edge, counted from 0 at
+the west end (117.585 um each). ``clk`` is placed on M5 at the centre of the
+south edge and ``rst_n`` 2 um east of it. Inside those regions the pin placer
+chooses each pin's place from the placement, so the spans below are those of
+R26 and will be restated from the final run. The project's outline check holds the edges and
+the cluster order, but not the layers, the pitch or the order within a group
+(Buchite-PMC Project Checks, section 3).
+
+The port groups of the north edge are listed below from west to east. Spans
+are measured between the centres of the first and last pins of a group.
+
+=================  =====  ====  ====  ===========  ===========  ==========
+Group              Pins   M5    M7    From (um)    To (um)      Span (um)
+=================  =====  ====  ====  ===========  ===========  ==========
+``cl0_rsp_*``      268    154   114   77.456       96.912       19.456
+``cl0_req_*``      339    195   144   91.536       117.520      25.984
+``cl1_req_*``      339    200   139   143.436      222.348      78.912
+``cl1_rsp_*``      268    160   108   211.308      235.152      23.844
+``cl2_req_*``      339    202   137   235.212      289.040      53.828
+``cl2_rsp_*``      268    158   110   237.324      331.664      94.340
+``cl3_req_*``      339    195   144   352.784      374.508      21.724
+``cl3_rsp_*``      268    154   114   374.544      392.364      17.820
+=================  =====  ====  ====  ===========  ===========  ==========
+
+The request and response groups of one cluster are interleaved where their
+spans overlap. The four clusters take 40.064, 91.716, 96.452 and 39.580 um,
+with gaps of 25.916, 0.060 and 21.120 um between them (R26).
+
+The port groups of the south edge are listed below in the order of their
+first pin from the west.
+
+=================  =====  ====  ====  ===========  ===========  ==========
+Group              Pins   M5    M7    From (um)    To (um)      Span (um)
+=================  =====  ====  ====  ===========  ===========  ==========
+``pm_w*`` (W)      291    178   113   176.460      320.460      144.000
+``pm_b*`` (B)      10     4     6     177.040      236.556      59.516
+``pm_ar*`` (AR)    53     29    24    177.228      275.436      98.208
+``pm_aw*`` (AW)    53     37    16    177.420      226.284      48.864
+``pm_r*`` (R)      267    155   112   177.708      282.128      104.420
+``clk``            1      1     0     235.164      235.164      0
+``rst_n``          1      1     0     237.180      237.180      0
+=================  =====  ====  ====  ===========  ===========  ==========
+
+The AXI channels interleave over 176.460 to 320.460 um (R26). Most of the R
+pins lie at 190 to 212 um and 260 to 282 um, most of the AW pins at 220 to
+227 um, and most of the W pins east of 280 um.
+
+The port groups of the west edge are listed below from south to north.
+
+==============================================  =====  ====  ====  ===========  ===========  ==========
+Group                                           Pins   M4    M6    From (um)    To (um)      Span (um)
+==============================================  =====  ====  ====  ===========  ===========  ==========
+``scan_in[24:23]``                              2      1     1     2.028        2.064        0.036
+``scan_out[24:20]``                             5      2     3     9.104        9.488        0.384
+``apb_*``, with ``apb_clk`` and ``apb_rst_n``   83     47    36    18.060       22.956       4.896
+``scan_en``                                     1      0     1     160.144      160.144      0
+``scan_in[11:8]``, ``scan_out[11:8]``           8      4     4     167.824      173.584      5.760
+``scan_in``, ``scan_out`` of the bank chains    32     18    14    193.936      198.828      4.892
+``scan_in[22:20]``                              3      2     1     232.976      233.100      0.124
+==============================================  =====  ====  ====  ===========  ===========  ==========
+
+The bank chains are chains 0 to 7 and 12 to 19, and chains 8 to 11 run
+through the translator (section 5.2).
+
+3 Clocks and Port Timing
+========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, listed below. The partitions see only ``clk``.
+
+===========  ===========  ==========  ==================================================
+Clock        ``func``     ``shift``   Domain
+===========  ===========  ==========  ==================================================
+``clk``      909 ps       10 ns       everything but the APB side of the bridge
+``apb_clk``  10 ns        10 ns       APB side of the bridge, asynchronous to ``clk``
+===========  ===========  ==========  ==================================================
+
+``clk`` shares its root with the clusters and the memory controller, so the
+cluster and AXI ports are synchronous to them. The crossings between the two
+clocks pass through the block's synchronizers, and the chip must time the two
+clocks as asynchronous.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The insertion delay of ``clk`` from its pin to every flop and macro clock pin,
+through both levels, is at most 595 ps, and the skew over the whole block at
+most 100 ps (Buchite-PMC Design Specification, section 9.3). The clusters and
+the memory controller are balanced against the block's insertion on the
+shared root. The port delays of section 3.3 count from the mean clock arrival
+at the block's registers, so that mean is the figure to balance against. The
+top's sign-off takes it over the top's own registers, and flat timing over
+all flops of both levels. The measured figures are given below. They will be
+restated from the final run.
+
+========================================  ===================  ===================  ================
+Figure                                    SS                   FF                   Run
+========================================  ===================  ===================  ================
+``clk``, all 47,871 clock pins            341.7 to 401.2 ps    220.8 to 266.5 ps    R26 flat timing
+``clk``, mean of those pins               365.6 ps             236.9 ps             R26 flat timing
+``clk``, skew over those pins             59.5 ps              45.6 ps              R26 flat timing
+``clk``, mean at the top's registers      351.2 ps             230.7 ps             R26 sign-off
+``clk``, port registers off that mean     18.7 ps              17.3 ps              R26 sign-off
+``clk`` from a bank's pin, mean, skew     215.1 ps, 17.1 ps    138.6 ps mean        R25 sign-off
+``clk`` from the translator's pin         211.7 ps, 17.4 ps    133.1 ps mean        R25 sign-off
+``apb_clk``, mean at its registers        158.9 ps             102.4 ps             R26 sign-off
+========================================  ===================  ===================  ================
+
+The flat figures are late arrivals with the constraints' derates, taken by
+flat timing of the three final netlists with each bank copy at its own path.
+The latest pin of each copy lies at 375.4 ps in ``u_bank0``, 375.1 ps in
+``u_bank1``, 369.2 ps in ``u_bank2``, 361.3 ps in ``u_bank3``, 367.9 ps in
+``u_xlate`` and 401.2 ps among the top's own flops (R26 clock check, SS). The
+plan splits the 595 ps as 300 ps in the top and 250 ps in a partition, and
+45 ps of margin.
+
+3.3 Port timing
+---------------
+
+The external delays assumed at each port group are listed below. They are the
+part of the cycle left outside the block, counted from the mean clock arrival
+at the block's registers, and their least value is 0 ps. Each level is timed
+with 30 ps of setup and 10 ps of hold uncertainty and 5% on-chip variation.
+Section 9.1 of the Buchite-PMC Design Specification derives them.
+
+==========================================  ===========  =========  =========
+Ports                                       Clock        ``func``   ``shift``
+==========================================  ===========  =========  =========
+``cl0_*`` to ``cl3_*``                      ``clk``      360 ps     360 ps
+``pm_*``                                    ``clk``      450 ps     450 ps
+``rst_n``                                   ``clk``      450 ps     450 ps
+``apb_p*``, ``apb_rst_n``                   ``apb_clk``  4.5 ns     4.5 ns
+``scan_in[23:0]``, ``scan_out[23:0]``       ``clk``      50 ps      5 ns
+``scan_in[24]``, ``scan_out[24]``           ``apb_clk``  50 ps      5 ns
+==========================================  ===========  =========  =========
+
+The block registers its ports, so no path runs from an input to an output
+but those of the two resets in section 4.
 
 4 Resets
 ========
 
-``rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
-released synchronously inside the block. Either can be asserted alone, with
-the effects given in the Interface Specification, sections 2.1 and 2.2. While
-``rst_n`` is low the cluster ready and response valid outputs and the AXI
-valid outputs are held low, and this path from ``rst_n`` is asynchronous.
+``rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously
+and released through a reset synchronizer inside the block. Either can be
+asserted alone. What each does alone is given in full in the Buchite-PMC
+Interface Specification, sections 2.1 and 2.2, and summarized here.
 
-``rst_n`` must also reset the memory controller's side of the AXI port, so no
-response from before the reset arrives after it. After release the block
-clears its caches for 256 cycles and sets ``STATUS.READY``. Software then
-writes ``HANDLE_BASE`` and ``LINK_BASE`` and sets ``CTRL.ENABLE``, and the
-block does nothing on its cluster or AXI ports before that.
+While ``rst_n`` is low, every ``clN_req_ready``, ``clN_rsp_valid``,
+``pm_awvalid``, ``pm_wvalid`` and ``pm_arvalid`` is low, and these outputs fall
+in the cycle in which ``rst_n`` falls. This path from ``rst_n`` is
+asynchronous and has a written exception in the constraints. ``rst_n`` must
+also reset the memory controller's side of the AXI port, so that no response
+from before the reset arrives after it. The block drops the transactions and
+cluster requests accepted before the reset, and dirty data in the banks is
+lost.
+
+After ``rst_n`` rises, the banks clear their tags (64 cycles) and the
+translator its caches and cursors (256 cycles), and ``STATUS.READY`` rises.
+Software then writes ``HANDLE_BASE`` and ``LINK_BASE`` and sets
+``CTRL.ENABLE``. Until then no cluster port is ready and the AXI port starts no
+transaction. An APB transfer that starts while the fabric side is in reset,
+or is open when ``rst_n`` falls, completes with ``apb_pslverr`` and changes
+nothing.
+
+While ``apb_rst_n`` is low, ``apb_pready`` and ``apb_pslverr`` are 0 and no
+transfer is accepted. Both outputs are gated by the ``apb_rst_n`` pin itself,
+so they fall as soon as it falls. The fabric side keeps running and keeps
+its registers and cached state. A register write that the fabric side had
+already received when ``apb_rst_n`` fell may or may not take effect.
 
 5 Scan
 ======
 
-The block has full scan with 25 chains and one ``scan_in`` and ``scan_out``
-pin each, and ``scan_en`` as the shift enable and the clock gates' test enable.
-Chains 0 to 23 are clocked by ``clk`` and chain 24 by ``apb_clk``, and the
-chain order is given in the Interface Specification, section 6. Shift runs at
-100 MHz on both clocks. The flops of the reset synchronizers and the APB
-side's fabric-reset flag keep their asynchronous inputs and are not on any
-chain. The chain lengths will be
-given once scan has been stitched.
+5.1 Ports and modes
+-------------------
+
+The block has full scan with 25 chains, each with its own ``scan_in`` and
+``scan_out`` pin on the west edge, and one ``scan_en``. ``scan_en`` selects
+shift and is also the test enable of the clock gates. In ``shift`` mode both
+clocks run at 10 ns (100 MHz) and ``scan_en`` is 1. In ``func`` mode
+``scan_en`` must be held at 0 and ``scan_in`` is ignored. Each ``scan_out``
+then stays low, because each chain ends in an AND gate with ``scan_en``.
+
+The flops of the reset synchronizers and the APB side's fabric-reset flag keep
+their asynchronous inputs and are on no chain. Chain 24 is clocked by
+``apb_clk`` and the others by ``clk``.
+
+5.2 Chains
+----------
+
+The chains are listed below with the length and polarity that the scan flush
+check measured at the block's pins (R26). Each scan flop drives only its
+``QN``, so a chain of odd length inverts its data.
+
+=========  ===================  ===========  ==============  ============
+Chains     Through              Clock        Length          Polarity
+=========  ===================  ===========  ==============  ============
+0 to 3     ``u_bank0``          ``clk``      1,679 each      inverted
+4 to 7     ``u_bank1``          ``clk``      1,679 each      inverted
+8 to 10    ``u_xlate``          ``clk``      1,184 each      direct
+11         ``u_xlate``          ``clk``      1,181           inverted
+12 to 15   ``u_bank2``          ``clk``      1,679 each      inverted
+16 to 19   ``u_bank3``          ``clk``      1,679 each      inverted
+20         top                  ``clk``      4,060           direct
+21 to 23   top                  ``clk``      4,058 each      direct
+24         top                  ``apb_clk``  85              inverted
+=========  ===================  ===========  ==============  ============
+
+The chains hold 47,916 flops in all (R26). The longest chain takes 40.6 us to
+load at 10 ns. The scan check also flushes the four chains of each partition
+on its own netlist, so its record lists 4 + 4 + 25 flushes, but the block has
+25 chains at its pins.
 
 6 Power
 =======
 
+6.1 Supply and pins
+-------------------
+
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal.
-Its supply pins are the M9 straps of its own grid, and it uses M8 and M9 for
-power only. The static IR drop inside the block is budgeted at 3% of the
-supply per rail, 2% in the top and 1% in each partition, measured from those
-pins. The chip's grid above the pins is outside this budget. The macro power
-used for the analysis is 88.6 mW in all (Design Specification, section 10).
-The logic power will come from the sustained workload run.
+Its supply pins are the M9 straps of its own grid, 78 of each net, 1.8 um wide
+and the full height of the die. They run in pairs on a 6 um pitch, with
+``VSS`` centred at x = 2.0 um and ``VDD`` at 5.0 um, and every 6 um after
+(R26 top DEF). M8 and M9 carry the supply only.
+
+6.2 Bump map
+------------
+
+The analysis feeds the block from 49 ``VDD`` and 49 ``VSS`` bumps, 16 um pads
+on one 33.6 um grid with the two nets alternating in a checkerboard. Bump
+centres lie at x = 16.8 + 33.6 i um (i = 0 to 13) and y = 16.8 + 33.6 j um
+(j = 0 to 6), and the bump is ``VDD`` where i + j is even. The rows are given
+below.
+
+==================================  ==========================================  ==========================================
+Rows (y, um)                        ``VDD`` centres (x, um)                     ``VSS`` centres (x, um)
+==================================  ==========================================  ==========================================
+16.8, 84.0, 151.2, 218.4            16.8, 84.0, 151.2, 218.4, 285.6, 352.8,     50.4, 117.6, 184.8, 252.0, 319.2, 386.4,
+                                    420.0                                       453.6
+50.4, 117.6, 184.8                  50.4, 117.6, 184.8, 252.0, 319.2, 386.4,    16.8, 84.0, 151.2, 218.4, 285.6, 352.8,
+                                    453.6                                       420.0
+==================================  ==========================================  ==========================================
+
+Each pad feeds every M9 strap of its net that lies wholly under it, at three
+points 6 um apart. ``scripts/bump_sources.py`` writes these points into the
+top's sign-off configuration. The drop figures of section 6.4 hold for a chip
+that feeds the block at these bumps. Another bump map needs the top's drop
+analysed again.
+
+6.3 Grid
+--------
+
+The grid of both levels, as the final run builds it, is listed below
+(Buchite-PMC Design Specification, section 10.3).
+
+=====  ===========  ====================================================  ==========
+Layer  Level        Straps                                                Share
+=====  ===========  ====================================================  ==========
+M1     all          0.018 um rails on every row                           rails
+M2     all          0.018 um rails on every row                           rails
+M5     bank         pairs of 0.216 um, 0.072 um apart, 4.8 um pitch       9.0%
+M5     translator   pairs of 0.12 um, 0.072 um apart, 4.8 um pitch        5.0%
+M7     top          pairs of 0.544 um, 0.544 um apart, 9.6 um pitch       11.3%
+M8     top          pairs of 1.6 um, 1.6 um apart, 8 um pitch             40%
+M9     top          pairs of 1.8 um, 1.2 um apart, 6 um pitch             60%
+=====  ===========  ====================================================  ==========
+
+A partition's supply pins are the stretches of its M5 straps under the top's
+M8 straps, every 8 um on a bank and every 16 um on the translator, where
+stacks from M8 land. The partition views therefore fit only this grid of the
+top. The R26 partitions still had their whole straps as supply pins.
+
+6.4 Static IR drop
+------------------
+
+The static drop allowed is 3% of the supply per rail through both levels,
+split as 2% in the top, from the bumps down to the partitions' supply pins and
+to the top's own cells, and 1% inside each partition. The chip's grid above
+the block's pins is outside this budget. The figures of each level are given
+below, as the sign-off's worst drop on ``VDD`` and ``VSS``.
+
+=====================  =======  ===============================  ===============================
+Level                  Limit    Whole runs on the R26 grid       Side builds of the new grid
+=====================  =======  ===============================  ===============================
+``pmc_bank``           1%       0.82%, 0.82% (R25)               0.62%, 0.87% (R27, V5)
+``pmc_xlate``          1%       0.35%, 0.28% (R25)               0.50%, 0.82% (R27, V5)
+``pmc_top``            2%       6.63%, 9.11% (R26, failed)       1.00%, 1.15% (R27, G2)
+=====================  =======  ===============================  ===============================
+
+G2 was taken on the earlier top grid, with M8 on a 16 um pitch, partition pins
+every 16 um, the checkerboard bumps and the R26 partitions. Its worst drop at
+a partition's pins was 0.77%. The final whole run (R28) builds the grid of
+section 6.3 at both levels and restates the figures of this table. The R26
+failure came from the old partition pins, through which sign-off took each
+strap's current into its midpoint, up to 2.7 um of M5 from the nearest stack
+(R27 Side Builds for the Power Grid of Both Levels, section 1).
+
+6.5 Power
+---------
+
+The workload power of each level, and its current per rail at 0.7 V, are
+given below. The power is that of the sign-off's workload run at the typical
+corner. The currents are derived in the Buchite-PMC Design Specification,
+section 10.2.
+
+==================  ==========  ==========  ==============
+Level               Power       Current     Run
+==================  ==========  ==========  ==============
+Bank, each          51.2 mW     73.1 mA     R25
+Translator          35.9 mW     51.3 mA     R25
+Top, own cells      13.1 mW     18.7 mA     R26
+Whole block         253.8 mW    362.6 mA    R26
+==================  ==========  ==========  ==============
+
+With 49 bumps a rail the whole block draws about 7.4 mA a bump.
 
 7 Table Updates
 ===============
@@ -106,13 +503,88 @@ table must be changed in this order:
 
 An entry invalidated before its table write can be cached again from the old
 contents by any access in between. The rules are given in full in the
-Interface Specification, section 3.7.
+Buchite-PMC Interface Specification, section 3.7.
 
-8 Status
+8 Limits of the Figures
+=======================
+
+The figures of these notes rest on the models and methods below, and are
+limited by them.
+
+SRAM timing
+   The SRAM macros have typical timing views only (0.7 V, 25 C), which serve
+   at all corners. The partitions' constraints derate the macros by 10%
+   instead of 5% for that reason. Each figure through a macro, in sign-off,
+   flat timing and the partitions' Liberty views, is an estimate.
+
+Extraction
+   Flat timing and the clock check read the flow's own extraction of each
+   level, not the sign-off's, and so do the partitions' Liberty views. The
+   two extractions have been seen to differ by up to about 7 ps on a path.
+   On one input path of the top in R25 the flow read +5.7 ps of hold where
+   sign-off read -1.6 ps.
+
+SPEF corners
+   The kit's extraction rules hold one RC model, so the ss, tt and ff SPEF of
+   a level are the same file, and slow and fast timing differ only in the
+   cells.
+
+Levels in sign-off
+   The top's sign-off times the partitions through their Liberty views, and
+   its LVS traces the wiring to the partitions' pins without looking inside
+   them. Only flat timing crosses both levels.
+
+Macro power
+   The macro power used for the IR drop analysis adds the Liberty power of
+   each macro's clock pin on the workload to the macro figures of the limits
+   (4.0 mW a ``fakeram_256x128``, 0.6 mW a ``fakeram7_64x28`` and 2.5 mW a
+   ``fakeram_256x64``, 88.6 mW over the 38 macros). A tag memory therefore
+   counts 3.7 mW and a data memory 7.2 mW in the bank's analysis (R25). The
+   workload's activity comes from a simulation without cell delays, so glitch
+   power is left out. Power and IR drop are estimates.
+
+IR drop
+   The drop is static, with ideal supplies at the bump points of section 6.2.
+   Current density is not checked.
+
+Clock check
+   The clock check covers the slow corner. The fast-corner insertion comes
+   from flat timing, and ``apb_clk`` and the clock gates' pins are not
+   checked (Buchite-PMC Project Checks, section 3).
+
+DRC and LVS
+   The kit has no LVS deck, so LVS traces metal and vias to the cells' pins
+   and extracts no devices. The memories are black boxes, which DRC and LVS
+   take as their LEF pins. The DRC deck ran on a sample of windows, 36 of 144
+   in the bank, 36 of 120 in the translator (R25) and 231 of 1,152 in the top
+   (R26). Markers in rules that the kit's stock blocks also break are not
+   judged (271,178 in the top in R26). The kit has no antenna rules.
+
+9 Status
 ========
 
-No hand-off view exists yet. Routing, extraction, sign-off and the building of
-the views are still to be run, and RTL freeze has not been declared. Until
-then every size and budget in these notes is a plan figure, and the port
-budgets are those set from the floorplan, before their one revision from flat
-timing.
+The state as of R26 is given below.
+
+==================  =================  =======================================================
+Item                Result             Open
+==================  =================  =======================================================
+``pmc_bank``        SIGNOFF PASS, R25  none
+``pmc_xlate``       SIGNOFF PASS, R25  none
+``pmc_top``         SIGNOFF FAIL, R26  2 DRC markers (V0.M1.AUX.3) in the south band, and
+                                       static IR drop of 6.63% and 9.11% against 2%
+Flat timing         PASS, R26          none (+34.1 ps setup at SS, +1.5 ps hold at FF)
+Project checks      FAIL, R26          IR drop of the top 9.11% against 2%, and the IR split
+                                       of both levels 9.93% against 3%
+==================  =================  =======================================================
+
+Two changes have been made since R26. The power grid of both levels is the
+one of section 6.3, and the router keeps off M1 at all three levels, since
+its own M1 wires beside a cell's V0 gave the two DRC markers. Both are judged
+by the final whole run, R28, and the open items were taken out of
+``signoff/pending`` ahead of it. The block is signed off when that run gives
+SIGNOFF PASS at all three levels and the project checks pass.
+
+The hand-off in ``build/handoff/`` of the R26 build was made from commit
+``d64c83f`` with changes not yet committed, and its manifest says so. The
+views for the chip will be collected again from R28. No LEF or Liberty view
+of ``pmc_top`` is built yet.

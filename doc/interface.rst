@@ -421,8 +421,8 @@ written back, and is refetched on its next use.
 
 The block has 25 scan chains with their own pins, listed below. ``scan_en``
 selects shift. In functional mode ``scan_en`` is 0 and ``scan_in`` is
-ignored, and ``scan_out`` shows the last flop of each chain and carries no
-meaning.
+ignored, and every ``scan_out`` is held at 0, because each chain's last flop
+reaches its pin through an AND gate with ``scan_en``.
 
 ==================  ===  ====  ===========================================
 Signal              Dir  Bits  Description

@@ -60,7 +60,7 @@ VSS passed.
 3 Fix
 =====
 
-The grid that followed (section 10 of the Buchite-PMC Implementation Plan)
+The grid that followed (section 10 of the Buchite-PMC Design Specification)
 takes both levers: sites every 8 um on the bank, placed so that each tag
 memory has a site of each net within 1.6 um of its centre, 0.216 um straps on
 the bank, and a strap pair on the west tag memories' centre line. The top's
