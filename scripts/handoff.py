@@ -363,7 +363,7 @@ def notes_text(commit, changed, runs, flat, identical, memories, black_boxes, fi
             macros are fakeram black boxes: {macros}. The GDS holds an empty cell of each macro's name
             with no shapes, and the LEF files in ``macros/`` are their only physical view. The merge stops
             on any other cell without layout, and it listed these black boxes only: {boxes}."""),
-        paragraph("""The netlists are the router's, with fill, tap and decap instances. The top's netlist
+        paragraph("""The netlists are the router's, with fill and tap instances. The top's netlist
             instantiates the partitions by name, and their netlists are separate."""),
         "Parasitics\n==========\n",
         paragraph(f"""The SPEF files are the sign-off's own extraction of each level. The SS, TT and FF files
