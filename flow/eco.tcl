@@ -20,6 +20,16 @@ read_spef -corner ff $out_dir/$level.spef
 # failing paths one step (RVT to LVT, LVT to SLVT) and keeps a swap only if
 # hold still meets.
 set faster {_75t_R _75t_L _75t_L _75t_SL}
+
+# The scan-out port buffers are dont_touch, so that repair keeps them, but a
+# flavour swap leaves the buffer in place and is allowed.
+proc swap_flavour {cell master} {
+  set inst [sta::sta_to_db_inst $cell]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  $inst setDoNotTouch $kept
+}
 set eco_setup_margin 10
 set rounds 0
 set swapped 0
@@ -40,9 +50,9 @@ while {[worst_slack -max -scene ss] < $eco_setup_margin && $rounds < 10} {
     set target [string map $faster $master]
     if {$target eq $master || [get_lib_cells -quiet */$target] eq ""} continue
     set hold_before [worst_slack -min -scene ff]
-    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    swap_flavour $cell $target
     if {[worst_slack -min -scene ff] < min($hold_before, 0.0)} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      swap_flavour $cell $master
       continue
     }
     incr swapped
@@ -80,9 +90,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set target [string map $faster $master]
     if {$target eq $master || [get_lib_cells -quiet */$target] eq ""} continue
     set hold_before [worst_slack -min -scene ff]
-    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    swap_flavour $cell $target
     if {[worst_slack -min -scene ff] < min($hold_before, 0.0)} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      swap_flavour $cell $master
       continue
     }
     incr slew_swaps
