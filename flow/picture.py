@@ -209,10 +209,10 @@ def show(index, fill, frame_colour, pattern=0, line=1):
 strap_colours = {50: 0xd0473c, 60: 0x3c9d5b, 70: 0xf2a65a, 80: 0xd9625b, 90: 0x9b77c2}
 show(rows,      0xe2e2e2, 0xe2e2e2)
 show(logic,     0x9fc3e6, 0x9fc3e6)
-show(macro,     0x6f7b86, 0x2f363c, 0, 2)
 for metal, index in power.items():
     colour = strap_colours.get(metal, 0x555555)
     show(index, colour, colour)
+show(macro,     0x6f7b86, 0x2f363c, 0, 2)
 show(partition, 0xffffff, 0x10243e, 1, 4)
 show(die,       0xffffff, 0x333333, 1, 2)
 show(text_back, 0xffffff, 0x10243e, 0, 1)
