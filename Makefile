@@ -228,19 +228,34 @@ flat-timing-bad-case: $(FLAT_INPUTS)
 # ---------------------------------------------------------------------------
 # Sign-off of every level from this checkout, then the own checks
 # ---------------------------------------------------------------------------
-# One whole sign-off runs at a time. A level that fails does not stop the
-# others, and the target fails at the end.
+# One whole sign-off runs at a time, in the order bank, translator, top. A
+# partition's run starts once its own views are built, so that it goes on
+# beside the next level's flow. A level that fails does not stop the others,
+# and the target fails at the end. SIGNOFF_JOBS_<level> sets one level's jobs.
 SIGNOFF_LEVEL_JOBS ?= 4
 SIGNOFF_ARGS       ?=
+SIGNOFF_FAILED     := build/signoff/failed.txt
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_LEVEL_JOBS)) $(SIGNOFF_ARGS) --out build/signoff/$*
 
-signoff: $(call stamp,pmc_bank,abstract) $(call stamp,pmc_xlate,abstract) $(call stamp,pmc_top,final)
+# Steps of make signoff. They are not phony, so that each finds its recipe in
+# the pattern rule below, and they leave no file, so that each always runs.
+signoff-step-pmc_bank:  $(call stamp,pmc_bank,abstract)
+signoff-step-pmc_xlate: $(call stamp,pmc_xlate,abstract) | signoff-step-pmc_bank
+signoff-step-pmc_top:   $(call stamp,pmc_top,final) | signoff-step-pmc_xlate
+signoff-step-%:
+	@mkdir -p build/signoff
+	$(MAKE) signoff-$* || echo "signoff-$* failed" >> $(SIGNOFF_FAILED)
+
+signoff:
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) signoff-step-pmc_top
 	status=0; \
-	for target in $(addprefix signoff-,$(LEVELS)) flat-timing checks check-floorplan-pmc_top; do \
+	for target in flat-timing checks check-floorplan-pmc_top; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
+	if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); status=1; fi; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
