@@ -226,6 +226,31 @@ flat-timing-bad-case: $(FLAT_INPUTS)
 	  echo "bad case rejected as expected"
 
 # ---------------------------------------------------------------------------
+# Views of the whole block for the chip
+# ---------------------------------------------------------------------------
+# The block's LEF and one Liberty view a corner, from its final layout, timed
+# through the partitions' views of the same corner.
+KEY_views_pmc_top := $(call chain_key,$(KEY_final_pmc_top),flow/abstract.tcl flow/abstract_pin_access.py \
+                       flow/block_pin_access.py $(call sdc_files,pmc_top) $(FLOW_COMMON))
+
+$(call stamp,pmc_top,views): | $(call stamp,pmc_top,final)
+	rm -rf build/pmc_top/views && mkdir -p build/pmc_top/views
+	grep -v -e 'drivers.sdc' -e 'set_case_analysis' constraints/pmc_top.func.sdc > build/pmc_top/views/pmc_top.views.sdc
+	for corner in ss tt ff; do \
+	  $(call stage_env,pmc_top,views) CORNER=$$corner \
+	    MACRO_LIBS="$(call macro_libs,pmc_top) $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p)_$$corner.lib)" \
+	    DB=build/pmc_top/final/pmc_top.odb SPEF=build/pmc_top/final/pmc_top.spef \
+	    SDC=build/pmc_top/views/pmc_top.views.sdc $(RUN_PNR) flow/abstract.tcl \
+	    2>&1 | tee build/pmc_top/views/views_$$corner.log || exit 1; \
+	done
+	python3 flow/block_pin_access.py build/pmc_top/views/pmc_top.lef
+	touch $@
+
+views-pmc_top: $(call stamp,pmc_top,views)
+
+.PHONY: views-pmc_top
+
+# ---------------------------------------------------------------------------
 # Sign-off of every level from this checkout, then the own checks
 # ---------------------------------------------------------------------------
 # One whole sign-off runs at a time, in the order bank, translator, top. A
@@ -243,7 +268,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # the pattern rule below, and they leave no file, so that each always runs.
 signoff-step-pmc_bank:  $(call stamp,pmc_bank,abstract)
 signoff-step-pmc_xlate: $(call stamp,pmc_xlate,abstract) | signoff-step-pmc_bank
-signoff-step-pmc_top:   $(call stamp,pmc_top,final) | signoff-step-pmc_xlate
+signoff-step-pmc_top:   $(call stamp,pmc_top,final) $(call stamp,pmc_top,views) | signoff-step-pmc_xlate
 signoff-step-%:
 	@mkdir -p build/signoff
 	$(MAKE) signoff-$* || echo "signoff-$* failed" >> $(SIGNOFF_FAILED)
@@ -263,7 +288,8 @@ signoff:
 # ---------------------------------------------------------------------------
 HANDOFF_DIR    := build/handoff
 HANDOFF_STAMPS := $(foreach level,$(LEVELS),$(call stamp,$(level),final)) \
-                  $(foreach level,$(PARTITIONS),$(call stamp,$(level),abstract))
+                  $(foreach level,$(PARTITIONS),$(call stamp,$(level),abstract)) \
+                  $(call stamp,pmc_top,views)
 HANDOFF_MACROS := $(foreach level,$(PARTITIONS),$(call macro_lefs,$(level)) $(call macro_libs,$(level)))
 
 # The stamps, sign-off reports and flat timing are looked for, not made, so

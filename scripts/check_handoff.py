@@ -14,12 +14,12 @@ CORNERS = ("ss", "tt", "ff")
 MODES   = ("func", "shift")
 FLAT    = ("ss_func", "ff_func", "ss_shift", "ff_shift")
 
-PARTITION_VIEWS = (["gds", "lef", "netlist"] + [f"liberty_{corner}" for corner in CORNERS]
-                   + [f"spef_{corner}" for corner in CORNERS] + [f"sdc_{mode}" for mode in MODES])
+LEVEL_VIEWS = (["gds", "lef", "netlist"] + [f"liberty_{corner}" for corner in CORNERS]
+               + [f"spef_{corner}" for corner in CORNERS] + [f"sdc_{mode}" for mode in MODES])
 REQUIRED = {
-    "pmc_bank":  PARTITION_VIEWS,
-    "pmc_xlate": PARTITION_VIEWS,
-    "pmc_top":   ["gds", "netlist"] + [f"spef_{corner}" for corner in CORNERS] + [f"sdc_{mode}" for mode in MODES],
+    "pmc_bank":  LEVEL_VIEWS,
+    "pmc_xlate": LEVEL_VIEWS,
+    "pmc_top":   LEVEL_VIEWS,
     "macros":    ["lef", "liberty_tt"],
     "flat":      [f"timing_{run}" for run in FLAT] + ["port_report"],
     "handoff":   ["notes"],

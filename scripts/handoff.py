@@ -283,12 +283,11 @@ def plan():
         final = f"make final-{level}"
         sources.append((level, "gds", f"{level}/{level}.gds", f"build/{level}/final/{level}.gds", final))
         sources.append((level, "netlist", f"{level}/{level}.v", f"build/{level}/final/{level}.v", final))
-        if level in PARTITIONS:
-            abstract = f"make abstract-{level}"
-            sources.append((level, "lef", f"{level}/{level}.lef", f"build/{level}/abstract/{level}.lef", abstract))
-            for corner in CORNERS:
-                sources.append((level, f"liberty_{corner}", f"{level}/{level}_{corner}.lib",
-                                f"build/{level}/abstract/{level}_{corner}.lib", abstract))
+        stage, hint = ("abstract", f"make abstract-{level}") if level in PARTITIONS else ("views", f"make views-{level}")
+        sources.append((level, "lef", f"{level}/{level}.lef", f"build/{level}/{stage}/{level}.lef", hint))
+        for corner in CORNERS:
+            sources.append((level, f"liberty_{corner}", f"{level}/{level}_{corner}.lib",
+                            f"build/{level}/{stage}/{level}_{corner}.lib", hint))
         for corner in CORNERS:
             sources.append((level, f"spef_{corner}", f"{level}/{level}_{corner}.spef",
                             f"build/signoff/{level}/parasitics/{corner.upper()}.spef", f"make signoff-{level}"))
@@ -344,7 +343,8 @@ def notes_text(commit, changed, runs, flat, identical, memories, black_boxes, fi
     unsigned = [f"``{level}``" for level, run in runs.items() if run["verdict"] != "PASS"]
     limits = ("The SRAM macros have one typical Liberty view for every corner, so every figure through a "
               "macro is an estimate. The partitions' SDC derates the macros by 10% instead of 5% for that "
-              "reason. No LEF or Liberty view of ``pmc_top`` is built.")
+              "reason. The Liberty views of ``pmc_top`` time its paths through the partitions' Liberty "
+              "views of the same corner.")
     if unsigned:
         limits += f" {', '.join(unsigned)} did not pass sign-off, as the table above shows."
 
