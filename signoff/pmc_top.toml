@@ -5,6 +5,9 @@
 include = ["signoff/pmc_top.limits.toml", "signoff/pmc_top.power.toml"]
 design  = "designs/pmc_top.json"
 
+# The timing audit of the whole block ran past its 60-minute time-out in R29
+patience = 3
+
 [files]
 synth = "build/pmc_top/synth/pmc_top.v"
 def   = "build/pmc_top/final/pmc_top.def"
