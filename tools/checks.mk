@@ -154,6 +154,24 @@ check-clock-bad-case: check-clock-estimates
 	  $(CHECK_PNR) scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock/bad.log,nets without parasitics +[1-9].*FAIL)
 
 # ---------------------------------------------------------------------------
+# Grid via plates on the memories' supply pins
+# ---------------------------------------------------------------------------
+# Stands in for the top's DRC of rule M4.W.3, which reads the partitions'
+# memories without their LEF pins (signoff/pending).
+memory_plates = python3 scripts/check_memory_plates.py --level $(1) --gds build/$(1)/final/$(1).gds \
+  --def build/$(1)/final/$(1).def $(addprefix --lef ,$(2))
+
+$(addprefix check-memory-plates-,$(CHECK_PARTITIONS)): check-memory-plates-%:
+	@$(call memory_plates,$*,$(call macro_lefs,$*))
+
+check-memory-plates-bad-case:
+	@mkdir -p $(CHECK_DIR)/memory_plates
+	@sed -f tests/cases/memory_pins_narrowed.sed $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  > $(CHECK_DIR)/memory_plates/fakeram_256x128.lef
+	@$(call expect_failure,$(call memory_plates,pmc_bank,$(CHECK_DIR)/memory_plates/fakeram_256x128.lef \
+	  $(PLATFORM_DIR)/lef/fakeram7_64x28.lef),$(CHECK_DIR)/memory_plates/bad.log,^memory plates  pmc_bank .* [1-9][0-9]* off a memory pin.*FAIL)
+
+# ---------------------------------------------------------------------------
 # IR drop of the levels against the rail
 # ---------------------------------------------------------------------------
 check-ir-split:
@@ -168,16 +186,18 @@ check-ir-split-bad-case:
 # All checks, and every bad case
 # ---------------------------------------------------------------------------
 checks: check-xcheck $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
-        check-outline check-slvt check-cell-total check-clock check-ir-split
+        check-outline check-slvt check-cell-total check-clock check-ir-split \
+        $(addprefix check-memory-plates-,$(CHECK_PARTITIONS))
 
 check-bad-cases: check-xcheck-bad-case check-scan-bad-case check-utilization-bad-case check-outline-bad-case \
                  check-slvt-bad-case check-cell-total-bad-case check-cell-size-bad-case check-clock-bad-case \
-                 check-ir-split-bad-case
+                 check-ir-split-bad-case check-memory-plates-bad-case
 
 .PHONY: checks check-bad-cases check-xcheck check-xcheck-bad-case check-scan-bad-case \
         $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
         check-utilization-bad-case check-outline check-outline-bad-case check-slvt check-slvt-bad-case \
         check-cell-total check-cell-total-bad-case check-cell-size-bad-case check-clock check-clock-estimates \
-        check-clock-estimated check-clock-bad-case check-ir-split check-ir-split-bad-case
+        check-clock-estimated check-clock-bad-case check-ir-split check-ir-split-bad-case \
+        $(addprefix check-memory-plates-,$(CHECK_PARTITIONS)) check-memory-plates-bad-case
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
