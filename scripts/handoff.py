@@ -73,7 +73,9 @@ def signoff_run(level):
     # The report holds no run number, so the run is named by the report's
     # own checksum and the times its folder was begun and finished.
     marker = report.parent / ".signoff"
-    groups = [("failed", "fail"), ("open", "open"), ("not applicable", "n/a")]
+    groups = [("failed", "fail"), ("could not run", "error"), ("open", "open"), ("not applicable", "n/a")]
+    unknown = sorted({status for status in statuses.values()} - {"pass"} - {kind for _, kind in groups})
+    groups += [(status, status) for status in unknown]
     parts = [f"{sum(status == 'pass' for status in statuses.values())} passed"]
     parts += [f"{label}: {', '.join(name for name, status in statuses.items() if status == kind)}"
               for label, kind in groups if kind in statuses.values()]
