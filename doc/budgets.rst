@@ -105,9 +105,73 @@ sts out    65.7      442.6     305 ps
 Against the first budget, the translator gains 29 to 354 ps on every group,
 since the top's ends of its ports lie beside it. The bank's inputs gain 14 to
 279 ps, its memory, status and response outputs lose 26, 6 and 1 ps, and its
-request credit gains 9 ps. The reset inputs keep 659 ps. The final budget and the flat slack of every port group of every
-copy are listed in the run records of the sign-off: R24, and R26 for the last
-build (in the record of R25).
+request credit gains 9 ps. The reset inputs keep 659 ps. These are the final budgets: the constraints of
+both partitions have held them since that rebudget, and section 1.5 sets them against
+the flat slack of the final build.
+
+1.5 Final budgets against flat slack
+------------------------------------
+
+The table below gives, for every bank copy and the translator, the final
+budget of each port group and the worst slack of its pins in flat timing of
+the final build (R29, ``make flat-timing``: setup at SS and hold at FF, func
+mode). It is written by ``scripts/port_report.py`` from that run's port-group
+reports and the partitions' port constraints; the budget is the partition's
+input or output delay, and the flat slack is that of the whole path from the
+top's register through the partition's pin to its register.
+
+========  ========  ======  ========  ==========  ==========
+Copy      Group     Pins    Budget    Setup, SS   Hold, FF
+========  ========  ======  ========  ==========  ==========
+u_bank0   req_in       172    645 ps    360.8 ps     50.1 ps
+u_bank0   req_out        1    650 ps    456.5 ps     57.3 ps
+u_bank0   rsp_in         1    380 ps    400.7 ps    117.6 ps
+u_bank0   rsp_out      259    660 ps     32.7 ps     35.8 ps
+u_bank0   mem_in       270    580 ps     77.2 ps    128.8 ps
+u_bank0   mem_out      314    685 ps    100.0 ps     69.2 ps
+u_bank0   ctl_in         1    520 ps    183.0 ps    221.5 ps
+u_bank0   sts_out       35    665 ps     52.0 ps    106.1 ps
+u_bank1   req_in       172    645 ps    253.5 ps     80.4 ps
+u_bank1   req_out        1    650 ps    418.8 ps     71.4 ps
+u_bank1   rsp_in         1    380 ps    359.8 ps    134.1 ps
+u_bank1   rsp_out      259    660 ps    119.0 ps     17.9 ps
+u_bank1   mem_in       270    580 ps    154.8 ps     86.4 ps
+u_bank1   mem_out      314    685 ps    188.9 ps     32.7 ps
+u_bank1   ctl_in         1    520 ps    344.3 ps    144.2 ps
+u_bank1   sts_out       35    665 ps    135.9 ps     51.3 ps
+u_bank2   req_in       172    645 ps     30.2 ps    132.8 ps
+u_bank2   req_out        1    650 ps    162.9 ps    188.2 ps
+u_bank2   rsp_in         1    380 ps    498.3 ps     72.7 ps
+u_bank2   rsp_out      259    660 ps    125.9 ps     21.7 ps
+u_bank2   mem_in       270    580 ps    155.7 ps    102.4 ps
+u_bank2   mem_out      314    685 ps    368.0 ps     35.1 ps
+u_bank2   ctl_in         1    520 ps    257.4 ps    195.0 ps
+u_bank2   sts_out       35    665 ps    100.5 ps     65.1 ps
+u_bank3   req_in       172    645 ps     31.7 ps    131.5 ps
+u_bank3   req_out        1    650 ps    141.4 ps    210.1 ps
+u_bank3   rsp_in         1    380 ps    377.0 ps    126.9 ps
+u_bank3   rsp_out      259    660 ps    230.7 ps     15.2 ps
+u_bank3   mem_in       270    580 ps     87.7 ps    121.8 ps
+u_bank3   mem_out      314    685 ps    167.9 ps     78.2 ps
+u_bank3   ctl_in         1    520 ps     89.6 ps    274.5 ps
+u_bank3   sts_out       35    665 ps     62.1 ps    112.5 ps
+u_xlate   req_in        53    335 ps    202.9 ps     74.8 ps
+u_xlate   req_out        1    385 ps    315.5 ps     95.1 ps
+u_xlate   mem_in       262    380 ps    313.9 ps     86.2 ps
+u_xlate   mem_out       36    325 ps    483.4 ps     50.2 ps
+u_xlate   ctl_in        94    340 ps    296.3 ps     65.7 ps
+u_xlate   sts_out        5    305 ps    424.5 ps     51.5 ps
+u_xlate   res_in         1    435 ps    339.8 ps    138.3 ps
+u_xlate   res_out       27    630 ps     90.3 ps     34.6 ps
+========  ========  ======  ========  ==========  ==========
+
+Every group of every copy has positive flat slack at SS and at FF. The least
+setup slack on a bank group is +30.2 ps (``u_bank2``, ``req_in``) and the
+least hold slack +15.2 ps (``u_bank3``, ``rsp_out``); on the translator they
+are +90.3 ps (``res_out``) and +34.6 ps (``res_out``). The one bank partition
+therefore meets its budgets in all four positions. Whether the top signs off
+flat is stated with the sign-off runs of R29 in the README's table of targets.
+
 
 2 Outlines
 ==========
@@ -183,27 +247,30 @@ obstruction. Both stretches are left free. Stacked macros stand two rows
 3.4 Results
 -----------
 
-The routed partitions are listed below, as extracted by the flow at SS and
-FF. Flops and memories give the insertion at SS.
+The routed partitions are listed below, as the flow's final timing reads them
+after extraction at SS and FF (R29, ``metrics.txt`` of each level's final
+stage). Flops and memories give the insertion at SS. The signed-off figures
+are those of the sign-off runs in the README.
 
 =============  =========  ========  =============  =============  ======
 Partition      Setup, SS  Hold, FF  Flops, SS      Memories, SS   Cells
 =============  =========  ========  =============  =============  ======
-``pmc_bank``   +4.3 ps    +8.1 ps   202 to 222 ps  208 to 221 ps  24,775
-``pmc_xlate``  +1.4 ps    +10.3 ps  210 to 223 ps  220 to 223 ps  22,922
+``pmc_bank``   +10.6 ps   +4.7 ps   187 to 213 ps  202 to 211 ps  21,137
+``pmc_xlate``  +34.1 ps   +12.7 ps  233 to 250 ps  245 to 256 ps  22,429
 =============  =========  ========  =============  =============  ======
 
 4 Results
 =========
 
-The outlines and placed utilization of the last runs are given below. The
-top is held only to a utilization of at most 54%, since its outline follows
-from the partition row.
+The outlines and placed utilization of the final build (R29, ``make checks``)
+are given below. Utilization is the placed cell area over the core less the
+macros and their halos. The top is held only to its outline, since that
+follows from the partition row.
 
-=============  ================  ========================  ======
-Level          Outline (um)      Placed utilization        Run
-=============  ================  ========================  ======
-``pmc_bank``   94.6 x 175.0      52.8% of 9,494 um2 free   R12
-``pmc_xlate``  75.9 x 149.9      52.8% of 6,409 um2 free   R13
-``pmc_top``    506.1 x 235.2     25.1% of 36,000 um2 free  R14
-=============  ================  ========================  ======
+=============  ================  ==========================  ======
+Level          Outline (um)      Placed utilization          Run
+=============  ================  ==========================  ======
+``pmc_bank``   79.3 x 175.0      53.4% of 6,821 um2 free     R29
+``pmc_xlate``  75.4 x 149.9      53.3% of 6,341 um2 free     R29
+``pmc_top``    470.3 x 235.2     not held to a utilization   R29
+=============  ================  ==========================  ======

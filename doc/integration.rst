@@ -7,7 +7,7 @@ Buchite-PMC Integration Notes
 ==============================
 
 Buchite-PMC is delivered as one hard block, ``pmc_top``, in ASAP7. It runs at
-909 ps (1.1 GHz) at the slow corner and measures 470.34 x 235.17 um (R26).
+909 ps (1.1 GHz) at the slow corner and measures 470.34 x 235.17 um (R29).
 Inside it stand four copies of the bank partition (``pmc_bank``, ``u_bank0``
 to ``u_bank3``) and one translator partition (``pmc_xlate``, ``u_xlate``),
 which hold the 38 SRAM macros. The processor places four copies of the block,
@@ -15,11 +15,15 @@ one per HBM3 stack. The ports, registers and ordering rules are given in the
 Buchite-PMC Interface Specification, and the floorplan, clocks and budgets in
 the Buchite-PMC Design Specification.
 
-Each measured figure in these notes names the run that gave it. R25 holds the
-last whole sign-off of the partitions, and R26 that of the top with flat
-timing and the project checks. R27 holds the side builds of the new power
-grid. The final whole run, R28, judges the changes made since R26 and will
-restate the figures given here.
+Each measured figure in these notes names the run that gave it. R29 is the
+final whole run, ``make signoff`` from an empty build folder at commit
+``2eb9910``. It built every level to GDS and the partitions' views, signed off
+the bank, the translator and the top in that order, and then ran flat timing
+and the project checks. The top's own views were built from the same database
+by ``make views-pmc_top``. R28 built the same layout but was cut off by a
+machine shutdown during the top's sign-off, so none of its figures are used
+(R28 and R29 Sign-off from an Empty Build Folder, section 2). The few figures
+that R29 did not give are left from R26 and named so.
 
 1 Hand-off Views
 ================
@@ -34,17 +38,17 @@ that its level's sign-off read.
 ---------------------
 
 The views of each level are listed below, with their sizes in the hand-off of
-the R26 build. Each file is named after its level, corner or mode, for example
+the R29 build. Each file is named after its level, corner or mode, for example
 ``pmc_bank/pmc_bank_ss.lib`` or ``pmc_top/pmc_top.shift.sdc``.
 
 =========  ===========  ====================  ====================  ====================
 View       Corners      ``pmc_bank``          ``pmc_xlate``         ``pmc_top``
 =========  ===========  ====================  ====================  ====================
-GDS        n/a          38.8 MB               39.7 MB               278.6 MB, merged
-LEF        n/a          0.22 MB               0.12 MB               not built
-Liberty    ss, tt, ff   2.7 to 2.9 MB each    1.2 MB each           not built
-Netlist    n/a          6.8 MB                6.8 MB                47.2 MB
-SPEF       ss, tt, ff   46.6 MB each          47.9 MB each          206.3 MB each
+GDS        n/a          39.5 MB               39.4 MB               283.2 MB, merged
+LEF        n/a          0.24 MB               0.12 MB               0.76 MB
+Liberty    ss, tt, ff   2.8 to 2.9 MB each    1.2 MB each           8.5 MB each
+Netlist    n/a          6.8 MB                6.8 MB                47.1 MB
+SPEF       ss, tt, ff   48.1 MB each          47.8 MB each          214.4 MB each
 SDC        func, shift  15 kB each            14 kB each            16 kB each
 =========  ===========  ====================  ====================  ====================
 
@@ -96,20 +100,29 @@ each macro's name, so the LEF files in ``macros/`` are the only physical view
 of the memories. The merge stops on any other cell without layout.
 
 The netlists are the router's and include the fill and tap instances (the
-netlists of R26 hold no decap cells). The top's netlist instantiates the
+netlists of R29 hold no decap cells). The top's netlist instantiates the
 partitions by module name, and their netlists are delivered separately.
 
 The SPEF files are the sign-off's own extraction of each level. The kit's
 extraction rules hold one RC model, so the ss, tt and ff files of a level are
-one extraction copied under three names. In R26 the three files of each level
-have the same SHA-256, and the top's wire capacitance is 256.3 pF at both
-the slow and the fast corner. The top's SPEF holds the top's nets only, so
-each partition's SPEF must be read into each copy by its instance path
-(``read_spef -path u_bank0``).
+one extraction copied under three names. In R29 the three files of each level
+have the same SHA-256, and the top's wire capacitance is 269.1 pF at every
+corner. The top's SPEF holds the top's nets only, so each partition's SPEF
+must be read into each copy by its instance path (``read_spef -path
+u_bank0``).
 
 The partitions' Liberty views are timing models of the routed partition, one
 corner at a time, made from the flow's own extraction and the functional
-constraints.
+constraints. The top's Liberty views are made in the same way from the routed
+top, and time its paths through the partitions' Liberty views of the same
+corner. No sign-off run reads the top's views.
+
+The top's LEF is an abstract of the whole block (``CLASS BLOCK``, 470.34 x
+235.17 um) with the 3,238 signal pins of section 2.2 and the supply pins of
+section 6.1. Its obstructions cover M1 to M9 over the whole outline. At each
+edge pin on M4 to M7 they are cut back on the pin's layer, by the pin's width
+and 0.072 um on either side, from the pin's inner end out past the edge, so
+that a route from outside reaches the pin without meeting the obstruction.
 
 Each SDC is self-contained. The files that it sources are inlined where they
 are sourced, among them the final port budgets and the sign-off command's
@@ -123,10 +136,10 @@ on a layout with its clock tree, or they count from the ideal clock edge.
 2.1 Outline
 -----------
 
-The die of ``pmc_top`` is 470.34 x 235.17 um (110,610 um2, R26). The
+The die of ``pmc_top`` is 470.34 x 235.17 um (110,610 um2, R29). The
 partitions stand in one row on the south band, in the order and at the
 positions below, each in orientation ``N``. Positions are the lower left
-corners of the partitions in the top's coordinates (R26 top DEF).
+corners of the partitions in the top's coordinates (R29 top DEF).
 
 ============  =============  ====================  ==================  ====================
 Instance      Cell           Size (um)             Origin (um)         x range (um)
@@ -138,14 +151,15 @@ Instance      Cell           Size (um)             Origin (um)         x range (
 ``u_bank3``   ``pmc_bank``   79.326 x 174.960      375.984, 24.816     375.984 to 455.310
 ============  =============  ====================  ==================  ====================
 
-The channels between partitions are 11.970 um wide (R26). The south band is
+The channels between partitions are 11.970 um wide (R29). The south band is
 24.816 um tall, and the north band 35.394 um above the banks and 60.414 um
 above the translator. The row leaves 14.688 um at the west edge and 15.030 um
 at the east edge.
 
 The block uses all layers up to M9 over its whole outline. Signals route on
-M2 to M7 at the top and on M2 to M5 in the partitions (M1 to M7 and M1 to M5
-in R26), and M8 and M9 carry the supply only (section 6).
+M2 to M7 at the top and on M2 to M5 in the partitions, and M1 holds only the
+vias down to the cells' pins (R29 DEFs). M8 and M9 carry the supply only
+(section 6).
 
 2.2 Pins
 --------
@@ -154,21 +168,22 @@ The block has 3,238 signal pins and one pin each for ``VDD`` and ``VSS``. All
 signal pins lie on the north, south and west edges, and none on the east
 edge. Pins on the north and south edges are on M5 (0.024 x 0.084 um) and M7
 (0.032 x 0.069 um), and pins on the west edge on M4 (0.084 x 0.024 um) and M6
-(0.069 x 0.032 um). The pitch on each edge is given below (R26 top DEF).
+(0.069 x 0.032 um). The pitch on each edge is given below (R29 top DEF).
 
 =====  =======  ========  ==================  ====================================
 Edge   Pins     Layers    Pins on each layer  Least pitch on one layer
 =====  =======  ========  ==================  ====================================
-North  2,428    M5, M7    1,418 and 1,010     0.096 um and 0.128 um
-South  676      M5, M7    405 and 271         0.096 um and 0.128 um, and 0.048 um
-                                              on M5 beside ``clk`` and ``rst_n``
+North  2,428    M5, M7    1,407 and 1,021     0.096 um and 0.128 um
+South  676      M5, M7    389 and 287         0.096 um and 0.128 um, and 0.048 um
+                                              on M5 beside ``clk``
 West   134      M4, M6    74 and 60           0.096 um and 0.128 um
 East   0        none      none                n/a
 =====  =======  ========  ==================  ====================================
 
-Most pins on one layer stand at the least pitch. The pins of an edge's two
-layers are interleaved, so that neighbouring pins on different layers can lie
-as little as 0.004 um apart along the edge.
+On the north and west edges most pins of one layer stand at the least pitch,
+and on the south edge half of them (R29). The pins of an edge's two layers are
+interleaved, so that neighbouring pins on different layers can lie as little
+as 0.004 um apart along the edge.
 
 The floorplan scripts (``flow/pmc_top.pins.tcl``) fix the edge of each
 interface, the order of the clusters and the places of ``clk`` and ``rst_n``.
@@ -176,9 +191,9 @@ Cluster ``N`` is held to quarter ``N`` of the north edge, counted from 0 at
 the west end (117.585 um each). ``clk`` is placed on M5 at the centre of the
 south edge and ``rst_n`` 2 um east of it. Inside those regions the pin placer
 chooses each pin's place from the placement, so the spans below are those of
-R26 and will be restated from the final run. The project's outline check holds the edges and
-the cluster order, but not the layers, the pitch or the order within a group
-(Buchite-PMC Project Checks, section 3).
+R29 and can move in another build. The project's outline check holds the
+edges and the cluster order, but not the layers, the pitch or the order within
+a group (Buchite-PMC Project Checks, section 3).
 
 The port groups of the north edge are listed below from west to east. Spans
 are measured between the centres of the first and last pins of a group.
@@ -186,19 +201,19 @@ are measured between the centres of the first and last pins of a group.
 =================  =====  ====  ====  ===========  ===========  ==========
 Group              Pins   M5    M7    From (um)    To (um)      Span (um)
 =================  =====  ====  ====  ===========  ===========  ==========
-``cl0_rsp_*``      268    154   114   77.456       96.912       19.456
-``cl0_req_*``      339    195   144   91.536       117.520      25.984
-``cl1_req_*``      339    200   139   143.436      222.348      78.912
-``cl1_rsp_*``      268    160   108   211.308      235.152      23.844
-``cl2_req_*``      339    202   137   235.212      289.040      53.828
-``cl2_rsp_*``      268    158   110   237.324      331.664      94.340
+``cl0_rsp_*``      268    156   112   77.456       96.300       18.844
+``cl0_req_*``      339    193   146   93.072       117.520      24.448
+``cl1_req_*``      339    206   133   142.380      222.540      80.160
+``cl1_rsp_*``      268    152   116   210.828      235.152      24.324
+``cl2_req_*``      339    201   138   235.212      288.016      52.804
+``cl2_rsp_*``      268    150   118   236.816      330.512      93.696
 ``cl3_req_*``      339    195   144   352.784      374.508      21.724
 ``cl3_rsp_*``      268    154   114   374.544      392.364      17.820
 =================  =====  ====  ====  ===========  ===========  ==========
 
 The request and response groups of one cluster are interleaved where their
-spans overlap. The four clusters take 40.064, 91.716, 96.452 and 39.580 um,
-with gaps of 25.916, 0.060 and 21.120 um between them (R26).
+spans overlap. The four clusters take 40.064, 92.772, 95.300 and 39.580 um,
+with gaps of 24.860, 0.060 and 22.272 um between them (R29).
 
 The port groups of the south edge are listed below in the order of their
 first pin from the west.
@@ -206,18 +221,18 @@ first pin from the west.
 =================  =====  ====  ====  ===========  ===========  ==========
 Group              Pins   M5    M7    From (um)    To (um)      Span (um)
 =================  =====  ====  ====  ===========  ===========  ==========
-``pm_w*`` (W)      291    178   113   176.460      320.460      144.000
-``pm_b*`` (B)      10     4     6     177.040      236.556      59.516
-``pm_ar*`` (AR)    53     29    24    177.228      275.436      98.208
-``pm_aw*`` (AW)    53     37    16    177.420      226.284      48.864
-``pm_r*`` (R)      267    155   112   177.708      282.128      104.420
+``pm_ar*`` (AR)    53     31    22    179.728      258.156      78.428
+``pm_w*`` (W)      291    159   132   179.856      321.612      141.756
+``pm_aw*`` (AW)    53     32    21    179.916      230.412      50.496
+``pm_r*`` (R)      267    160   107   180.368      277.776      97.408
+``pm_b*`` (B)      10     5     5     180.496      204.304      23.808
 ``clk``            1      1     0     235.164      235.164      0
 ``rst_n``          1      1     0     237.180      237.180      0
 =================  =====  ====  ====  ===========  ===========  ==========
 
-The AXI channels interleave over 176.460 to 320.460 um (R26). Most of the R
-pins lie at 190 to 212 um and 260 to 282 um, most of the AW pins at 220 to
-227 um, and most of the W pins east of 280 um.
+The AXI channels interleave over 179.728 to 321.612 um (R29). Most of the R
+pins lie at 190 to 220 um and 255 to 278 um, most of the AW pins at 190 to
+195 um and 220 to 231 um, and most of the W pins east of 250 um.
 
 The port groups of the west edge are listed below from south to north.
 
@@ -225,9 +240,9 @@ The port groups of the west edge are listed below from south to north.
 Group                                           Pins   M4    M6    From (um)    To (um)      Span (um)
 ==============================================  =====  ====  ====  ===========  ===========  ==========
 ``scan_in[24:23]``                              2      1     1     2.028        2.064        0.036
-``scan_out[24:20]``                             5      2     3     9.104        9.488        0.384
-``apb_*``, with ``apb_clk`` and ``apb_rst_n``   83     47    36    18.060       22.956       4.896
-``scan_en``                                     1      0     1     160.144      160.144      0
+``scan_out[24:20]``                             5      1     4     9.104        9.612        0.508
+``apb_*``, with ``apb_clk`` and ``apb_rst_n``   83     48    35    17.772       22.764       4.992
+``scan_en``                                     1      0     1     156.432      156.432      0
 ``scan_in[11:8]``, ``scan_out[11:8]``           8      4     4     167.824      173.584      5.760
 ``scan_in``, ``scan_out`` of the bank chains    32     18    14    193.936      198.828      4.892
 ``scan_in[22:20]``                              3      2     1     232.976      233.100      0.124
@@ -266,27 +281,28 @@ the memory controller are balanced against the block's insertion on the
 shared root. The port delays of section 3.3 count from the mean clock arrival
 at the block's registers, so that mean is the figure to balance against. The
 top's sign-off takes it over the top's own registers, and flat timing over
-all flops of both levels. The measured figures are given below. They will be
-restated from the final run.
+all flops of both levels. The measured figures are given below. The rows of
+the top's sign-off are those of R26, because the clock check of the R29 top
+sign-off ended in error (section 9).
 
 ========================================  ===================  ===================  ================
 Figure                                    SS                   FF                   Run
 ========================================  ===================  ===================  ================
-``clk``, all 47,871 clock pins            341.7 to 401.2 ps    220.8 to 266.5 ps    R26 flat timing
-``clk``, mean of those pins               365.6 ps             236.9 ps             R26 flat timing
-``clk``, skew over those pins             59.5 ps              45.6 ps              R26 flat timing
+``clk``, all 47,871 clock pins            391.2 to 450.6 ps    255.1 to 302.7 ps    R29 flat timing
+``clk``, mean of those pins               407.6 ps             270.0 ps             R29 flat timing
+``clk``, skew over those pins             59.4 ps              47.6 ps              R29 flat timing
 ``clk``, mean at the top's registers      351.2 ps             230.7 ps             R26 sign-off
 ``clk``, port registers off that mean     18.7 ps              17.3 ps              R26 sign-off
-``clk`` from a bank's pin, mean, skew     215.1 ps, 17.1 ps    138.6 ps mean        R25 sign-off
-``clk`` from the translator's pin         211.7 ps, 17.4 ps    133.1 ps mean        R25 sign-off
+``clk`` from a bank's pin, mean, skew     201.2 ps, 28.6 ps    129.7 ps mean        R29 sign-off
+``clk`` from the translator's pin         241.3 ps, 19.1 ps    153.7 ps mean        R29 sign-off
 ``apb_clk``, mean at its registers        158.9 ps             102.4 ps             R26 sign-off
 ========================================  ===================  ===================  ================
 
 The flat figures are late arrivals with the constraints' derates, taken by
 flat timing of the three final netlists with each bank copy at its own path.
-The latest pin of each copy lies at 375.4 ps in ``u_bank0``, 375.1 ps in
-``u_bank1``, 369.2 ps in ``u_bank2``, 361.3 ps in ``u_bank3``, 367.9 ps in
-``u_xlate`` and 401.2 ps among the top's own flops (R26 clock check, SS). The
+The latest pin of each copy lies at 417.3 ps in ``u_bank0``, 417.0 ps in
+``u_bank1``, 417.1 ps in ``u_bank2``, 416.6 ps in ``u_bank3``, 414.5 ps in
+``u_xlate`` and 450.6 ps among the top's own flops (R29 clock check, SS). The
 plan splits the 595 ps as 300 ps in the top and 250 ps in a partition, and
 45 ps of margin.
 
@@ -365,7 +381,7 @@ their asynchronous inputs and are on no chain. Chain 24 is clocked by
 ----------
 
 The chains are listed below with the length and polarity that the scan flush
-check measured at the block's pins (R26). Each scan flop drives only its
+check measured at the block's pins (R29). Each scan flop drives only its
 ``QN``, so a chain of odd length inverts its data.
 
 =========  ===================  ===========  ==============  ============
@@ -382,7 +398,7 @@ Chains     Through              Clock        Length          Polarity
 24         top                  ``apb_clk``  85              inverted
 =========  ===================  ===========  ==============  ============
 
-The chains hold 47,916 flops in all (R26). The longest chain takes 40.6 us to
+The chains hold 47,916 flops in all (R29). The longest chain takes 40.6 us to
 load at 10 ns. The scan check also flushes the four chains of each partition
 on its own netlist, so its record lists 4 + 4 + 25 flushes, but the block has
 25 chains at its pins.
@@ -396,8 +412,15 @@ on its own netlist, so its record lists 4 + 4 + 25 flushes, but the block has
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal.
 Its supply pins are the M9 straps of its own grid, 78 of each net, 1.8 um wide
 and the full height of the die. They run in pairs on a 6 um pitch, with
-``VSS`` centred at x = 2.0 um and ``VDD`` at 5.0 um, and every 6 um after
-(R26 top DEF). M8 and M9 carry the supply only.
+``VSS`` centred at x = 2.0 um and ``VDD`` at 5.0 um, and every 6 um after, and
+they reach 0.009 um past the north and south edges (R29 top DEF and LEF). M8
+and M9 carry the supply only.
+
+The grid generator also makes pins of the other supply shapes that meet the
+die's edge, so each net's pin holds the ends of its M8 straps (29 on each of
+the west and east edges, 0.04 x 1.6 um) and of its M1 and M2 rails (436 on
+each of those edges). The drop analysis of section 6.4 feeds the block through
+the M9 straps alone.
 
 6.2 Bump map
 ------------
@@ -426,7 +449,7 @@ analysed again.
 6.3 Grid
 --------
 
-The grid of both levels, as the final run builds it, is listed below
+The grid of both levels, as R29 builds it, is listed below
 (Buchite-PMC Design Specification, section 10.3).
 
 =====  ===========  ====================================================  ==========
@@ -443,8 +466,9 @@ M9     top          pairs of 1.8 um, 1.2 um apart, 6 um pitch             60%
 
 A partition's supply pins are the stretches of its M5 straps under the top's
 M8 straps, every 8 um on a bank and every 16 um on the translator, where
-stacks from M8 land. The partition views therefore fit only this grid of the
-top. The R26 partitions still had their whole straps as supply pins.
+stacks from M8 land. The bank has 294 such pins of each net (0.216 x 1.6 um)
+and the translator 144 (0.12 x 1.6 um), all on M5 (R29 partition DEFs). The
+partition views therefore fit only this grid of the top.
 
 6.4 Static IR drop
 ------------------
@@ -453,23 +477,25 @@ The static drop allowed is 3% of the supply per rail through both levels,
 split as 2% in the top, from the bumps down to the partitions' supply pins and
 to the top's own cells, and 1% inside each partition. The chip's grid above
 the block's pins is outside this budget. The figures of each level are given
-below, as the sign-off's worst drop on ``VDD`` and ``VSS``.
+below, as the worst drop on ``VDD`` and ``VSS`` in its R29 sign-off, on the
+grid of section 6.3.
 
-=====================  =======  ===============================  ===============================
-Level                  Limit    Whole runs on the R26 grid       Side builds of the new grid
-=====================  =======  ===============================  ===============================
-``pmc_bank``           1%       0.82%, 0.82% (R25)               0.62%, 0.87% (R27, V5)
-``pmc_xlate``          1%       0.35%, 0.28% (R25)               0.50%, 0.82% (R27, V5)
-``pmc_top``            2%       6.63%, 9.11% (R26, failed)       1.00%, 1.15% (R27, G2)
-=====================  =======  ===============================  ===============================
+=====================  =======  ==========  ==========
+Level                  Limit    ``VDD``     ``VSS``
+=====================  =======  ==========  ==========
+``pmc_bank``           1%       0.62%       0.53%
+``pmc_xlate``          1%       0.50%       0.74%
+``pmc_top``            2%       0.68%       0.79%
+=====================  =======  ==========  ==========
 
-G2 was taken on the earlier top grid, with M8 on a 16 um pitch, partition pins
-every 16 um, the checkerboard bumps and the R26 partitions. Its worst drop at
-a partition's pins was 0.77%. The final whole run (R28) builds the grid of
-section 6.3 at both levels and restates the figures of this table. The R26
-failure came from the old partition pins, through which sign-off took each
-strap's current into its midpoint, up to 2.7 um of M5 from the nearest stack
-(R27 Side Builds for the Power Grid of Both Levels, section 1).
+A cell in a partition sees the top's drop and its own partition's. The worst
+sum is 1.54%, the top's 0.79% and the translator's 0.74% on ``VSS``, against
+3% (R29 project checks). The top's worst drop on both rails lies at clock
+buffers in the channel between ``u_bank1`` and ``u_xlate``. R26 failed at the
+top with 6.63% and 9.11%, because its partitions' supply pins were their whole
+M5 straps, through which sign-off took each strap's current into its
+midpoint, up to 2.7 um of M5 from the nearest stack (R27 Side Builds for the
+Power Grid of Both Levels, section 1).
 
 6.5 Power
 ---------
@@ -482,10 +508,10 @@ section 10.2.
 ==================  ==========  ==========  ==============
 Level               Power       Current     Run
 ==================  ==========  ==========  ==============
-Bank, each          51.2 mW     73.1 mA     R25
-Translator          35.9 mW     51.3 mA     R25
-Top, own cells      13.1 mW     18.7 mA     R26
-Whole block         253.8 mW    362.6 mA    R26
+Bank, each          51.2 mW     73.1 mA     R29
+Translator          36.0 mW     51.4 mA     R29
+Top, own cells      13.5 mW     19.3 mA     R29
+Whole block         254.1 mW    362.9 mA    R29
 ==================  ==========  ==========  ==============
 
 With 49 bumps a rail the whole block draws about 7.4 mA a bump.
@@ -515,11 +541,11 @@ SRAM timing
    The SRAM macros have typical timing views only (0.7 V, 25 C), which serve
    at all corners. The partitions' constraints derate the macros by 10%
    instead of 5% for that reason. Each figure through a macro, in sign-off,
-   flat timing and the partitions' Liberty views, is an estimate.
+   flat timing and the Liberty views of every level, is an estimate.
 
 Extraction
    Flat timing and the clock check read the flow's own extraction of each
-   level, not the sign-off's, and so do the partitions' Liberty views. The
+   level, not the sign-off's, and so do the Liberty views of every level. The
    two extractions have been seen to differ by up to about 7 ps on a path.
    On one input path of the top in R25 the flow read +5.7 ps of hold where
    sign-off read -1.6 ps.
@@ -528,6 +554,14 @@ SPEF corners
    The kit's extraction rules hold one RC model, so the ss, tt and ff SPEF of
    a level are the same file, and slow and fast timing differ only in the
    cells.
+
+Timing models
+   The model writer leaves out path exceptions given with ``-through`` or
+   ``-to``, so a Liberty view can be tighter than its level. In the top's
+   views the false paths to ``scan_out[19:0]`` in ``func`` mode are lost, and
+   those pins show arcs from ``clk`` that the block never uses in that mode.
+   The views are made without the port drivers and loads of the constraints
+   and without the case analysis that holds ``scan_en`` at 0.
 
 Levels in sign-off
    The top's sign-off times the partitions through their Liberty views, and
@@ -539,7 +573,7 @@ Macro power
    each macro's clock pin on the workload to the macro figures of the limits
    (4.0 mW a ``fakeram_256x128``, 0.6 mW a ``fakeram7_64x28`` and 2.5 mW a
    ``fakeram_256x64``, 88.6 mW over the 38 macros). A tag memory therefore
-   counts 3.7 mW and a data memory 7.2 mW in the bank's analysis (R25). The
+   counts 3.7 mW and a data memory 7.2 mW in the bank's analysis (R29). The
    workload's activity comes from a simulation without cell delays, so glitch
    power is left out. Power and IR drop are estimates.
 
@@ -556,35 +590,51 @@ DRC and LVS
    The kit has no LVS deck, so LVS traces metal and vias to the cells' pins
    and extracts no devices. The memories are black boxes, which DRC and LVS
    take as their LEF pins. The DRC deck ran on a sample of windows, 36 of 144
-   in the bank, 36 of 120 in the translator (R25) and 231 of 1,152 in the top
-   (R26). Markers in rules that the kit's stock blocks also break are not
-   judged (271,178 in the top in R26). The kit has no antenna rules.
+   in the bank, 36 of 120 in the translator and 231 of 1,152 in the top
+   (R29). Markers in rules that the kit's stock blocks also break are not
+   judged (16,216 in the bank, 15,728 in the translator and 311,239 in the
+   top in R29). The kit has no antenna rules.
 
 9 Status
 ========
 
-The state as of R26 is given below.
+The state as of R29 is given below.
 
 ==================  =================  =======================================================
 Item                Result             Open
 ==================  =================  =======================================================
-``pmc_bank``        SIGNOFF PASS, R25  none
-``pmc_xlate``       SIGNOFF PASS, R25  none
-``pmc_top``         SIGNOFF FAIL, R26  2 DRC markers (V0.M1.AUX.3) in the south band, and
-                                       static IR drop of 6.63% and 9.11% against 2%
-Flat timing         PASS, R26          none (+34.1 ps setup at SS, +1.5 ps hold at FF)
-Project checks      FAIL, R26          IR drop of the top 9.11% against 2%, and the IR split
-                                       of both levels 9.93% against 3%
+``pmc_bank``        SIGNOFF PASS, R29  none
+``pmc_xlate``       SIGNOFF PASS, R29  none
+``pmc_top``         SIGNOFF FAIL, R29  1,722 DRC markers (M4.W.3) inside the bank copies, and
+                                       the checks ``clocks``, ``sdc``, ``constrained`` and
+                                       ``exceptions``, which ended in error
+Flat timing         PASS, R29          none (+10.0 ps setup at SS, +10.5 ps hold at FF)
+Project checks      PASS, R29          none (IR split 1.54% against 3%)
 ==================  =================  =======================================================
 
-Two changes have been made since R26. The power grid of both levels is the
-one of section 6.3, and the router keeps off M1 at all three levels, since
-its own M1 wires beside a cell's V0 gave the two DRC markers. Both are judged
-by the final whole run, R28, and the open items were taken out of
-``signoff/pending`` ahead of it. The block is signed off when that run gives
-SIGNOFF PASS at all three levels and the project checks pass.
+Since R26 the power grid of both levels is the one of section 6.3, and the
+router keeps off M1 at every level. R29 found no V0.M1.AUX.3 marker, and the
+IR drop of every level is within its limit.
 
-The hand-off in ``build/handoff/`` of the R26 build was made from commit
-``d64c83f`` with changes not yet committed, and its manifest says so. The
-views for the chip will be collected again from R28. No LEF or Liberty view
-of ``pmc_top`` is built yet.
+The M4.W.3 markers all lie inside the four bank copies over the memories, on
+the plates of the vias from the bank's 0.216 um M5 supply straps down to the
+memories' M4 supply stripes, which are 0.096 um tall. In the bank's own
+sign-off the memories are taken as their LEF pins, the plates merge into the
+stripes, and no marker is given. The top's DRC leaves the memories inside the
+partitions empty, so each plate stands alone. The item stands open as a fault
+of the sign-off command, and the project's memory plate check, which finds
+all 2,820 such plates of the bank on a memory pin, stands in for it (R28 and
+R29 Sign-off from an Empty Build Folder, section 4). The four checks in error
+share one timing audit of the top at SS, which had not finished after 60
+minutes, so R29 gives no sign-off clock figures for the top. The top's
+configuration now allows that audit three times as long. The block is not
+signed off, and release 1.0 is delivered with these items open.
+
+The top's sign-off passed its other 24 checks, among them IR drop, LVS and
+timing through the partitions' views (+34.3 ps setup at SS and +13.8 ps hold
+at FF). Flat timing gives every port group of every partition copy positive
+slack at SS and at FF (Buchite-PMC Partition Budgets, section 1.5).
+
+The hand-off in ``build/handoff/`` was collected from the R29 build by
+``make handoff``, and ``make check-handoff`` passed on it. Its manifest names
+the commit it was made from.

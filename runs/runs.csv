@@ -31,3 +31,7 @@ R25,pmc_xlate,final,39.4,0,12.1,0,0,3511.3,22178,18861,8.8,R25_signoff_fixes.rst
 R25,pmc_top,final,26.3,0,5.7,0,0,10084.4,60422,35105,n/r,R25_signoff_fixes.rst
 R26,pmc_top,final,47.9,0,10.7,0,0,9832.5,57884,35105,8.3,R25_signoff_fixes.rst
 R26,flat,final,34.1,0,1.5,n/a,n/a,n/a,n/a,n/a,9.0,R25_signoff_fixes.rst
+R29,pmc_bank,signoff,12.8,0,3.7,0,0,3893.7,21137,15930,9.2,R29_signoff_closure.rst
+R29,pmc_xlate,signoff,32.0,0,13.2,0,0,3536.4,22429,18861,9.6,R29_signoff_closure.rst
+R29,pmc_top,signoff,34.3,0,13.8,2,1722,9898.6,57859,35135,4.5,R29_signoff_closure.rst
+R29,flat,final,10.0,0,10.5,n/a,n/a,n/a,n/a,n/a,7.7,R29_signoff_closure.rst
