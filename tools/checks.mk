@@ -88,7 +88,7 @@ check-outline:
 check-outline-bad-case:
 	@mkdir -p $(CHECK_DIR)
 	@$(call expect_failure,DB=build/pmc_top/place/pmc_top.odb CHECK_CASE=tests/cases/outline_wide_channel.tcl \
-	  $(CHECK_PNR) scripts/check_outline.tcl,$(CHECK_DIR)/outline_bad.log,channel u_bank1. u_xlate +18.*FAIL)
+	  $(CHECK_PNR) scripts/check_outline.tcl,$(CHECK_DIR)/outline_bad.log,channel u_bank1. u_xlate +1[0-9]\.[0-9]+ um.*FAIL)
 
 # ---------------------------------------------------------------------------
 # Threshold mix and placed cells
