@@ -46,6 +46,9 @@ IR drop split          top 2%, each partition 1%, top and worst      section 10,
                        partition together 3%                         section 6
 Flat timing            setup and hold slack at least 0 across both   Partition Budgets section 1.4    ``flat-timing``
                        levels, SS and FF, func and shift
+Memory via plates      every grid via plate of a partition whose     Integration Notes section 9      ``check-memory-plates-PARTITION``
+                       M4 height is an even multiple of 0.024 um
+                       lies on a memory's M4 supply pin
 Hand-off folder        every view of every level listed, present,    Integration Notes section 1      ``check-handoff``
                        not empty and of the manifest's size and
                        SHA-256, and no file left unlisted
@@ -68,6 +71,7 @@ Clock insertion, skew  ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all t
 IR drop split          ``build/signoff/LEVEL/report.json`` of all three levels, ``signoff/*.limits.toml``
 Flat timing            ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all three levels, each bank
                        copy by its instance path, Liberty of one corner, ``constraints/pmc_top.MODE.sdc``
+Memory via plates      ``build/PARTITION/final/PARTITION.gds`` and ``.def``, the memories' LEF
 Hand-off folder        ``build/handoff/MANIFEST.json`` and every file under ``build/handoff/``
 =====================  ==================================================================================
 
@@ -154,6 +158,8 @@ Cell total             the synthesized and routed counts
 Clock insertion, skew  the fast corner, ``apb_clk``, clock gate pins, and hold or setup slack
 IR drop split          current density and drop above the top's pins
 Flat timing            the typical corner, and the SRAMs beyond their typical-only views
+Memory via plates      other M4 shapes, and any rule but the M4 width rule that the top's DRC reads
+                       without the memories' pins
 Hand-off folder        the content of each view, and the sign-off verdicts
 =====================  ==================================================================================
 
@@ -179,6 +185,8 @@ Target                            Bad input                                     
 ``check-clock-bad-case``          a bank SPEF with no clock net                         clock nets without
                                                                                         parasitics
 ``check-ir-split-bad-case``       drops of 2.4%, 0.9% and 0.6%                          rail
+``check-memory-plates-bad-case``  the data memory's LEF with its M4 supply stripes      ``pmc_bank``, plates off a
+                                  cut to 0.1 um                                         memory pin
 ``flat-timing-bad-case``          the functional constraints with 400 ps of setup       ``flat ss func``
                                   uncertainty
 ``check-handoff-bad-case``        the manifest with the translator's FF Liberty         ``pmc_xlate liberty_ff``,
