@@ -161,6 +161,8 @@ check-clock-bad-case: check-clock-estimates
 memory_plates = python3 scripts/check_memory_plates.py --level $(1) --gds build/$(1)/final/$(1).gds \
   --def build/$(1)/final/$(1).def $(addprefix --lef ,$(2))
 
+check-memory-plates: $(addprefix check-memory-plates-,$(CHECK_PARTITIONS))
+
 $(addprefix check-memory-plates-,$(CHECK_PARTITIONS)): check-memory-plates-%:
 	@$(call memory_plates,$*,$(call macro_lefs,$*))
 
@@ -198,6 +200,6 @@ check-bad-cases: check-xcheck-bad-case check-scan-bad-case check-utilization-bad
         check-utilization-bad-case check-outline check-outline-bad-case check-slvt check-slvt-bad-case \
         check-cell-total check-cell-total-bad-case check-cell-size-bad-case check-clock check-clock-estimates \
         check-clock-estimated check-clock-bad-case check-ir-split check-ir-split-bad-case \
-        $(addprefix check-memory-plates-,$(CHECK_PARTITIONS)) check-memory-plates-bad-case
+        check-memory-plates $(addprefix check-memory-plates-,$(CHECK_PARTITIONS)) check-memory-plates-bad-case
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
