@@ -23,7 +23,7 @@ and the project checks. The top's own views were built from the same database
 by ``make views-pmc_top``. R28 built the same layout but was cut off by a
 machine shutdown during the top's sign-off, so none of its figures are used
 (R28 and R29 Sign-off from an Empty Build Folder, section 2). The few figures
-that R29 did not give are left from R26 and named so.
+that R29 did not give are left from earlier runs and named so.
 
 1 Hand-off Views
 ================
@@ -282,8 +282,8 @@ shared root. The port delays of section 3.3 count from the mean clock arrival
 at the block's registers, so that mean is the figure to balance against. The
 top's sign-off takes it over the top's own registers, and flat timing over
 all flops of both levels. The measured figures are given below. The rows of
-the top's sign-off are those of R26, because the clock check of the R29 top
-sign-off ended in error (section 9).
+the top's sign-off come from its clock check run again alone on the R29 build,
+since that check timed out in the whole run (section 9).
 
 ========================================  ===================  ===================  ================
 Figure                                    SS                   FF                   Run
@@ -291,11 +291,11 @@ Figure                                    SS                   FF               
 ``clk``, all 47,871 clock pins            391.2 to 450.6 ps    255.1 to 302.7 ps    R29 flat timing
 ``clk``, mean of those pins               407.6 ps             270.0 ps             R29 flat timing
 ``clk``, skew over those pins             59.4 ps              47.6 ps              R29 flat timing
-``clk``, mean at the top's registers      351.2 ps             230.7 ps             R26 sign-off
-``clk``, port registers off that mean     18.7 ps              17.3 ps              R26 sign-off
+``clk``, mean at the top's registers      388.2 ps             256.1 ps             R29 sign-off
+``clk``, port registers off that mean     14.0 ps              13.2 ps              R29 sign-off
 ``clk`` from a bank's pin, mean, skew     201.2 ps, 28.6 ps    129.7 ps mean        R29 sign-off
 ``clk`` from the translator's pin         241.3 ps, 19.1 ps    153.7 ps mean        R29 sign-off
-``apb_clk``, mean at its registers        158.9 ps             102.4 ps             R26 sign-off
+``apb_clk``, mean at its registers        171.1 ps             110.8 ps             R29 sign-off
 ========================================  ===================  ===================  ================
 
 The flat figures are late arrivals with the constraints' derates, taken by
@@ -626,9 +626,11 @@ of the sign-off command, and the project's memory plate check, which finds
 all 2,820 such plates of the bank on a memory pin, stands in for it (R28 and
 R29 Sign-off from an Empty Build Folder, section 4). The four checks in error
 share one timing audit of the top at SS, which had not finished after 60
-minutes, so R29 gives no sign-off clock figures for the top. The top's
-configuration now allows that audit three times as long. The block is not
-signed off, and release 1.0 is delivered with these items open.
+minutes. The top's configuration now allows that audit three times as long,
+and the four checks, run again alone on the R29 build, passed in 80 minutes.
+The partitions' release runs on the R29 build gave SIGNOFF PASS. The top's
+release run was not made, and it would fail on the open DRC item. The block
+is not signed off, and release 1.0 is delivered with that item open.
 
 The top's sign-off passed its other 24 checks, among them IR drop, LVS and
 timing through the partitions' views (+34.3 ps setup at SS and +13.8 ps hold

@@ -212,4 +212,45 @@ hold    ``u_bank2/sts_wb_pointer[12]`` (QN)               ``u_bank2/sts_wb_point
 5 Runs on the R29 Build
 =======================
 
-To be completed.
+The runs below were made on the R29 build after ``make signoff``, one whole
+run at a time, at commits that change no stage of the layout.
+
+==========================================  =====================  ============================================
+Run                                         Time                   Result
+==========================================  =====================  ============================================
+``pmc_top --only clocks,sdc,constrained,``  80 min, 12 jobs        PASS, 4 of 4 checks; ``clk`` mean 388.2 ps
+``exceptions --record``, patience 3                                at SS, skew 46.2 ps, port skew 14.0 ps
+``pmc_bank --release``                      43 min, 10 jobs        SIGNOFF PASS, 29 passed
+``pmc_xlate --release``                     36 min, 10 jobs        SIGNOFF PASS, 29 passed
+``pmc_top --release``                       not run                no time left for a whole run of the top
+``make handoff``, ``make check-handoff``    under 1 min            61 files, 1,394 MB, PASS
+``make check-bad-cases``                    about 2 min            10 of 10 fail as expected
+==========================================  =====================  ============================================
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 4811 s
+   PASS  clocks       16 of 16 items passed, 4812 s
+   PASS  constrained  19 of 19 items passed, 4813 s
+   PASS  sdc          21 of 21 items passed, 4819 s
+   SIGNOFF PASS pmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pmc_xlate: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first run of the bad cases stopped at the outline's, whose expected line
+still named a channel of 18 um. With the channels at 11.970 um the moved
+translator leaves 17.970 um, and the check failed as it should. Its expected
+line now takes the channel by pattern. ``flat-timing-bad-case`` was not run on
+this build.
+
+6 Open
+======
+
+- ``pmc_top:drc:rule/M4.W.3``, in ``signoff/pending`` as a fault of the
+  sign-off command (section 4). A run that fills the memories with their LEF
+  pins in the top's DRC has not been made.
+- No whole run of the top has been made with ``patience = 3``, and no release
+  run of the top.
+- The top's LEF gives each supply net the ends of its M1, M2 and M8 shapes at
+  the west and east edges as pins as well as the M9 straps, and its Liberty
+  views keep arcs to ``scan_out[19:0]`` in func mode, whose false paths the
+  model writer leaves out (Buchite-PMC Integration Notes, sections 6.1 and 8).

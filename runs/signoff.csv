@@ -22,11 +22,15 @@ pmc_top,bench_read_bits_per_cycle,1024
 pmc_top,cell_area_um2,9898.61
 pmc_top,core_area_um2,110610
 pmc_top,die_area_um2,110610
+pmc_top,excepted_endpoints,700
+pmc_top,exceptions,8
 pmc_top,hold_slack_ns,0.01381
+pmc_top,max_delays_ns,2.727
 pmc_top,period_ns,0.909
 pmc_top,power_mw,254.063
 pmc_top,setup_slack_ns,0.034345
 pmc_top,synth_cells,35135
+pmc_top,timed_endpoints,73127
 pmc_top,wire_length_um,1.36174e+06
 pmc_xlate,bench_chain_hop_cycles,2
 pmc_xlate,bench_hit_first_beat_cycles,12
