@@ -222,7 +222,7 @@ Run                                         Time                   Result
 ``exceptions --record``, patience 3                                at SS, skew 46.2 ps, port skew 14.0 ps
 ``pmc_bank --release``                      43 min, 10 jobs        SIGNOFF PASS, 29 passed
 ``pmc_xlate --release``                     36 min, 10 jobs        SIGNOFF PASS, 29 passed
-``pmc_top --release``                       not run                no time left for a whole run of the top
+``pmc_top --release``                       not run                a whole run of the top was not made in time
 ``make handoff``, ``make check-handoff``    under 1 min            61 files, 1,394 MB, PASS
 ``make check-bad-cases``                    about 2 min            10 of 10 fail as expected
 ==========================================  =====================  ============================================
