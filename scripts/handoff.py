@@ -99,7 +99,9 @@ def signoff_run(level):
         "finished": timestamp(report),
         "version": content.get("version"),
         "verdict": verdict,
-        "line": f"SIGNOFF {verdict} {content.get('name', level)}: " + "; ".join(parts),
+        "release": bool(content.get("release")),
+        "line": f"SIGNOFF {verdict} {content.get('name', level)}"
+                + (" (release run)" if content.get("release") else "") + ": " + "; ".join(parts),
         "inputs_signed": len(inputs),
         "inputs_changed": changed,
     }
