@@ -16,14 +16,22 @@ Buchite-PMC Interface Specification, and the floorplan, clocks and budgets in
 the Buchite-PMC Design Specification.
 
 Each measured figure in these notes names the run that gave it. R29 is the
-final whole run, ``make signoff`` from an empty build folder at commit
-``2eb9910``. It built every level to GDS and the partitions' views, signed off
-the bank, the translator and the top in that order, and then ran flat timing
-and the project checks. The top's own views were built from the same database
-by ``make views-pmc_top``. R28 built the same layout but was cut off by a
-machine shutdown during the top's sign-off, so none of its figures are used
-(R28 and R29 Sign-off from an Empty Build Folder, section 2). The few figures
-that R29 did not give are left from earlier runs and named so.
+final whole run of record, ``make signoff`` from an empty build folder at
+commit ``2eb9910``. It built every level to GDS and the partitions' views,
+signed off the bank, the translator and the top in that order, and then ran
+flat timing and the project checks. The top's own views were built from the
+same database by ``make views-pmc_top``. R28 built the same layout but was cut
+off by a machine shutdown during the top's sign-off, so none of its figures
+are used (R28 and R29 Sign-off from an Empty Build Folder, section 2). The few
+figures that R29 did not give are left from earlier runs and named so.
+
+R30, the release build, is the same ``make signoff`` from an empty build
+folder at commit ``f0f7ad7`` with every whole run a release run (R30 Release
+Runs from an Empty Build Folder). It rebuilt R29's layout exactly: the DEFs,
+the timing views of every level and the flow metrics equal R29's byte for
+byte, the GDS files differ only in their date records, and every sign-off,
+flat timing and check figure equals R29's. The figures named R29 below
+therefore hold for the delivered R30 databases too.
 
 1 Hand-off Views
 ================
@@ -598,45 +606,45 @@ DRC and LVS
 9 Status
 ========
 
-The state as of R29 is given below.
+The state as of R30, whose whole runs were release runs, is given below.
 
-==================  =================  =======================================================
-Item                Result             Open
-==================  =================  =======================================================
-``pmc_bank``        SIGNOFF PASS, R29  none
-``pmc_xlate``       SIGNOFF PASS, R29  none
-``pmc_top``         SIGNOFF FAIL, R29  1,722 DRC markers (M4.W.3) inside the bank copies, and
-                                       the checks ``clocks``, ``sdc``, ``constrained`` and
-                                       ``exceptions``, which ended in error
-Flat timing         PASS, R29          none (+10.0 ps setup at SS, +10.5 ps hold at FF)
-Project checks      PASS, R29          none (IR split 1.54% against 3%)
-==================  =================  =======================================================
+==================  ===========================  =============================================
+Item                Result                       Open
+==================  ===========================  =============================================
+``pmc_bank``        SIGNOFF PASS, R30 release    none
+``pmc_xlate``       SIGNOFF PASS, R30 release    none
+``pmc_top``         SIGNOFF FAIL, R30 release    1,722 DRC markers (M4.W.3) inside the bank
+                                                 copies, an open item of the sign-off command
+Flat timing         PASS, R30                    none (+10.0 ps setup at SS, +10.5 ps hold
+                                                 at FF)
+Project checks      PASS, R30                    none (IR split 1.54% against 3%)
+==================  ===========================  =============================================
 
 Since R26 the power grid of both levels is the one of section 6.3, and the
-router keeps off M1 at every level. R29 found no V0.M1.AUX.3 marker, and the
-IR drop of every level is within its limit.
+router keeps off M1 at every level. R29 and R30 found no V0.M1.AUX.3 marker,
+and the IR drop of every level is within its limit.
 
 The M4.W.3 markers all lie inside the four bank copies over the memories, on
 the plates of the vias from the bank's 0.216 um M5 supply straps down to the
 memories' M4 supply stripes, which are 0.096 um tall. In the bank's own
 sign-off the memories are taken as their LEF pins, the plates merge into the
 stripes, and no marker is given. The top's DRC leaves the memories inside the
-partitions empty, so each plate stands alone. The item stands open as a fault
-of the sign-off command, and the project's memory plate check, which finds
-all 2,820 such plates of the bank on a memory pin, stands in for it (R28 and
-R29 Sign-off from an Empty Build Folder, section 4). The four checks in error
-share one timing audit of the top at SS, which had not finished after 60
-minutes. The top's configuration now allows that audit three times as long,
-and the four checks, run again alone on the R29 build, passed in 80 minutes.
-The partitions' release runs on the R29 build gave SIGNOFF PASS. The top's
-release run was not made, and it would fail on the open DRC item. The block
-is not signed off, and release 1.0 is delivered with that item open.
+partitions empty, so each plate stands alone. Naming the memories' LEFs in
+the top's configuration was tried and leaves the plates alone in the top's
+DRC windows (R30 Release Runs from an Empty Build Folder, section 2). The
+item stands open as a fault of the sign-off command, and the project's memory
+plate check, which finds all 2,820 such plates of the bank on a memory pin,
+stands in for it. The top's release run failed on that item alone: its other
+29 checks passed, among them the clock, constraint, exception and SDC checks,
+which ran past the command's time-out in R29 and finish with
+``patience = 3``. The block is not signed off, and release 1.0 is delivered
+with that item open.
 
-The top's sign-off passed its other 24 checks, among them IR drop, LVS and
-timing through the partitions' views (+34.3 ps setup at SS and +13.8 ps hold
-at FF). Flat timing gives every port group of every partition copy positive
-slack at SS and at FF (Buchite-PMC Partition Budgets, section 1.5).
+The top's sign-off passed, among its other checks, IR drop, LVS and timing
+through the partitions' views (+34.3 ps setup at SS and +13.8 ps hold at FF).
+Flat timing gives every port group of every partition copy positive slack at
+SS and at FF (Buchite-PMC Partition Budgets, section 1.5).
 
-The hand-off in ``build/handoff/`` was collected from the R29 build by
+The hand-off in ``build/handoff/`` was collected from the R30 build by
 ``make handoff``, and ``make check-handoff`` passed on it. Its manifest names
-the commit it was made from.
+the commit it was made from and each level's release run.
