@@ -637,8 +637,9 @@ plate check, which finds all 2,820 such plates of the bank on a memory pin,
 stands in for it. The top's release run failed on that item alone: its other
 29 checks passed, among them the clock, constraint, exception and SDC checks,
 which ran past the command's time-out in R29 and finish with
-``patience = 3``. The block is not signed off, and release 1.0 is delivered
-with that item open.
+``patience = 3``. A plain whole run of the top on the R30 build gave SIGNOFF
+OPEN, with drc open and the other 29 checks passed. The block is not signed
+off, and release 1.0 is delivered with that item open.
 
 The top's sign-off passed, among its other checks, IR drop, LVS and timing
 through the partitions' views (+34.3 ps setup at SS and +13.8 ps hold at FF).

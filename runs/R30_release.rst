@@ -175,7 +175,21 @@ Run                                         Result
 A plain whole run of the top, ``signoff run signoff/pmc_top.toml -j 12 --out
 build/signoff-open/pmc_top``, was started on the R30 build at 22:20, after
 the release runs, to show the verdict that ``make signoff`` gives without
-``--release``. Its result is not recorded here.
+``--release``. It took 94 minutes and ended:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 4944 s
+   PASS  exceptions   3 of 3 items passed, 5399 s
+   PASS  clocks       16 of 16 items passed, 5400 s
+   PASS  constrained  19 of 19 items passed, 5401 s
+   PASS  sdc          21 of 21 items passed, 5406 s
+   PASS  routing      6 of 6 items passed, 5637 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN pmc_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+
+Every failure of the top is therefore on the pending list, and the only item
+that keeps it from SIGNOFF PASS is the open DRC row.
 
 
 7 Open
