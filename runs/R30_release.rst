@@ -15,7 +15,8 @@ of R28 and R29). The commits since add the top's own views to
 the top's sign-off configuration, the open item of the top's M4.W.3 markers
 and the documents.
 
-Two points of the kit's closing notes were checked against the flow before
+Two points of the sign-off command's notes on closing (``signoff help closing``),
+for ASAP7, were checked against the flow before
 this run, and neither called for a change:
 
 - Each timing view is written in a session with one corner loaded
