@@ -798,6 +798,19 @@ M8 arrays, gave no DRC marker in the top's whole run of R26, the V6.M7 and
 V7.M8 cut-width rules of the deck included. The three-column stacks on the
 bank's wider straps are new and are judged by the next whole run.
 
+Where a bank strap crosses a memory's 0.096 um M4 supply bar, the kit's via
+rule for a 0.216 um M5 strap gives two bar cuts, 0.216 by 0.024 um and
+0.034 um apart, under an M4 plate as tall as the bar. That height is four
+times M4's minimum width, and the kit's deck forbids an even multiple
+(M4.W.3), so the plate is legal only as part of the memory's bar. A check that
+reads the memory without its pins sees it alone, and the top's DRC did so
+with 1,722 markers in R29 and R30. The bank's grid script therefore draws
+each such via again with the same cuts and M5 plate and with M4 on each cut
+alone, 0.024 um tall: 2,820 vias in a bank. The cuts, and the metal once the
+bars are merged in, are the same as before; each shape is legal on its own.
+The translator's 0.12 um straps take the kit's fixed two-cut via, whose M4
+plate is 0.024 um tall, and are left as they are.
+
 The bumps are 16 um pads on one 33.6 um grid, VDD and VSS alternating in a
 checkerboard, 49 of each. Each pad feeds every M9 strap of its net that lies
 wholly under it.

@@ -23,6 +23,65 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
 # ---------------------------------------------------------------------------
+# Memory supply vias
+# ---------------------------------------------------------------------------
+# Where a 0.216 um M5 strap crosses a memory's 0.096 um M4 supply stripe, the
+# kit's via rule for that strap width gives two bar cuts under an M4 plate as
+# tall as the stripe. That height is an even multiple of M4's minimum width,
+# which rule M4.W.3 forbids, so the plate is legal only as part of the stripe.
+# A check that reads the memory without its pins sees the plate alone. Each
+# such via is drawn again with the same cuts and M5 plate and with M4 on each
+# cut alone: the shapes are legal on their own, and merged with the stripe the
+# metal is the same as before.
+set m4_width [expr {round(0.024 * $dbu)}]
+set via_layers [dict create]
+foreach name {M4 V4 M5} { dict set via_layers $name [[ord::get_db_tech] findLayer $name] }
+set split_vias [dict create]
+foreach via [$block getVias] {
+  set m4_boxes {}
+  set cuts {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq [dict get $via_layers M4]} { lappend m4_boxes $box }
+    if {$layer eq [dict get $via_layers V4]} { lappend cuts $box }
+  }
+  if {[llength $m4_boxes] != 1 || [llength $cuts] < 2} continue
+  set height [[lindex $m4_boxes 0] getDY]
+  if {$height % (2 * $m4_width) != 0} continue
+  set split [odb::dbVia_create $block "[$via getName]_split"]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq [dict get $via_layers M4]} continue
+    odb::dbBox_create $split $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    if {$layer eq [dict get $via_layers V4]} {
+      odb::dbBox_create $split [dict get $via_layers M4] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  dict set split_vias [$via getName] $split
+  puts [format "pdn: via %s, M4 plate %.3f um tall, drawn as %s with %d cuts" \
+          [$via getName] [expr {double($height) / $dbu}] [$split getName] [llength $cuts]]
+}
+set swapped 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set redraw {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via_name [[$box getBlockVia] getName]
+      if {![dict exists $split_vias $via_name]} continue
+      lappend redraw [list $box [dict get $split_vias $via_name] {*}[$box getViaXY] [$box getWireShapeType]]
+    }
+    foreach entry $redraw {
+      lassign $entry box split x y shape
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $split $x $y $shape
+      incr swapped
+    }
+  }
+}
+puts "pdn: $swapped memory supply vias drawn with M4 on each cut"
+
+# ---------------------------------------------------------------------------
 # Supply pins
 # ---------------------------------------------------------------------------
 # The pins are the stretches of M5 strap under the top's M8 straps, so that
