@@ -46,9 +46,10 @@ IR drop split          top 2%, each partition 1%, top and worst      section 10,
                        partition together 3%                         section 6
 Flat timing            setup and hold slack at least 0 across both   Partition Budgets section 1.4    ``flat-timing``
                        levels, SS and FF, func and shift
-Memory via plates      every grid via plate of a partition whose     Integration Notes section 9      ``check-memory-plates-PARTITION``
-                       M4 height is an even multiple of 0.024 um
-                       lies on a memory's M4 supply pin
+Memory via plates      every M4 plate of a grid via over a           Integration Notes section 9      ``check-memory-plates-PARTITION``
+                       partition's memory lies inside one of the
+                       memory's M4 supply pins; plates of a height
+                       that M4.W.3 forbids alone are counted
 Hand-off folder        every view of every level listed, present,    Integration Notes section 1      ``check-handoff``
                        not empty and of the manifest's size and
                        SHA-256, and no file left unlisted
@@ -158,8 +159,8 @@ Cell total             the synthesized and routed counts
 Clock insertion, skew  the fast corner, ``apb_clk``, clock gate pins, and hold or setup slack
 IR drop split          current density and drop above the top's pins
 Flat timing            the typical corner, and the SRAMs beyond their typical-only views
-Memory via plates      other M4 shapes, and any rule but the M4 width rule that the top's DRC reads
-                       without the memories' pins
+Memory via plates      signal vias onto the memories' pins, other M4 shapes, and any design rule; plates
+                       of even height are counted, not judged
 Hand-off folder        the content of each view, and the sign-off verdicts
 =====================  ==================================================================================
 
