@@ -156,8 +156,8 @@ check-clock-bad-case: check-clock-estimates
 # ---------------------------------------------------------------------------
 # Grid via plates on the memories' supply pins
 # ---------------------------------------------------------------------------
-# Stands in for the top's DRC of rule M4.W.3, which reads the partitions'
-# memories without their LEF pins (signoff/pending).
+# The top's DRC reads the partitions' memories without their LEF pins: this
+# holds every grid via plate over a memory to the memory's M4 supply pins.
 memory_plates = python3 scripts/check_memory_plates.py --level $(1) --gds build/$(1)/final/$(1).gds \
   --def build/$(1)/final/$(1).def $(addprefix --lef ,$(2))
 
