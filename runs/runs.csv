@@ -39,3 +39,7 @@ R30,pmc_bank,signoff,12.8,0,3.7,0,0,3893.7,21137,15930,9.2,R30_release.rst
 R30,pmc_xlate,signoff,32.0,0,13.2,0,0,3536.4,22429,18861,9.6,R30_release.rst
 R30,pmc_top,signoff,34.3,0,13.8,2,1722,9898.6,57859,35135,4.5,R30_release.rst
 R30,flat,final,10.0,0,10.5,n/a,n/a,n/a,n/a,n/a,7.7,R30_release.rst
+R31,pmc_bank,signoff,12.8,0,3.7,0,0,3893.7,21137,15930,9.2,R31_memory_vias.rst
+R31,pmc_xlate,signoff,32.0,0,13.2,0,0,3536.4,22429,18861,9.6,R31_memory_vias.rst
+R31,pmc_top,signoff,34.3,0,13.8,2,0,9898.6,57859,35135,4.5,R31_memory_vias.rst
+R31,flat,final,10.0,0,10.5,n/a,n/a,n/a,n/a,n/a,7.7,R31_memory_vias.rst
