@@ -115,8 +115,8 @@ the flat slack of the final build.
 The table below gives, for every bank copy and the translator, the final
 budget of each port group and the worst slack of its pins in flat timing of
 the final build (R29, ``make flat-timing``: setup at SS and hold at FF, func
-mode; the flat run of R30, the release build, gave the same reports byte for
-byte). It is written by ``scripts/port_report.py`` from that run's port-group
+mode; the flat runs of R30 and of R31, the build of release 1.1, gave the
+same reports byte for byte). It is written by ``scripts/port_report.py`` from that run's port-group
 reports and the partitions' port constraints; the budget is the partition's
 input or output delay, and the flat slack is that of the whole path from the
 top's register through the partition's pin to its register.
@@ -171,9 +171,9 @@ setup slack on a bank group is +30.2 ps (``u_bank2``, ``req_in``) and the
 least hold slack +15.2 ps (``u_bank3``, ``rsp_out``); on the translator they
 are +90.3 ps (``res_out``) and +34.6 ps (``res_out``). The one bank partition
 therefore meets its budgets in all four positions. Whether the top signs off
-flat is stated with the release runs of R30 in the README's table of targets:
-flat timing passes, and the top's release run fails on its open DRC item
-alone.
+flat is stated with the release runs of R31 in the README's table of targets:
+flat timing passes, and so do the release runs of the top and of both
+partitions.
 
 
 2 Outlines

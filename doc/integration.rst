@@ -25,13 +25,26 @@ off by a machine shutdown during the top's sign-off, so none of its figures
 are used (R28 and R29 Sign-off from an Empty Build Folder, section 2). The few
 figures that R29 did not give are left from earlier runs and named so.
 
-R30, the release build, is the same ``make signoff`` from an empty build
+R30, the build of release 1.0, is the same ``make signoff`` from an empty build
 folder at commit ``f0f7ad7`` with every whole run a release run (R30 Release
 Runs from an Empty Build Folder). It rebuilt R29's layout exactly: the DEFs,
 the timing views of every level and the flow metrics equal R29's byte for
 byte, the GDS files differ only in their date records, and every sign-off,
-flat timing and check figure equals R29's. The figures named R29 below
-therefore hold for the delivered R30 databases too.
+flat timing and check figure equals R29's.
+
+R31, the build of release 1.1, is the same ``make signoff`` with release runs
+from an empty build folder at commit ``33ad25c``, after one change to the
+bank's grid: each memory supply via is drawn with M4 on its two cuts alone
+(section 6.3). Against R30's flow, built again at its commit for the
+comparison, the translator's and the top's DEFs, extractions and views, the
+bank's SS and FF views and LEF, every flow report and every flat timing
+report are the same files, but for the CPU time and memory peak that the
+synthesis results and the top's wiring check print. The bank's DEFs differ in that via alone, its
+extraction in 11 coupling values in the sixth digit and its TT view in one
+table value by 0.01 ps, and every sign-off, flat timing and check figure
+equals R30's (R31 The Bank's Memory Supply Vias, and the Release Runs,
+section 3). The figures named R29 below therefore hold for the delivered
+R31 databases too.
 
 1 Hand-off Views
 ================
@@ -478,6 +491,15 @@ stacks from M8 land. The bank has 294 such pins of each net (0.216 x 1.6 um)
 and the translator 144 (0.12 x 1.6 um), all on M5 (R29 partition DEFs). The
 partition views therefore fit only this grid of the top.
 
+Where a bank strap crosses one of its memories' 0.096 um M4 supply bars, the
+via between them has two cuts of 0.216 x 0.024 um, 0.034 um apart, and since
+R31 its M4 is drawn on each cut alone, 0.024 um tall, not as one plate as
+tall as the bar (Buchite-PMC Design Specification, section 10.3). Each shape
+is then legal without the memory, so a DRC that reads the bank's GDS without
+the memories' pins, as the top's does, gives no M4.W.3 marker. Each bank has
+2,820 such vias (R31 floorplan log). The translator's 0.12 um straps take a
+two-cut via whose one M4 plate, 0.104 x 0.024 um, is legal on its own.
+
 6.4 Static IR drop
 ------------------
 
@@ -606,46 +628,41 @@ DRC and LVS
 9 Status
 ========
 
-The state as of R30, whose whole runs were release runs, is given below.
+The state as of R31, whose whole runs were release runs, is given below.
 
 ==================  ===========================  =============================================
 Item                Result                       Open
 ==================  ===========================  =============================================
-``pmc_bank``        SIGNOFF PASS, R30 release    none
-``pmc_xlate``       SIGNOFF PASS, R30 release    none
-``pmc_top``         SIGNOFF FAIL, R30 release    1,722 DRC markers (M4.W.3) inside the bank
-                                                 copies, an open item of the sign-off command
-Flat timing         PASS, R30                    none (+10.0 ps setup at SS, +10.5 ps hold
+``pmc_bank``        SIGNOFF PASS, R31 release    none
+``pmc_xlate``       SIGNOFF PASS, R31 release    none
+``pmc_top``         SIGNOFF PASS, R31 release    none
+Flat timing         PASS, R31                    none (+10.0 ps setup at SS, +10.5 ps hold
                                                  at FF)
-Project checks      PASS, R30                    none (IR split 1.54% against 3%)
+Project checks      PASS, R31                    none (IR split 1.54% against 3%)
 ==================  ===========================  =============================================
 
 Since R26 the power grid of both levels is the one of section 6.3, and the
-router keeps off M1 at every level. R29 and R30 found no V0.M1.AUX.3 marker,
+router keeps off M1 at every level. R29 to R31 found no V0.M1.AUX.3 marker,
 and the IR drop of every level is within its limit.
 
-The M4.W.3 markers all lie inside the four bank copies over the memories, on
-the plates of the vias from the bank's 0.216 um M5 supply straps down to the
-memories' M4 supply stripes, which are 0.096 um tall. In the bank's own
-sign-off the memories are taken as their LEF pins, the plates merge into the
-stripes, and no marker is given. The top's DRC leaves the memories inside the
-partitions empty, so each plate stands alone. Naming the memories' LEFs in
-the top's configuration was tried and leaves the plates alone in the top's
-DRC windows (R30 Release Runs from an Empty Build Folder, section 2). The
-item stands open as a fault of the sign-off command, and the project's memory
-plate check, which finds all 2,820 such plates of the bank on a memory pin,
-stands in for it. The top's release run failed on that item alone: its other
-29 checks passed, among them the clock, constraint, exception and SDC checks,
-which ran past the command's time-out in R29 and finish with
-``patience = 3``. A plain whole run of the top on the R30 build gave SIGNOFF
-OPEN, with drc open and the other 29 checks passed. The block is not signed
-off, and release 1.0 is delivered with that item open.
+In R29 and R30 the top's DRC gave 1,722 markers of rule M4.W.3 inside the
+four bank copies, on the M4 plates of the vias from the bank's 0.216 um M5
+supply straps down to its memories' 0.096 um M4 supply bars. Each plate was
+as tall as the bar, four times M4's minimum width, which is legal only as
+part of the bar; the top's DRC reads the memories inside the partitions
+without their pins, so each plate stood alone. Since R31 the bank draws
+those vias with M4 on each cut alone (section 6.3), and the top's release
+run gave no M4.W.3 marker and passed all 30 of its checks. The project's
+memory plate check, which finds every such plate of both partitions on a
+memory's M4 supply pin (5,640 in the bank, 2,640 in the translator, none of
+even height), still runs in ``make checks``.
 
 The top's sign-off passed, among its other checks, IR drop, LVS and timing
 through the partitions' views (+34.3 ps setup at SS and +13.8 ps hold at FF).
 Flat timing gives every port group of every partition copy positive slack at
 SS and at FF (Buchite-PMC Partition Budgets, section 1.5).
 
-The hand-off in ``build/handoff/`` was collected from the R30 build by
-``make handoff``, and ``make check-handoff`` passed on it. Its manifest names
-the commit it was made from and each level's release run.
+The hand-off in ``build/handoff/`` was collected from the R31 build by
+``make handoff`` at commit ``335b8f9``, which differs from ``33ad25c`` only in
+the pictures, and ``make check-handoff`` passed on it: 61 files, 1,393.5 MB.
+Its manifest names the commit it was made from and each level's release run.
