@@ -293,6 +293,12 @@ passed in 1,617 s (26 min 57 s), beside the top's sign-off (load average 11
 to 12). The first start's rehearsal, on a clone of ``33ad25c`` beside the
 partitions' sign-offs, had passed in 48 min 34 s.
 
+The commits after ``33ad25c`` change only the pictures, this record, the
+table of runs and the documents. At ``4f522bb``, ``make -q`` finds the final
+stage of every level, both partitions' views and the top's views up to date
+on the R31 build, since each stage's key is taken from the content of its
+inputs.
+
 6 Open
 ======
 
