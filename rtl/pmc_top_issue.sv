@@ -157,6 +157,7 @@ module pmc_top_issue
   logic [3:0][1:0]             line_bank;
   logic [3:0][1:0]             line_row;
   logic [3:0][1:0]             line_beats;
+  logic [3:0][3:0]             reserved_from;
   logic [3:0]                  slot_free;
   logic                        row_ok;
   logic                        lines_fit;
@@ -170,13 +171,26 @@ module pmc_top_issue
 
   assign line_used = {head_extra_lines == 2'd3, head_extra_lines >= 2'd2, head_extra_lines != 2'd0, 1'b1};
 
+  // Bank reservations from each offset on
+  always_comb begin
+    reserved_from = '0;
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int later = offset; later < 4; later++) begin
+        reserved_from[offset] = reserved_from[offset] | row_valid_q[upcoming_q + 2'(later)];
+      end
+    end
+  end
+
+  // Refuse a line while its bank is reserved in the line's slot or a later
+  // one. A bank serves lines in arrival order, so the new line would overtake
+  // the earlier request, and a read could return the bytes of a later write.
   for (genvar line = 0; line < 4; line++) begin : g_line
     assign line_bank[line]  = head_first_line + 2'(line);
     assign line_row[line]   = upcoming_q + 2'(line);
     assign line_beats[line] = ((line == 0) ? head_first_beats : 2'b11)
                               & ((2'(line) == head_extra_lines) ? head_last_beats : 2'b11);
     assign slot_free[line]  = !line_used[line]
-                              || (!row_valid_q[line_row[line]][line_bank[line]]
+                              || (!reserved_from[line][line_bank[line]]
                                   && !port_reserved_q[line_row[line]][head_cluster]);
   end
 
