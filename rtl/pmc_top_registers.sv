@@ -240,9 +240,13 @@ module pmc_top_registers
   assign error_events[ERROR_WB]            = wb_any;
   assign error_events[ERROR_TABLE]         = xlate_sts_table_error;
 
-  assign error_clear    = write_errors ? reg_wdata[4:0] : 5'b0;
-  assign parity_capture = parity_any && !errors_q[ERROR_TAG_PARITY];
-  assign wb_capture     = wb_any && !errors_q[ERROR_WB];
+  assign error_clear = write_errors ? reg_wdata[4:0] : 5'b0;
+
+  // Capture also in the cycle that clears the flag, because an event there is
+  // the first one after the clear.
+  assign parity_capture = parity_any
+                          && (!errors_q[ERROR_TAG_PARITY] || error_clear[ERROR_TAG_PARITY]);
+  assign wb_capture     = wb_any && (!errors_q[ERROR_WB] || error_clear[ERROR_WB]);
 
   // An event in the cycle of a clearing write leaves its flag set.
   always_ff @(posedge clk) begin
