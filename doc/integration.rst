@@ -557,6 +557,12 @@ table must be changed in this order:
    ``STATUS.BUSY`` is 0 or the release is answered.
 3. Use the new mapping.
 
+A release follows the chain that the caches and tables hold when it is made,
+so it invalidates a packet's links only when made before they are rewritten,
+with no access to the handle in between (as when the packet is freed). Any
+other rewritten link is invalidated in step 2 with ``COMMAND`` kind 2 or 3,
+and a release in step 2 serves for the handle entry only.
+
 An entry invalidated before its table write can be cached again from the old
 contents by any access in between. The rules are given in full in the
 Buchite-PMC Interface Specification, section 3.7.

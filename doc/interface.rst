@@ -188,6 +188,9 @@ handle, and removes the chain-cache entries of the packet's segments, reading
 the handle and link tables where the caches do not hold them. The release is
 answered with one beat (``rsp_last`` = 1) once all that is done. A release of
 an unknown handle clears the cursors and is answered with ``rsp_error`` = 1.
+A release uses the handle's entry in the handle cache when there is one, and
+judges the handle by its table entry only when it has to read that entry, so
+a release of a cached handle is not answered as unknown.
 
 3.4 Errors
 ----------
@@ -220,15 +223,20 @@ reaches the issue stage at the start of a two-cycle slot, so every other
 cycle at most, and in each such cycle at most one cluster is made ready:
 the one that the round-robin arbiter picked among the clusters whose
 ``clN_req_valid`` was 1 in the cycle before, or, when none was, the next
-cluster in turn. Ready is driven from a register and does not depend on valid
+cluster in turn. The turn moves past every cluster that is made ready, whether
+or not it sends. Ready is driven from a register and does not depend on valid
 in the same cycle. A read that hits the cursor and the data cache, with its bank
 and response port free, has ``clN_rsp_valid`` high on its first beat 12
 cycles after the cycle in which it was accepted, whatever the cycle of
-acceptance. Each chain hop adds 2 cycles.
+acceptance. A read that walks the chain, with every cache lookup a hit, takes
+14 + 2n cycles for a walk of n hops from the head pointer in the handle cache
+and 12 + 2n for a walk of n hops on from its cursor, a hop being one
+chain-cache lookup.
 
-The block serves one translation per slot. With four clusters reading whole
-segments that hit, every response port carries one beat each cycle
-(1,024 bits per cycle in all).
+The block serves one translation per slot while translations hit the cursor,
+and a walk holds the next translation back one slot for its handle lookup and
+one slot for each hop. With four clusters reading whole segments that hit,
+every response port carries one beat each cycle (1,024 bits per cycle in all).
 
 Banks return lines in order. A miss in one bank holds back the lines queued
 behind it in that bank, and so every cluster whose lines wait there. A cluster
@@ -249,6 +257,7 @@ a write, then a read of the same bytes                                 the read 
 two writes to the same bytes                                           the later in grant order wins
 a hit under a miss to the same set                                     the hit is answered after the miss (banks deliver in order) with correct data
 two misses to the same line                                            one fill; both see the filled line, the second after the first
+a request that meets a failed fill still held by the bank              merges into that fill and is answered with ``rsp_error`` for that line; a request after the bank has freed the fill refetches the line
 a fill of a line still in the write-back buffer                        the fill is issued only after the write-back's response, so it reads the written-back data
 a miss that evicts a line that a later request in the same bank reads  the later request misses and refetches the line after its write-back completes
 a translator table read against an invalidate                          a table read outstanding when an invalidate or release touches its entry is not installed; a request waiting for it restarts its translation from the handle lookup
@@ -264,6 +273,13 @@ invalidate the cached entry (through APB, or by a release) and wait for the
 command to finish, then use the new mapping. An entry invalidated before the
 table write can be cached again from the old table contents by any access in
 between.
+
+A release removes the links of the chain that the caches and tables hold when
+it is made, and therefore invalidates a packet's links only when made before
+they are rewritten, with no access to the handle in between (as when the
+packet is freed). Any other rewritten link is invalidated with ``COMMAND``
+kind 2 or 3 once the table write is complete, and a release made after the
+table write serves as the invalidate of the handle entry.
 
 4 Packet-Memory Port (AXI4 Manager)
 ===================================
@@ -380,12 +396,19 @@ Address    Name             Access  Reset       Fields
 ``0x024``  ``ID``           RO      0x504D4301
 =========  ===============  ======  ==========  ===================================================
 
-``COMMAND`` and ``INJECT`` read as 0. An address with ``paddr[1:0]`` not
-zero is not in the map. ``COMMAND`` starts an invalidate; kind 0 does nothing
-and does not set ``STATUS.BUSY``. A write while ``STATUS.BUSY`` is 1 completes
-with ``apb_pslverr`` and is ignored. The kinds are given below. ``STATUS.BUSY``
-is 1 from the write until the command has finished, including every cursor and
-walk it touches.
+``COMMAND`` and ``INJECT`` read as 0. Bits that the register table does not
+list read 0, and writes to them are ignored. An address with ``paddr[1:0]``
+not zero is not in the map. ``HANDLE_BASE`` and ``LINK_BASE`` may be written
+at any time, and each table read uses the base in force when it is issued,
+but moving a table to other contents is a table update under section 3.7 and
+must be followed by an invalidate-all. ``COMMAND`` starts an invalidate; kind
+0 does nothing and does not set ``STATUS.BUSY``. A write while ``STATUS.BUSY``
+is 1 completes with ``apb_pslverr`` and is ignored. The kinds are given below.
+``STATUS.BUSY`` is 1 from the write until the command has finished, including
+every cursor and walk it touches. Once ``STATUS.READY`` is 1, ``STATUS.BUSY``
+stays 1 for at most 777 ``clk`` cycles after the write for kind 1 or 2 and
+1,031 for kind 3, of which up to 770 wait for the translation step in progress
+(a release of a packet of 256 segments).
 
 ====  ======================  =============================================
 Kind  Command                 Argument
@@ -410,11 +433,19 @@ Bit  Name                  Set by
 4    ``TABLE_ERROR``       a table read with no request waiting, answered with an AXI error
 ===  ====================  ====================================================
 
+An AXI error on the link read that looks up a cursor's next pointer (Design
+Specification, section 5.2), which has no request waiting, sets
+``TABLE_ERROR``, and the request that started the lookup is answered normally.
+
 Writing 1 to a bit of ``INJECT`` arms the named structure to store inverted
 parity in its next install, and the register reads 0. Bit 0 arms every bank
 for its next tag install (a line fill), bit 1 the next handle-cache install
 and bit 2 the next chain-cache install. An entry with bad parity never hits, is never
-written back, and is refetched on its next use.
+written back, and is refetched on its next use. A bank's arm applies to the
+tag that it writes for the next miss it accepts after the ``INJECT`` write, at
+that acceptance and before the fill returns, so a later request to that line
+while the fill is outstanding refetches it with a fill of its own, unlike the
+single fill of section 3.6.
 
 6 Scan Ports
 ============

@@ -402,7 +402,12 @@ invalidated before a handle is reused or a link rewritten. A release (a write
 with every byte enable low) invalidates the handle entry, every cursor that
 holds the handle and the chain-cache entries along the packet's chain, and is
 answered when that is done. APB commands invalidate one handle, one link by
-segment pointer, or all translator state.
+segment pointer, or all translator state. A release follows the chain as the
+caches and tables hold it when the release is made, so it invalidates the
+packet's links only when made before they are rewritten, with no access to
+the handle in between, and serves for the handle entry alone when made after
+the table write. Any other rewritten link needs a link invalidate or an
+invalidate-all once its table write is complete.
 
 A link invalidate clears all 32 cursors and restarts a walk in progress before
 ``STATUS.BUSY`` falls, because any cursor can hold the old link as its next
