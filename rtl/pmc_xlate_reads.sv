@@ -90,6 +90,7 @@ module pmc_xlate_reads
   logic [ENTRIES-1:0] error;
   request_t           request [ENTRIES];
   content_t           content [ENTRIES];
+  logic [2:0]         word_select [ENTRIES];
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -175,7 +176,7 @@ module pmc_xlate_reads
   logic [28:0] handle_sum;
   logic [29:0] link_sum;
   logic [31:0] issue_addr;
-  logic        unused_sum_bits;
+  logic [2:0]  issue_word;
 
   always_comb begin
     issue_found = 1'b0;
@@ -192,7 +193,7 @@ module pmc_xlate_reads
   assign handle_sum      = handle_base + 29'(request[address_id].key[15:0]);
   assign link_sum        = link_base + 30'(request[address_id].key);
   assign issue_addr      = request[address_id].link ? {link_sum[29:3], 5'd0} : {handle_sum[28:2], 5'd0};
-  assign unused_sum_bits = ^{handle_sum[1:0], link_sum[2:0]};
+  assign issue_word      = request[address_id].link ? link_sum[2:0] : {1'b0, handle_sum[1:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,15 +226,17 @@ module pmc_xlate_reads
   logic        r_accept;
   logic        unused_entry_bits;
 
+  // The entry's place in the beat is kept from the address cycle, because a
+  // base written while the read is outstanding must not move it.
   assign r_request    = request[r_id];
-  assign handle_word  = handle_base[1:0] + r_request.key[1:0];
-  assign link_word    = link_base[2:0] + r_request.key[2:0];
+  assign handle_word  = word_select[r_id][1:0];
+  assign link_word    = word_select[r_id];
   assign handle_entry = r_data[64*handle_word +: 64];
   assign link_entry   = r_data[32*link_word +: 32];
   assign r_accept     = r_valid & busy[r_id] & issued[r_id] & ~returned[r_id];
 
   // Bits that the table formats leave unused
-  assign unused_entry_bits = ^{handle_entry[62:40], link_entry[30:24], r_request.key[23:3],
+  assign unused_entry_bits = ^{handle_entry[62:40], link_entry[30:24], r_request.key,
                                r_request.install, r_request.cursor_update, r_request.cursor,
                                r_request.victim};
 
@@ -389,6 +392,19 @@ module pmc_xlate_reads
     end
 
     assign request[i] = request_value;
+
+    // Word of the entry in its beat
+    logic [2:0] word_value;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_value <= '0;
+      end else if (address_valid && address_id == 3'(i)) begin
+        word_value <= issue_word;
+      end
+    end
+
+    assign word_select[i] = word_value;
 
     pmc_clock_gate u_content_gate (
       .clk         (clk),
