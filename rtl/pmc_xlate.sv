@@ -378,7 +378,7 @@ module pmc_xlate
   logic [23:0] handle_head;
   logic [15:0] handle_length;
   logic        handle_victim_choice;
-  logic        handle_toggle;
+  logic        handle_plru_victim;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -395,7 +395,7 @@ module pmc_xlate
     end else if (handle_free[1]) begin
       handle_victim_choice = 1'b1;
     end else begin
-      handle_victim_choice = handle_toggle;
+      handle_victim_choice = handle_plru_victim;
     end
   end
 
@@ -459,7 +459,8 @@ module pmc_xlate
   logic        chain_hit;
   logic [23:0] chain_next;
   logic [1:0]  chain_victim_choice;
-  logic [1:0]  chain_round;
+  logic [1:0]  chain_plru_victim;
+  logic [1:0]  chain_match_way;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -467,15 +468,17 @@ module pmc_xlate
       chain_free[w]  = ~chain_entry[w][0] | chain_bad[w];
       chain_match[w] = ~chain_free[w] & (chain_entry[w][16:1] == chain_compare_tag);
     end
-    chain_hit  = |chain_match;
-    chain_next = chain_entry[3][40:17];
+    chain_hit       = |chain_match;
+    chain_next      = chain_entry[3][40:17];
+    chain_match_way = 2'd3;
     for (int w = 2; w >= 0; w--) begin
       if (chain_match[w]) begin
-        chain_next = chain_entry[w][40:17];
+        chain_next      = chain_entry[w][40:17];
+        chain_match_way = 2'(w);
       end
     end
 
-    chain_victim_choice = chain_round;
+    chain_victim_choice = chain_plru_victim;
     for (int w = 3; w >= 0; w--) begin
       if (chain_free[w]) begin
         chain_victim_choice = 2'(w);
@@ -1151,6 +1154,92 @@ module pmc_xlate
   end
 
   // ===========================================================================
+  // Replacement
+  // ===========================================================================
+
+  // The state has no reset. The sweep after reset clears it with the ways, and
+  // invalid ways are taken first in any case.
+
+  // Handle cache, one bit a set naming its least recently used way
+  logic [255:0] handle_plru;
+  logic         handle_plru_write;
+  logic [7:0]   handle_plru_set;
+  logic         handle_plru_value;
+
+  assign handle_plru_victim = handle_plru[head_handle[7:0]];
+
+  always_comb begin
+    handle_plru_set   = head_handle[7:0];
+    handle_plru_write = handle_install;
+    handle_plru_value = ~walk_handle_victim;
+    if (state == SWEEP) begin
+      handle_plru_set   = sweep_index;
+      handle_plru_write = 1'b1;
+      handle_plru_value = 1'b0;
+    end else if (state == HANDLE_COMPARE) begin
+      handle_plru_write = handle_hit;
+      handle_plru_value = handle_match[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handle_plru_write) begin
+      handle_plru[handle_plru_set] <= handle_plru_value;
+    end
+  end
+
+  // Chain cache, a tree of three bits a set. Bit 0 names the pair that holds
+  // the victim (1 for ways 2 and 3), bit 1 the victim of ways 0 and 1, and
+  // bit 2 the victim of ways 2 and 3.
+  logic [2:0] chain_plru [256];
+  logic       chain_lookup;
+  logic [7:0] chain_lookup_set;
+  logic [2:0] chain_plru_read;
+  logic       chain_touch;
+  logic [1:0] chain_touch_way;
+  logic [7:0] chain_plru_set;
+  logic [2:0] chain_plru_enable;
+  logic [2:0] chain_plru_value;
+
+  assign chain_lookup      = (state == WALK_COMPARE) | prefetch_compare_valid;
+  assign chain_lookup_set  = chain_compare_engine ? walk_pointer[7:0] : prefetch_compare_key[7:0];
+  assign chain_plru_read   = chain_plru[chain_lookup_set];
+  assign chain_plru_victim = chain_plru_read[0] ? {1'b1, chain_plru_read[2]} : {1'b0, chain_plru_read[1]};
+
+  // One update a cycle, since a lookup and an install never meet
+  always_comb begin
+    if (chain_lookup) begin
+      chain_touch     = chain_hit;
+      chain_touch_way = chain_match_way;
+      chain_plru_set  = chain_lookup_set;
+    end else if (chain_engine_claim) begin
+      chain_touch     = chain_install;
+      chain_touch_way = walk_chain_victim;
+      chain_plru_set  = walk_pointer[7:0];
+    end else begin
+      chain_touch     = chain_install;
+      chain_touch_way = complete_victim;
+      chain_plru_set  = complete_key[7:0];
+    end
+
+    chain_plru_enable = {chain_touch & chain_touch_way[1], chain_touch & ~chain_touch_way[1], chain_touch};
+    chain_plru_value  = {~chain_touch_way[0], ~chain_touch_way[0], ~chain_touch_way[1]};
+    if (state == SWEEP) begin
+      chain_plru_set    = sweep_index;
+      chain_plru_enable = 3'b111;
+      chain_plru_value  = 3'b000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      if (chain_plru_enable[b]) begin
+        chain_plru[chain_plru_set][b] <= chain_plru_value[b];
+      end
+    end
+  end
+
+  // ===========================================================================
   // Macro ports
   // ===========================================================================
 
@@ -1246,8 +1335,6 @@ module pmc_xlate
       sts_handle_parity <= 1'b0;
       sts_chain_parity  <= 1'b0;
       sts_table_error   <= 1'b0;
-      handle_toggle     <= 1'b0;
-      chain_round       <= '0;
     end else begin
       result_credits    <= result_credits - 2'(res_valid) + 2'(res_credit_in);
       res_valid         <= result_fire;
@@ -1256,14 +1343,6 @@ module pmc_xlate
       sts_handle_parity <= handle_parity_event;
       sts_chain_parity  <= (chain_compare_engine | prefetch_compare_valid) & (|chain_bad);
       sts_table_error   <= complete_error;
-
-      if (handle_install) begin
-        handle_toggle <= ~handle_toggle;
-      end
-
-      if (chain_install) begin
-        chain_round <= chain_round + 2'd1;
-      end
     end
   end
 
@@ -1300,6 +1379,9 @@ module pmc_xlate
 
   claim_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1 || $time == 0)
     !((chain_engine_read || chain_engine_write) && !chain_engine_claim));
+
+  install_lookup_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1 || $time == 0)
+    !(chain_install && chain_lookup));
 
   // The engine and a prefetch never share the compare stage.
   compare_owner_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1 || $time == 0)
