@@ -133,6 +133,7 @@ module pmc_top
   // ---------------------------------------------------------------------------
 
   logic       fabric_reset_n;
+  logic       top_reset_n;
   logic       apb_reset_n;
   logic       registers_reset_n;
   logic       slot_phase_q;
@@ -162,7 +163,7 @@ module pmc_top
   assign ready_window = !slot_phase_q && port_enable;
 
   always_ff @(posedge clk) begin
-    if (!fabric_reset_n) begin
+    if (!top_reset_n) begin
       slot_phase_q    <= 1'b0;
       memory_enable_q <= 1'b0;
     end else begin
@@ -186,6 +187,24 @@ module pmc_top
     xlate_reset_n <= fabric_reset_n;
     bank_reset_n  <= {4{fabric_reset_n}};
   end
+
+  // ---------------------------------------------------------------------------
+  // Reset of the top's own logic
+  // ---------------------------------------------------------------------------
+
+  // After a pulse of rst_n with no clock edge inside, the synchronizer output
+  // is low at two edges and the partitions' logic is reset at the two edges
+  // after those. The top is also held in reset by a copy of the partitions'
+  // path (the pin register and the one inside), so that it covers their
+  // window and is released with them. keep stops these two flops from being
+  // merged with the pin registers.
+  (* keep *) logic [1:0] partition_reset_n;
+
+  always_ff @(posedge clk) begin
+    partition_reset_n <= {partition_reset_n[0], fabric_reset_n};
+  end
+
+  assign top_reset_n = fabric_reset_n && partition_reset_n[1];
 
   // ---------------------------------------------------------------------------
   // Cluster ports
@@ -216,7 +235,7 @@ module pmc_top
 
   pmc_top_port u_port0 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[0]),
     .cl_req_valid        (cl0_req_valid),
@@ -258,7 +277,7 @@ module pmc_top
 
   pmc_top_port u_port1 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[1]),
     .cl_req_valid        (cl1_req_valid),
@@ -300,7 +319,7 @@ module pmc_top
 
   pmc_top_port u_port2 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[2]),
     .cl_req_valid        (cl2_req_valid),
@@ -342,7 +361,7 @@ module pmc_top
 
   pmc_top_port u_port3 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[3]),
     .cl_req_valid        (cl3_req_valid),
@@ -414,7 +433,7 @@ module pmc_top
 
   pmc_top_arbiter u_arbiter (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_window        (ready_window),
     .grant_window        (!slot_phase_q),
@@ -490,7 +509,7 @@ module pmc_top
 
   pmc_top_issue u_issue (
     .clk               (clk),
-    .rst_n             (fabric_reset_n),
+    .rst_n             (top_reset_n),
     .scan_en           (scan_en),
     .decision_window   (slot_phase_q),
     .info_push         (info_push),
@@ -529,7 +548,7 @@ module pmc_top
 
   pmc_top_write_crossbar u_write_crossbar (
     .clk            (clk),
-    .rst_n          (fabric_reset_n),
+    .rst_n          (top_reset_n),
     .scan_en        (scan_en),
     .request_half   (request_half),
     .write_push     (write_push),
@@ -554,7 +573,7 @@ module pmc_top
 
   pmc_top_read_crossbar u_read_crossbar (
     .clk               (clk),
-    .rst_n             (fabric_reset_n),
+    .rst_n             (top_reset_n),
     .scan_en           (scan_en),
     .bank_rsp_valid    (bank_rsp_valid),
     .bank_rsp_data     (bank_rsp_data),
@@ -611,7 +630,7 @@ module pmc_top
 
   pmc_top_miss_arbiter u_miss_arbiter (
     .clk             (clk),
-    .rst_n           (fabric_reset_n),
+    .rst_n           (top_reset_n),
     .scan_en         (scan_en),
     .enabled         (memory_enable_q),
     .bank_ar_valid   (bank_ar_valid),
@@ -717,7 +736,7 @@ module pmc_top
     .apb_pslverr       (bridge_pslverr),
     .clk               (clk),
     .rst_n             (rst_n),
-    .fabric_reset_n    (fabric_reset_n),
+    .fabric_reset_n    (top_reset_n),
     .scan_en           (scan_en),
     .registers_reset_n (registers_reset_n),
     .reg_access        (reg_access),
