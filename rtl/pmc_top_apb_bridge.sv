@@ -40,7 +40,9 @@ module pmc_top_apb_bridge (
   logic        pready_q;
   logic        pslverr_q;
   logic        abort_q;
+  logic        fabric_up_first;
   logic        fabric_up_apb;
+  logic        fabric_up_sync;
   logic        blocked;
   logic        apb_clean;
   logic        acknowledge_apb;
@@ -62,14 +64,33 @@ module pmc_top_apb_bridge (
   // Fabric reset seen from the APB side
   // ---------------------------------------------------------------------------
 
-  // Asserts at once with rst_n, however short the pulse, and releases on apb_clk.
-  pmc_reset_sync u_fabric_reset_apb (
-    .clk       (apb_clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (fabric_up_apb)
+  // rst_n clears both flops at once, however short the pulse, and like the
+  // reset synchronizers they stay off the scan chains. The first is set again
+  // only once the state machine's synchronizer shows the reset, so that the
+  // clean level stays low until the abort flag has taken over.
+  always_ff @(posedge apb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fabric_up_first <= 1'b0;
+      fabric_up_apb   <= 1'b0;
+    end else begin
+      fabric_up_first <= fabric_up_apb || !fabric_up_sync;
+      fabric_up_apb   <= fabric_up_first;
+    end
+  end
+
+  // The flag falls at any moment against apb_clk, so the state machine sees
+  // it only through this synchronizer. It reads as up during an APB reset,
+  // so that an APB reset alone refuses no transfer after it.
+  pmc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_fabric_up_sync (
+    .clk      (apb_clk),
+    .rst_n    (apb_reset_n),
+    .data_in  (fabric_up_apb),
+    .data_out (fabric_up_sync)
   );
 
-  assign blocked   = !fabric_up_apb || abort_q;
+  assign blocked   = !fabric_up_sync || abort_q;
   assign apb_clean = fabric_up_apb && !abort_q;
 
   pmc_sync u_acknowledge_sync (
@@ -99,7 +120,7 @@ module pmc_top_apb_bridge (
       pslverr_q <= 1'b0;
 
       // The abort flag stays up until every open transfer has ended with an error
-      if (!fabric_up_apb) begin
+      if (!fabric_up_sync) begin
         abort_q <= 1'b1;
       end else if ((state_q == APB_IDLE) && !acknowledge_apb) begin
         abort_q <= 1'b0;
@@ -107,12 +128,12 @@ module pmc_top_apb_bridge (
 
       case (state_q)
         APB_IDLE: begin
+          request_q <= capture;
           if (transfer && blocked) begin
             pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
           end else if (capture) begin
-            request_q <= 1'b1;
-            state_q   <= APB_WAIT;
+            state_q <= APB_WAIT;
           end
         end
         APB_WAIT: begin
@@ -124,6 +145,7 @@ module pmc_top_apb_bridge (
           end
         end
         default: begin
+          request_q <= 1'b0;
           if (!acknowledge_apb) begin
             state_q <= APB_IDLE;
           end
@@ -203,21 +225,18 @@ module pmc_top_apb_bridge (
     end
   end
 
+  // Payload only, so no reset: a response whose acknowledge is already on its
+  // way must reach the APB side intact even when rst_n falls behind it.
   pmc_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (reg_access || !registers_reset_n),
+    .enable      (reg_access),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!registers_reset_n) begin
-      response_rdata_q <= '0;
-      response_error_q <= 1'b0;
-    end else begin
-      response_rdata_q <= reg_rdata;
-      response_error_q <= reg_error;
-    end
+    response_rdata_q <= reg_rdata;
+    response_error_q <= reg_error;
   end
 
 endmodule

@@ -85,9 +85,10 @@ reason = "asynchronous resets, released through their own synchronizers"
 
 # APB bridge: four-phase request and acknowledge between apb_clk and clk
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_bridge.abort_q", "u_apb_bridge.acknowledge_q"]
-reason = "the clean and acknowledge levels of the handshake, each into a two-flop synchronizer"
+scheme   = "synchroniser"
+from     = ["u_apb_bridge.abort_q", "u_apb_bridge.acknowledge_q"]
+gated_by = ["u_apb_bridge.fabric_up_apb"]
+reason   = "the clean and acknowledge levels of the handshake, each into a two-flop synchronizer; the clean level is also cleared by the caught fabric reset flag"
 
 [[crossing]]
 scheme   = "synchroniser"
@@ -97,8 +98,8 @@ reason   = "the request level into a two-flop synchronizer, whose clear also wai
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_apb_bridge.u_fabric_reset_apb.stage2"]
-reason = "the fabric reset as the APB side has synchronized it, which the clean synchronizer takes back into clk"
+from   = ["u_apb_bridge.fabric_up_apb"]
+reason = "the fabric reset flag that rst_n clears on the APB side; in apb_clk it reaches the state machine only through a two-flop synchronizer, and into clk it clears the clean level, so the clean synchronizer holds the fabric side in reset until the abort flag has been set and cleared"
 
 [[crossing]]
 scheme = "qualified"
