@@ -232,6 +232,8 @@ module pmc_top
   logic [3:0][7:0]   beat_tag;
   logic [3:0]        beat_last;
   logic [3:0]        beat_error;
+  logic [3:0]        port_req_ready;
+  logic [3:0]        port_rsp_valid;
 
   pmc_top_port u_port0 (
     .clk                 (clk),
@@ -239,7 +241,7 @@ module pmc_top
     .scan_en             (scan_en),
     .ready_next          (ready_next[0]),
     .cl_req_valid        (cl0_req_valid),
-    .cl_req_ready        (cl0_req_ready),
+    .cl_req_ready        (port_req_ready[0]),
     .cl_req_handle       (cl0_req_handle),
     .cl_req_offset       (cl0_req_offset),
     .cl_req_length       (cl0_req_length),
@@ -247,7 +249,7 @@ module pmc_top
     .cl_req_tag          (cl0_req_tag),
     .cl_req_wdata        (cl0_req_wdata),
     .cl_req_wstrb        (cl0_req_wstrb),
-    .cl_rsp_valid        (cl0_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[0]),
     .cl_rsp_ready        (cl0_rsp_ready),
     .cl_rsp_data         (cl0_rsp_data),
     .cl_rsp_tag          (cl0_rsp_tag),
@@ -281,7 +283,7 @@ module pmc_top
     .scan_en             (scan_en),
     .ready_next          (ready_next[1]),
     .cl_req_valid        (cl1_req_valid),
-    .cl_req_ready        (cl1_req_ready),
+    .cl_req_ready        (port_req_ready[1]),
     .cl_req_handle       (cl1_req_handle),
     .cl_req_offset       (cl1_req_offset),
     .cl_req_length       (cl1_req_length),
@@ -289,7 +291,7 @@ module pmc_top
     .cl_req_tag          (cl1_req_tag),
     .cl_req_wdata        (cl1_req_wdata),
     .cl_req_wstrb        (cl1_req_wstrb),
-    .cl_rsp_valid        (cl1_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[1]),
     .cl_rsp_ready        (cl1_rsp_ready),
     .cl_rsp_data         (cl1_rsp_data),
     .cl_rsp_tag          (cl1_rsp_tag),
@@ -323,7 +325,7 @@ module pmc_top
     .scan_en             (scan_en),
     .ready_next          (ready_next[2]),
     .cl_req_valid        (cl2_req_valid),
-    .cl_req_ready        (cl2_req_ready),
+    .cl_req_ready        (port_req_ready[2]),
     .cl_req_handle       (cl2_req_handle),
     .cl_req_offset       (cl2_req_offset),
     .cl_req_length       (cl2_req_length),
@@ -331,7 +333,7 @@ module pmc_top
     .cl_req_tag          (cl2_req_tag),
     .cl_req_wdata        (cl2_req_wdata),
     .cl_req_wstrb        (cl2_req_wstrb),
-    .cl_rsp_valid        (cl2_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[2]),
     .cl_rsp_ready        (cl2_rsp_ready),
     .cl_rsp_data         (cl2_rsp_data),
     .cl_rsp_tag          (cl2_rsp_tag),
@@ -365,7 +367,7 @@ module pmc_top
     .scan_en             (scan_en),
     .ready_next          (ready_next[3]),
     .cl_req_valid        (cl3_req_valid),
-    .cl_req_ready        (cl3_req_ready),
+    .cl_req_ready        (port_req_ready[3]),
     .cl_req_handle       (cl3_req_handle),
     .cl_req_offset       (cl3_req_offset),
     .cl_req_length       (cl3_req_length),
@@ -373,7 +375,7 @@ module pmc_top
     .cl_req_tag          (cl3_req_tag),
     .cl_req_wdata        (cl3_req_wdata),
     .cl_req_wstrb        (cl3_req_wstrb),
-    .cl_rsp_valid        (cl3_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[3]),
     .cl_rsp_ready        (cl3_rsp_ready),
     .cl_rsp_data         (cl3_rsp_data),
     .cl_rsp_tag          (cl3_rsp_tag),
@@ -628,6 +630,10 @@ module pmc_top
   logic [2:0]        source_b_id;
   logic              source_b_error;
 
+  logic              memory_awvalid;
+  logic              memory_wvalid;
+  logic              memory_arvalid;
+
   pmc_top_miss_arbiter u_miss_arbiter (
     .clk             (clk),
     .rst_n           (top_reset_n),
@@ -657,14 +663,14 @@ module pmc_top
     .source_b_valid  (source_b_valid),
     .source_b_id     (source_b_id),
     .source_b_error  (source_b_error),
-    .pm_awvalid      (pm_awvalid),
+    .pm_awvalid      (memory_awvalid),
     .pm_awready      (pm_awready),
     .pm_awid         (pm_awid),
     .pm_awaddr       (pm_awaddr),
     .pm_awlen        (pm_awlen),
     .pm_awsize       (pm_awsize),
     .pm_awburst      (pm_awburst),
-    .pm_wvalid       (pm_wvalid),
+    .pm_wvalid       (memory_wvalid),
     .pm_wready       (pm_wready),
     .pm_wdata        (pm_wdata),
     .pm_wstrb        (pm_wstrb),
@@ -673,7 +679,7 @@ module pmc_top
     .pm_bready       (pm_bready),
     .pm_bid          (pm_bid),
     .pm_bresp        (pm_bresp),
-    .pm_arvalid      (pm_arvalid),
+    .pm_arvalid      (memory_arvalid),
     .pm_arready      (pm_arready),
     .pm_arid         (pm_arid),
     .pm_araddr       (pm_araddr),
@@ -687,6 +693,26 @@ module pmc_top
     .pm_rresp        (pm_rresp),
     .pm_rlast        (pm_rlast)
   );
+
+  // ---------------------------------------------------------------------------
+  // Port valids and readies
+  // ---------------------------------------------------------------------------
+
+  // The rst_n pin gates these outputs as well as the top's reset. Timing
+  // leaves out the synchronizer's clear arc, so this gate is the path from
+  // rst_n that it checks. The top's reset still holds them low after a short
+  // pulse, until the registers behind them have been reset.
+  assign cl0_req_ready = port_req_ready[0] && rst_n;
+  assign cl1_req_ready = port_req_ready[1] && rst_n;
+  assign cl2_req_ready = port_req_ready[2] && rst_n;
+  assign cl3_req_ready = port_req_ready[3] && rst_n;
+  assign cl0_rsp_valid = port_rsp_valid[0] && rst_n;
+  assign cl1_rsp_valid = port_rsp_valid[1] && rst_n;
+  assign cl2_rsp_valid = port_rsp_valid[2] && rst_n;
+  assign cl3_rsp_valid = port_rsp_valid[3] && rst_n;
+  assign pm_awvalid    = memory_awvalid && rst_n;
+  assign pm_wvalid     = memory_wvalid && rst_n;
+  assign pm_arvalid    = memory_arvalid && rst_n;
 
   // ---------------------------------------------------------------------------
   // APB bridge and registers
