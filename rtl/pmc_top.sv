@@ -133,6 +133,7 @@ module pmc_top
   // ---------------------------------------------------------------------------
 
   logic       fabric_reset_n;
+  logic       top_reset_n;
   logic       apb_reset_n;
   logic       registers_reset_n;
   logic       slot_phase_q;
@@ -162,7 +163,7 @@ module pmc_top
   assign ready_window = !slot_phase_q && port_enable;
 
   always_ff @(posedge clk) begin
-    if (!fabric_reset_n) begin
+    if (!top_reset_n) begin
       slot_phase_q    <= 1'b0;
       memory_enable_q <= 1'b0;
     end else begin
@@ -186,6 +187,24 @@ module pmc_top
     xlate_reset_n <= fabric_reset_n;
     bank_reset_n  <= {4{fabric_reset_n}};
   end
+
+  // ---------------------------------------------------------------------------
+  // Reset of the top's own logic
+  // ---------------------------------------------------------------------------
+
+  // After a pulse of rst_n with no clock edge inside, the synchronizer output
+  // is low at two edges and the partitions' logic is reset at the two edges
+  // after those. The top is also held in reset by a copy of the partitions'
+  // path (the pin register and the one inside), so that it covers their
+  // window and is released with them. keep stops these two flops from being
+  // merged with the pin registers.
+  (* keep *) logic [1:0] partition_reset_n;
+
+  always_ff @(posedge clk) begin
+    partition_reset_n <= {partition_reset_n[0], fabric_reset_n};
+  end
+
+  assign top_reset_n = fabric_reset_n && partition_reset_n[1];
 
   // ---------------------------------------------------------------------------
   // Cluster ports
@@ -213,14 +232,16 @@ module pmc_top
   logic [3:0][7:0]   beat_tag;
   logic [3:0]        beat_last;
   logic [3:0]        beat_error;
+  logic [3:0]        port_req_ready;
+  logic [3:0]        port_rsp_valid;
 
   pmc_top_port u_port0 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[0]),
     .cl_req_valid        (cl0_req_valid),
-    .cl_req_ready        (cl0_req_ready),
+    .cl_req_ready        (port_req_ready[0]),
     .cl_req_handle       (cl0_req_handle),
     .cl_req_offset       (cl0_req_offset),
     .cl_req_length       (cl0_req_length),
@@ -228,7 +249,7 @@ module pmc_top
     .cl_req_tag          (cl0_req_tag),
     .cl_req_wdata        (cl0_req_wdata),
     .cl_req_wstrb        (cl0_req_wstrb),
-    .cl_rsp_valid        (cl0_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[0]),
     .cl_rsp_ready        (cl0_rsp_ready),
     .cl_rsp_data         (cl0_rsp_data),
     .cl_rsp_tag          (cl0_rsp_tag),
@@ -258,11 +279,11 @@ module pmc_top
 
   pmc_top_port u_port1 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[1]),
     .cl_req_valid        (cl1_req_valid),
-    .cl_req_ready        (cl1_req_ready),
+    .cl_req_ready        (port_req_ready[1]),
     .cl_req_handle       (cl1_req_handle),
     .cl_req_offset       (cl1_req_offset),
     .cl_req_length       (cl1_req_length),
@@ -270,7 +291,7 @@ module pmc_top
     .cl_req_tag          (cl1_req_tag),
     .cl_req_wdata        (cl1_req_wdata),
     .cl_req_wstrb        (cl1_req_wstrb),
-    .cl_rsp_valid        (cl1_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[1]),
     .cl_rsp_ready        (cl1_rsp_ready),
     .cl_rsp_data         (cl1_rsp_data),
     .cl_rsp_tag          (cl1_rsp_tag),
@@ -300,11 +321,11 @@ module pmc_top
 
   pmc_top_port u_port2 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[2]),
     .cl_req_valid        (cl2_req_valid),
-    .cl_req_ready        (cl2_req_ready),
+    .cl_req_ready        (port_req_ready[2]),
     .cl_req_handle       (cl2_req_handle),
     .cl_req_offset       (cl2_req_offset),
     .cl_req_length       (cl2_req_length),
@@ -312,7 +333,7 @@ module pmc_top
     .cl_req_tag          (cl2_req_tag),
     .cl_req_wdata        (cl2_req_wdata),
     .cl_req_wstrb        (cl2_req_wstrb),
-    .cl_rsp_valid        (cl2_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[2]),
     .cl_rsp_ready        (cl2_rsp_ready),
     .cl_rsp_data         (cl2_rsp_data),
     .cl_rsp_tag          (cl2_rsp_tag),
@@ -342,11 +363,11 @@ module pmc_top
 
   pmc_top_port u_port3 (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_next          (ready_next[3]),
     .cl_req_valid        (cl3_req_valid),
-    .cl_req_ready        (cl3_req_ready),
+    .cl_req_ready        (port_req_ready[3]),
     .cl_req_handle       (cl3_req_handle),
     .cl_req_offset       (cl3_req_offset),
     .cl_req_length       (cl3_req_length),
@@ -354,7 +375,7 @@ module pmc_top
     .cl_req_tag          (cl3_req_tag),
     .cl_req_wdata        (cl3_req_wdata),
     .cl_req_wstrb        (cl3_req_wstrb),
-    .cl_rsp_valid        (cl3_rsp_valid),
+    .cl_rsp_valid        (port_rsp_valid[3]),
     .cl_rsp_ready        (cl3_rsp_ready),
     .cl_rsp_data         (cl3_rsp_data),
     .cl_rsp_tag          (cl3_rsp_tag),
@@ -414,7 +435,7 @@ module pmc_top
 
   pmc_top_arbiter u_arbiter (
     .clk                 (clk),
-    .rst_n               (fabric_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .ready_window        (ready_window),
     .grant_window        (!slot_phase_q),
@@ -490,7 +511,7 @@ module pmc_top
 
   pmc_top_issue u_issue (
     .clk               (clk),
-    .rst_n             (fabric_reset_n),
+    .rst_n             (top_reset_n),
     .scan_en           (scan_en),
     .decision_window   (slot_phase_q),
     .info_push         (info_push),
@@ -529,7 +550,7 @@ module pmc_top
 
   pmc_top_write_crossbar u_write_crossbar (
     .clk            (clk),
-    .rst_n          (fabric_reset_n),
+    .rst_n          (top_reset_n),
     .scan_en        (scan_en),
     .request_half   (request_half),
     .write_push     (write_push),
@@ -554,7 +575,7 @@ module pmc_top
 
   pmc_top_read_crossbar u_read_crossbar (
     .clk               (clk),
-    .rst_n             (fabric_reset_n),
+    .rst_n             (top_reset_n),
     .scan_en           (scan_en),
     .bank_rsp_valid    (bank_rsp_valid),
     .bank_rsp_data     (bank_rsp_data),
@@ -609,9 +630,13 @@ module pmc_top
   logic [2:0]        source_b_id;
   logic              source_b_error;
 
+  logic              memory_awvalid;
+  logic              memory_wvalid;
+  logic              memory_arvalid;
+
   pmc_top_miss_arbiter u_miss_arbiter (
     .clk             (clk),
-    .rst_n           (fabric_reset_n),
+    .rst_n           (top_reset_n),
     .scan_en         (scan_en),
     .enabled         (memory_enable_q),
     .bank_ar_valid   (bank_ar_valid),
@@ -638,14 +663,14 @@ module pmc_top
     .source_b_valid  (source_b_valid),
     .source_b_id     (source_b_id),
     .source_b_error  (source_b_error),
-    .pm_awvalid      (pm_awvalid),
+    .pm_awvalid      (memory_awvalid),
     .pm_awready      (pm_awready),
     .pm_awid         (pm_awid),
     .pm_awaddr       (pm_awaddr),
     .pm_awlen        (pm_awlen),
     .pm_awsize       (pm_awsize),
     .pm_awburst      (pm_awburst),
-    .pm_wvalid       (pm_wvalid),
+    .pm_wvalid       (memory_wvalid),
     .pm_wready       (pm_wready),
     .pm_wdata        (pm_wdata),
     .pm_wstrb        (pm_wstrb),
@@ -654,7 +679,7 @@ module pmc_top
     .pm_bready       (pm_bready),
     .pm_bid          (pm_bid),
     .pm_bresp        (pm_bresp),
-    .pm_arvalid      (pm_arvalid),
+    .pm_arvalid      (memory_arvalid),
     .pm_arready      (pm_arready),
     .pm_arid         (pm_arid),
     .pm_araddr       (pm_araddr),
@@ -668,6 +693,26 @@ module pmc_top
     .pm_rresp        (pm_rresp),
     .pm_rlast        (pm_rlast)
   );
+
+  // ---------------------------------------------------------------------------
+  // Port valids and readies
+  // ---------------------------------------------------------------------------
+
+  // The rst_n pin gates these outputs as well as the top's reset. Timing
+  // leaves out the synchronizer's clear arc, so this gate is the path from
+  // rst_n that it checks. The top's reset still holds them low after a short
+  // pulse, until the registers behind them have been reset.
+  assign cl0_req_ready = port_req_ready[0] && rst_n;
+  assign cl1_req_ready = port_req_ready[1] && rst_n;
+  assign cl2_req_ready = port_req_ready[2] && rst_n;
+  assign cl3_req_ready = port_req_ready[3] && rst_n;
+  assign cl0_rsp_valid = port_rsp_valid[0] && rst_n;
+  assign cl1_rsp_valid = port_rsp_valid[1] && rst_n;
+  assign cl2_rsp_valid = port_rsp_valid[2] && rst_n;
+  assign cl3_rsp_valid = port_rsp_valid[3] && rst_n;
+  assign pm_awvalid    = memory_awvalid && rst_n;
+  assign pm_wvalid     = memory_wvalid && rst_n;
+  assign pm_arvalid    = memory_arvalid && rst_n;
 
   // ---------------------------------------------------------------------------
   // APB bridge and registers
@@ -717,7 +762,7 @@ module pmc_top
     .apb_pslverr       (bridge_pslverr),
     .clk               (clk),
     .rst_n             (rst_n),
-    .fabric_reset_n    (fabric_reset_n),
+    .fabric_reset_n    (top_reset_n),
     .scan_en           (scan_en),
     .registers_reset_n (registers_reset_n),
     .reg_access        (reg_access),
