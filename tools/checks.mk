@@ -48,6 +48,33 @@ check-xcheck-bad-case:
 	  $(CHECK_DIR)/xcheck_bad/sim.log,unknown control samples.*FAIL)
 
 # ---------------------------------------------------------------------------
+# Directed tests of single cases
+# ---------------------------------------------------------------------------
+# Each test runs on the RTL, and again on a copy of the RTL with its patch,
+# which puts back the fault that the test was written for and must fail it.
+CASE_TESTS   := pmc_order_tb pmc_error_log_tb pmc_short_reset_tb pmc_apb_reset_cut_tb \
+                pmc_table_base_tb pmc_replacement_tb
+CASE_SOURCES  = $(filter-out tb/pmc_tb.sv,$(shell grep -v -e '^//' -e '^$$' tb/files.f))
+CASE_RESULTS := ^case |^BENCH|^ERROR
+
+check-cases: $(addprefix check-case-,$(CASE_TESTS))
+
+$(addprefix check-case-,$(CASE_TESTS)): check-case-%:
+	@mkdir -p $(CHECK_DIR)/cases/$*
+	@$(call run_check,cd $(CHECK_DIR)/cases/$* && $(CHECK_SIM) --timescale 1ns/1ps $(addprefix $(CURDIR)/,$(CASE_SOURCES) tests/cases/$*.sv) --top $*,\
+	  $(CURDIR)/$(CHECK_DIR)/cases/$*/sim.log,$(CASE_RESULTS))
+
+check-cases-bad-cases: $(addprefix check-case-bad-,$(CASE_TESTS))
+
+$(addprefix check-case-bad-,$(CASE_TESTS)): check-case-bad-%:
+	@rm -rf $(CHECK_DIR)/cases_bad/$* && mkdir -p $(CHECK_DIR)/cases_bad/$*
+	@cp -r rtl $(CHECK_DIR)/cases_bad/$*/rtl
+	@patch -s -p1 -d $(CHECK_DIR)/cases_bad/$* < tests/cases/$*.patch
+	@$(call expect_failure,cd $(CHECK_DIR)/cases_bad/$* && $(CHECK_SIM) --timescale 1ns/1ps \
+	  $(foreach file,$(CASE_SOURCES),$(if $(filter rtl/%,$(file)),$(CURDIR)/$(CHECK_DIR)/cases_bad/$*/$(file),$(CURDIR)/$(file))) \
+	  $(CURDIR)/tests/cases/$*.sv --top $*,$(CURDIR)/$(CHECK_DIR)/cases_bad/$*/sim.log,^case .*FAIL)
+
+# ---------------------------------------------------------------------------
 # Scan shift through the placed netlists
 # ---------------------------------------------------------------------------
 SCAN_RESULTS = ^scan flush|^ERROR
@@ -187,15 +214,16 @@ check-ir-split-bad-case:
 # ---------------------------------------------------------------------------
 # All checks, and every bad case
 # ---------------------------------------------------------------------------
-checks: check-xcheck $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
+checks: check-xcheck check-cases $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
         check-outline check-slvt check-cell-total check-clock check-ir-split \
         $(addprefix check-memory-plates-,$(CHECK_PARTITIONS))
 
-check-bad-cases: check-xcheck-bad-case check-scan-bad-case check-utilization-bad-case check-outline-bad-case \
+check-bad-cases: check-xcheck-bad-case check-cases-bad-cases check-scan-bad-case check-utilization-bad-case check-outline-bad-case \
                  check-slvt-bad-case check-cell-total-bad-case check-cell-size-bad-case check-clock-bad-case \
                  check-ir-split-bad-case check-memory-plates-bad-case
 
 .PHONY: checks check-bad-cases check-xcheck check-xcheck-bad-case check-scan-bad-case \
+        check-cases check-cases-bad-cases $(addprefix check-case-,$(CASE_TESTS)) $(addprefix check-case-bad-,$(CASE_TESTS)) \
         $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
         check-utilization-bad-case check-outline check-outline-bad-case check-slvt check-slvt-bad-case \
         check-cell-total check-cell-total-bad-case check-cell-size-bad-case check-clock check-clock-estimates \
