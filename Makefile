@@ -365,7 +365,7 @@ early-pmc_bank early-pmc_xlate early-pmc_top: early-%:
 # Layout and early checks, one at a time beside the function runs
 ci-layout:
 	$(MAKE) -j 1 ci-flow equiv-pmc_bank check-floorplan-bad-case place-pmc_xlate check-floorplan-pmc_xlate \
-	  early-pmc_bank early-pmc_xlate early-pmc_top
+	  early-pmc_bank early-pmc_xlate early-pmc_top check-cases check-cases-bad-cases
 
 test:
 	$(MAKE) -j 4 --output-sync=target THREADS=$(CI_THREADS) \
