@@ -38,6 +38,16 @@ set_output_delay {*}$fabric -min 0   $memory_out
 set_input_delay  {*}$fabric -max 450 [get_ports rst_n]
 set_input_delay  {*}$fabric -min 0   [get_ports rst_n]
 
+# rst_n forces the cluster readies and valids and the AXI valids low through
+# one gate at each port, as soon as it falls. From the south centre to the
+# north edge this path cannot fit the 99 ps that the port budgets leave in one
+# cycle, so it is bounded at two fabric cycles instead. It has no hold check,
+# because a rise of rst_n cannot raise these outputs while their registers
+# are held clear.
+set reset_gated [get_ports {cl*_req_ready cl*_rsp_valid pm_awvalid pm_wvalid pm_arvalid}]
+set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
+set_false_path -hold -from [get_ports rst_n] -to $reset_gated
+
 # ---------------------------------------------------------------------------
 # APB clock
 # ---------------------------------------------------------------------------
