@@ -8,6 +8,11 @@
 # Height holds two stacked chain macros and a handle macro (126 um) with the
 # hop logic between the columns and port registers under the north edge.
 set core_height        149.94
+
+# The outline is held at its size at RTL freeze (11,311 um2, within the limit
+# of 11,330). The replacement state of every set, added since, takes the
+# placed cells above the 54% target.
+set fixed_width        75.438
 set target_util        0.54
 set scan_growth        0.0729
 set repair_growth      0.08
@@ -54,7 +59,7 @@ set sync_first_stage   *stage1*
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-set place_density      0.62
+set place_density      0.74
 set wns_goal           -45
 
 # ---------------------------------------------------------------------------
