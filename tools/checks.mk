@@ -98,8 +98,13 @@ check-scan-bad-case:
 # ---------------------------------------------------------------------------
 $(addprefix check-utilization-,$(CHECK_PARTITIONS)): check-utilization-%:
 	@mkdir -p $(CHECK_DIR)
-	@$(call run_check,LEVEL=$* DB=build/$*/place/$*.odb $(CHECK_PNR) scripts/check_utilization.tcl,\
-	  $(CHECK_DIR)/utilization_$*.log,^utilization)
+	@$(call own_listed,check-utilization-$*,$(call run_check,LEVEL=$* DB=build/$*/place/$*.odb \
+	  $(CHECK_PNR) scripts/check_utilization.tcl,$(CHECK_DIR)/utilization_$*.log,^utilization))
+
+# A listed check that passes must fail
+check-listed-bad-case:
+	@$(call expect_failure,$(MAKE) --no-print-directory check-utilization-pmc_bank \
+	  OWN_PENDING=tests/cases/pending_listed_pass,$(CHECK_DIR)/listed_bad.log,passes.*lists it)
 
 check-utilization-bad-case:
 	@mkdir -p $(CHECK_DIR)
@@ -218,14 +223,14 @@ checks: check-xcheck check-cases $(addprefix check-scan-,$(CHECK_LEVELS)) $(addp
         check-outline check-slvt check-cell-total check-clock check-ir-split \
         $(addprefix check-memory-plates-,$(CHECK_PARTITIONS))
 
-check-bad-cases: check-xcheck-bad-case check-cases-bad-cases check-scan-bad-case check-utilization-bad-case check-outline-bad-case \
+check-bad-cases: check-xcheck-bad-case check-cases-bad-cases check-listed-bad-case check-scan-bad-case check-utilization-bad-case check-outline-bad-case \
                  check-slvt-bad-case check-cell-total-bad-case check-cell-size-bad-case check-clock-bad-case \
                  check-ir-split-bad-case check-memory-plates-bad-case
 
 .PHONY: checks check-bad-cases check-xcheck check-xcheck-bad-case check-scan-bad-case \
         check-cases check-cases-bad-cases $(addprefix check-case-,$(CASE_TESTS)) $(addprefix check-case-bad-,$(CASE_TESTS)) \
         $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-utilization-,$(CHECK_PARTITIONS)) \
-        check-utilization-bad-case check-outline check-outline-bad-case check-slvt check-slvt-bad-case \
+        check-utilization-bad-case check-listed-bad-case check-outline check-outline-bad-case check-slvt check-slvt-bad-case \
         check-cell-total check-cell-total-bad-case check-cell-size-bad-case check-clock check-clock-estimates \
         check-clock-estimated check-clock-bad-case check-ir-split check-ir-split-bad-case \
         check-memory-plates $(addprefix check-memory-plates-,$(CHECK_PARTITIONS)) check-memory-plates-bad-case
