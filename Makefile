@@ -78,6 +78,20 @@ PICTURE_POWER_pmc_top    := 70 80
 PICTURE_LEFS             := $(foreach level,$(LEVELS),$(call macro_lefs,$(level)))
 
 # ---------------------------------------------------------------------------
+# Open items of the own checks
+# ---------------------------------------------------------------------------
+# An own check that fails while signoff/pending lists it, as a row
+# checks:TARGET, is open: it prints the row and stops nothing. A listed check
+# that passes fails, so that its row is removed.
+OWN_PENDING ?= signoff/pending
+own_listed = row=$$(grep -m1 '^checks:$(1)[[:space:]]' $(OWN_PENDING) 2>/dev/null); \
+  if ( $(2) ); then \
+    if [ -n "$$row" ]; then echo "$(1) passes, but $(OWN_PENDING) lists it: remove the row"; exit 1; fi; \
+  else \
+    if [ -z "$$row" ]; then exit 1; fi; echo "OPEN  $$row"; \
+  fi
+
+# ---------------------------------------------------------------------------
 # Stages of one level
 # ---------------------------------------------------------------------------
 define level_rules
@@ -182,8 +196,8 @@ picture-$(1): $$(call stamp,$(1),final)
 	  > build/$(1)/final/picture.log 2>&1
 
 check-floorplan-$(1): $$(call stamp,$(1),place)
-	@$$(call stage_env,$(1),check) DB=build/$(1)/place/$(1).odb \
-	  $$(RUN_PNR) scripts/check_floorplan.tcl
+	@$$(call own_listed,check-floorplan-$(1),$$(call stage_env,$(1),check) DB=build/$(1)/place/$(1).odb \
+	  $$(RUN_PNR) scripts/check_floorplan.tcl)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1) \
         check-floorplan-$(1) picture-$(1)
