@@ -188,12 +188,20 @@ crossing between them goes through ``pmc_sync``.
 ``rst_n`` is asserted asynchronously and released synchronously through
 ``pmc_reset_sync``. ASAP7 has no scan flop with an asynchronous clear, so every
 functional flop has a synchronous reset taken from the synchronizer output. The
-partitions receive a registered copy of that reset from the top.
+partitions receive a registered copy of that reset from the top, which each
+registers again, so their logic is reset two edges later than the
+synchronizer output shows. The top's own logic is reset by the synchronizer
+output and by a copy of it delayed through two registers, the same depth.
+After any pulse of ``rst_n``, however short, the top is therefore in reset at
+every edge at which a partition is, and is released with the partitions.
 
 The top forces ``clN_req_ready``, ``clN_rsp_valid``, ``pm_awvalid``,
-``pm_wvalid`` and ``pm_arvalid`` low with the synchronizer output, which falls
-as soon as ``rst_n`` falls. The path from ``rst_n`` to these outputs is
-asynchronous and has a written exception in the constraints.
+``pm_wvalid`` and ``pm_arvalid`` low with ``rst_n`` itself, in one gate at each
+port, and through its own reset. The path from the ``rst_n`` pin through that
+gate is an ordinary combinational path. It runs from the south centre to the
+north edge and cannot fit the 99 ps that the port budgets leave in one cycle,
+so the constraints bound it at two fabric cycles and the Interface
+Specification (section 2.1) gives what the block meets.
 
 After release the banks write every tag entry invalid (64 cycles) and the
 translator clears both caches and all cursors (256 cycles). A fabric reset also
@@ -212,11 +220,15 @@ in sections 2.1 and 2.2. Two points of the bridge follow from it.
 
 The APB side catches a fabric reset in a flag that ``rst_n`` sets
 asynchronously, so a pulse shorter than an ``apb_clk`` period is not missed.
-That flag, like the synchronizer flops, is kept off the scan chains. While it
-is set, the APB side ends any open transfer and every new one with
-``apb_pslverr``. It clears once ``rst_n`` is high again at ``apb_clk`` and no
-transfer is open. The fabric side of the bridge stays in reset until the flag
-has cleared, so an interrupted write is never carried out after the reset.
+That flag, like the synchronizer flops, is kept off the scan chains. The
+bridge's state machine sees it only through a two-flop ``apb_clk``
+synchronizer, because it falls at any moment against ``apb_clk``. Once the
+synchronizer shows it, the APB side ends any open transfer and every new one
+with ``apb_pslverr``, and the request to the fabric side is cleared whenever
+the state leaves its wait for the acknowledge. The flag clears once ``rst_n``
+is high again at ``apb_clk`` and no transfer is open. The fabric side of the
+bridge stays in reset until the flag has cleared, so an interrupted write is
+never carried out after the reset.
 
 An ``apb_rst_n`` alone resets only the APB side. The fabric side finishes or
 drops the request it holds, and cluster traffic is not disturbed.
@@ -307,12 +319,15 @@ A request whose first line is ``k`` and which covers ``m`` lines uses bank
 ``(k+i) mod 4`` in slot ``s+i`` for ``i`` = 0 to ``m-1``, and its cluster's
 response port in the same slots. The issue stage keeps a table of the four
 banks and four response ports for the next four slots and issues only a
-request whose slots are all free. The line operations then leave the issue
-stage one per slot. With four clusters streaming whole segments the banks and
-ports rotate without conflict, and the block delivers 1,024 bits per cycle.
+request whose slots are all free and none of whose banks is reserved in a
+later slot. A bank serves lines in the order they arrive, so a line must never
+reach a bank ahead of a line that an earlier request holds there. The line
+operations then leave the issue stage one per slot. With four clusters
+streaming whole segments the banks and ports rotate in the same order without
+conflict, and the block delivers 1,024 bits per cycle.
 
-Correctness never rests on the reservations. Each bank returns lines in the
-order it received them, and each cluster's order queue (8 lines, with the bank
+Only the order at each bank rests on the reservations. Each bank returns
+lines in the order it received them, and each cluster's order queue (8 lines, with the bank
 and tag of each) makes the response path take lines in issue order. The issue
 stage holds a request whose cluster has no room in its order queue. The oldest
 line at the head of any bank can always drain, so a miss cannot deadlock the
