@@ -18,6 +18,10 @@ through an include line in the Makefile. ``make -k checks`` runs every check,
 and ``make check-bad-cases`` shows each one failing on its bad input. Logs and
 scratch files are written to ``build/checks/``.
 
+A failing check that ``signoff/pending`` lists with the key ``checks:TARGET``
+is an open item. It prints its own FAIL line, then ``OPEN`` with the row, and
+stops nothing. A listed check that passes fails, so that its row is removed.
+
 1 Checks
 ========
 
@@ -53,6 +57,9 @@ Memory via plates      every M4 plate of a grid via over a           Integration
 Hand-off folder        every view of every level listed, present,    Integration Notes section 1      ``check-handoff``
                        not empty and of the manifest's size and
                        SHA-256, and no file left unlisted
+Directed tests         each of six cases answered as the             Interface Specification          ``check-cases``
+                       specifications require                        sections 2.1, 3.5 to 3.7, 5.2;
+                                                                     sections 5.1 and 5.2
 =====================  ============================================  ===============================  ==============================
 
 The inputs of each check are listed below.
@@ -74,6 +81,8 @@ Flat timing            ``build/LEVEL/final/LEVEL.v`` and ``LEVEL.spef`` of all t
                        copy by its instance path, Liberty of one corner, ``constraints/pmc_top.MODE.sdc``
 Memory via plates      ``build/PARTITION/final/PARTITION.gds`` and ``.def``, the memories' LEF
 Hand-off folder        ``build/handoff/MANIFEST.json`` and every file under ``build/handoff/``
+Directed tests         the RTL and cell models of ``tb/files.f`` and ``tests/cases/CASE.sv``, and for the
+                       bad cases ``tests/cases/CASE.patch``
 =====================  ==================================================================================
 
 2 Method
@@ -108,7 +117,9 @@ cell with its taps and without fill and decap. The outlines were fixed at
 RTL freeze from the placed cell area of the frozen RTL, so the placed
 partitions must stay within 1 point of 54%. At freeze they placed at 53.5%
 and 53.2% (R24), below 54% by the rounding of each width up to the placement
-grid.
+grid. The translator places at 65.7% (R32) since its caches gained the
+replacement state of every set, and its check is an open item (Design
+Specification, section 8.1).
 
 2.4 Clock insertion and skew
 ----------------------------
@@ -141,6 +152,35 @@ its level's sign-off read. The check then reads the manifest back, hashes
 every file again and looks for each view of the table in
 ``scripts/check_handoff.py``. The sign-off verdicts are printed, not judged.
 
+2.7 Directed tests
+------------------
+
+Each test drives one case of the specifications from the pins of the top or
+of the translator and judges only what the documents promise. It prints one
+line per case and a last line ``BENCH PASS`` or ``BENCH FAIL``, and fails the
+simulator's run on any failing case. The tests are listed below.
+
+==========================  ==========================================================================
+Test                        Case
+==========================  ==========================================================================
+``pmc_order_tb``            a whole-segment read, then a write to its last line from the same or
+                            another cluster one to three slots later; the read returns the old line
+``pmc_error_log_tb``        an error event swept across the cycle of the write that clears its flag;
+                            a set flag holds the log of the event after the clear
+``pmc_short_reset_tb``      ``rst_n`` pulses with and without a clock edge inside, in traffic; nothing
+                            from before the reset is answered or fetched, and the block runs again
+``pmc_apb_reset_cut_tb``    an APB write waiting for its acknowledge when ``rst_n`` falls, with its
+                            request flop held over the first edge; the write is never carried out
+``pmc_table_base_tb``       both tables copied and their bases rewritten under traffic; every
+                            translation and every table read is exact
+``pmc_replacement_tb``      A, B, A, C, A in one handle-cache set and A to E in one chain-cache set;
+                            A is never fetched again
+==========================  ==========================================================================
+
+Each test has a patch that puts back the fault it was written for, made from
+the commit that mended it, and ``check-case-bad-CASE`` applies it to a copy of
+``rtl/`` and must see the test fail.
+
 3 Not Checked
 =============
 
@@ -162,6 +202,7 @@ Flat timing            the typical corner, and the SRAMs beyond their typical-on
 Memory via plates      signal vias onto the memories' pins, other M4 shapes, and any design rule; plates
                        of even height are counted, not judged
 Hand-off folder        the content of each view, and the sign-off verdicts
+Directed tests         netlists, and any case beyond the six
 =====================  ==================================================================================
 
 4 Bad Cases
@@ -192,4 +233,8 @@ Target                            Bad input                                     
                                   uncertainty
 ``check-handoff-bad-case``        the manifest with the translator's FF Liberty         ``pmc_xlate liberty_ff``,
                                   renamed to a file that does not exist                 missing file
+``check-case-bad-CASE``           ``rtl/`` with ``tests/cases/CASE.patch`` applied,     a case of ``CASE``
+                                  for each of the six directed tests
+``check-listed-bad-case``         a pending row for the bank's utilization check,       the listed check that
+                                  which passes                                          passes
 ================================  ====================================================  ============================

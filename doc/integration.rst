@@ -359,9 +359,14 @@ asserted alone. What each does alone is given in full in the Buchite-PMC
 Interface Specification, sections 2.1 and 2.2, and summarized here.
 
 While ``rst_n`` is low, every ``clN_req_ready``, ``clN_rsp_valid``,
-``pm_awvalid``, ``pm_wvalid`` and ``pm_arvalid`` is low, and these outputs fall
-in the cycle in which ``rst_n`` falls. This path from ``rst_n`` is
-asynchronous and has a written exception in the constraints. ``rst_n`` must
+``pm_awvalid``, ``pm_wvalid`` and ``pm_arvalid`` is low. Each is gated by
+``rst_n`` at its port. The path from ``rst_n`` through that gate is timed
+against the budgets of section 3 and bounded in the constraints at two fabric
+cycles, with no hold check, because from the south centre to the north edge it
+cannot fit the 99 ps that those budgets leave in one cycle. At the slow corner
+the cluster outputs fall at most 480 ps and the AXI valids at most 125 ps after
+``rst_n`` (R32), and the Buchite-PMC Interface Specification, section 2.1,
+gives when they are low at the next edge. ``rst_n`` must
 also reset the memory controller's side of the AXI port, so that no response
 from before the reset arrives after it. The block drops the transactions and
 cluster requests accepted before the reset, and dirty data in the banks is
@@ -371,9 +376,10 @@ After ``rst_n`` rises, the banks clear their tags (64 cycles) and the
 translator its caches and cursors (256 cycles), and ``STATUS.READY`` rises.
 Software then writes ``HANDLE_BASE`` and ``LINK_BASE`` and sets
 ``CTRL.ENABLE``. Until then no cluster port is ready and the AXI port starts no
-transaction. An APB transfer that starts while the fabric side is in reset,
-or is open when ``rst_n`` falls, completes with ``apb_pslverr`` and changes
-nothing.
+transaction. An APB transfer that meets a fabric reset completes with
+``apb_pslverr`` and changes nothing, or with its own response when it ends
+within three ``apb_clk`` cycles of the fall of ``rst_n`` (Interface
+Specification, section 2.1).
 
 While ``apb_rst_n`` is low, ``apb_pready`` and ``apb_pslverr`` are 0 and no
 transfer is accepted. Both outputs are gated by the ``apb_rst_n`` pin itself,

@@ -89,9 +89,13 @@ functional mode ``scan_en`` must be held at 0.
 ----------------
 
 While ``rst_n`` is low, every ``clN_req_ready``, ``clN_rsp_valid``,
-``pm_awvalid``, ``pm_wvalid`` and ``pm_arvalid`` is low, and these outputs fall
-within the clock cycle in which ``rst_n`` falls. ``pm_rready`` and
-``pm_bready`` are 1 at all times.
+``pm_awvalid``, ``pm_wvalid`` and ``pm_arvalid`` is low. Each is gated by
+``rst_n`` at its port. At the slow corner the cluster outputs fall at most
+480 ps and the AXI valids at most 125 ps after ``rst_n`` falls, so with the
+output budgets of the Buchite-PMC Integration Notes (section 3) they are low at
+the next clock edge when ``rst_n`` falls no later than 69 ps (cluster) or
+334 ps (AXI) after a clock edge, and at the edge after that otherwise.
+``pm_rready`` and ``pm_bready`` are 1 at all times.
 
 ``rst_n`` resets the memory controller's side of the AXI port too. No
 response to a transaction issued before the reset arrives after it, and the
@@ -109,12 +113,17 @@ ports: requests already accepted, with their fills and write-backs, complete. Th
 ``apb_pready`` completes the write, so a cluster request can be accepted in
 the first ``clk`` cycle after that APB transfer ends.
 
-An APB transfer to any register that starts while the fabric side is in reset,
-or is still open when ``rst_n`` falls, completes with ``apb_pslverr`` = 1 and
-changes nothing. The fabric side of the APB bridge is held in reset after
-``rst_n`` rises until the APB side has finished every open transfer with an
-error, so a transfer interrupted by a fabric reset, however short, is never
-carried out after it.
+For APB the fabric side is in reset from the fall of ``rst_n`` until the later
+of the fourth rising edge of ``apb_clk`` after ``rst_n`` rises and the sixth
+after it falls. An APB transfer that ends at one of the first three rising
+edges of ``apb_clk`` after ``rst_n`` falls may complete with its own response,
+and a write that it made is undone by the reset. A transfer that ends later
+while the fabric side is in reset, or starts then, completes with
+``apb_pslverr`` = 1 and changes nothing, so a transfer interrupted by a fabric
+reset, however short, is never carried out after it. Each synchronizer on the
+way may add one ``apb_clk`` cycle to these counts. Transfers that start once
+the fabric side is out of reset are carried out during the sweeps too, and a
+command written before ``STATUS.READY`` is 1 runs once the sweeps end.
 
 2.2 APB reset
 -------------

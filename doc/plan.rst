@@ -564,6 +564,13 @@ RTL, the only remaining difference is the rounding of each width up to the
 placement grid, about half a point, so a wider band would hide a change in
 the logic or in the repair growth.
 
+The translator's outline is held at its size at RTL freeze, within the die
+area fixed then. The pseudo-LRU state of every set of both of its caches
+(1,024 flops with their update and read logic) was added after freeze, so it
+places at 65.7% of its free area (R32), and the utilization check is an open
+item for it. The outline is held because a wider translator would widen the
+top and move every partition and pin that the integration depends on.
+
 The top's width is the partition row with its channels and edge margins
 (4 x 85 + 70 + 4 x 12 + 2 x 6 = 470 um). Its height was planned as the north
 band, the row and the south band (35 + 175 + 35 = 245 um). The top is built
@@ -902,10 +909,15 @@ chains.
 RTL freeze is declared at commit 90bc481, the last change that the runs called
 for (a spare response register in each port and registered queue heads, R22).
 From then on an RTL change needs a reason from a report, a review or a failing
-test. One change has been made since, to the translator's simulation checks
-(851af1b), for a failing gate-level run of R24; the logic is unchanged. The
-runs that cover each finding against this plan are named in the Buchite-PMC
-Design Review.
+test. Since then the translator's simulation checks were changed (851af1b),
+for a failing gate-level run of R24, and six faults against the
+specifications were mended, each with a directed test that fails without its
+mend (Buchite-PMC Project Checks, section 2.7): the bank order at the issue
+stage (4.1), the reset of the top against the partitions' (2.2), the bridge's
+view of the fabric reset (2.3), error logs in the clearing cycle, the table
+word of a read issued before a base write, and per-set replacement in the
+translator's caches (5.1). The runs that cover each finding against this plan
+are named in the Buchite-PMC Design Review.
 
 The outlines at freeze follow from 54% utilization of the free area, as
 section 8.1 derives them, with the placed cell area of the frozen RTL. They are

@@ -451,3 +451,15 @@ The items below are not checked by this testbench.
 * Whether ``COMMAND`` written while ``STATUS.BUSY`` is 1 is refused. The
   command may already have finished, so the run only prints ``apb_pslverr``.
 * Scan shift, which has its own simulation through every chain.
+* The order of a read and a later write of another cluster to the same bytes.
+  The model takes either value for such bytes (section 2.3), so the directed
+  test ``pmc_order_tb`` checks that case (Buchite-PMC Project Checks,
+  section 2.7), as the other directed tests check short fabric resets, an APB
+  write cut by a fabric reset, error logs in their clearing cycle, table bases
+  moved under traffic and the replacement order of the translator's caches.
+
+The dirty-victim check of the misses run depends on the random traffic
+reaching a dirty line in every bank before the run ends. In the sign-off
+simulator it fails on 13 of seeds 1 to 40 with the RTL of release 1.1 and on
+17 with the RTL of R32, seed 1 among them, so the misses run is an open item
+in ``signoff/pending``. The project's simulator passes seed 1 with both.
