@@ -67,15 +67,20 @@ module pmc_top_apb_bridge (
   // rst_n clears both flops at once, however short the pulse, and like the
   // reset synchronizers they stay off the scan chains. The first is set again
   // only once the state machine's synchronizer shows the reset, so that the
-  // clean level stays low until the abort flag has taken over, and then holds
-  // until the next clear. It is not set while the APB side is in reset, whose
-  // synchronizer output is not yet known at the first edge after power-up.
+  // clean level stays low until the abort flag has taken over. It is not set
+  // while the APB side is in reset, because that synchronizer's output is not
+  // yet known at the first edge after power-up, and an unknown taken then
+  // would pass between the two flops for as long as the flag reads up.
+  logic fabric_up_set;
+
+  assign fabric_up_set = fabric_up_apb || (!fabric_up_sync && apb_reset_n);
+
   always_ff @(posedge apb_clk or negedge rst_n) begin
     if (!rst_n) begin
       fabric_up_first <= 1'b0;
       fabric_up_apb   <= 1'b0;
     end else begin
-      fabric_up_first <= fabric_up_first || (!fabric_up_sync && apb_reset_n);
+      fabric_up_first <= fabric_up_set;
       fabric_up_apb   <= fabric_up_first;
     end
   end
