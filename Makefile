@@ -262,7 +262,14 @@ $(call stamp,pmc_top,views): | $(call stamp,pmc_top,final)
 
 views-pmc_top: $(call stamp,pmc_top,views)
 
-.PHONY: views-pmc_top
+# Delay from rst_n to the port valids and readies that it gates, at SS
+report-reset-outputs: $(call stamp,pmc_top,final)
+	@mkdir -p $(CHECK_DIR)
+	@$(call stage_env,pmc_top,check) $(RUN_PNR) scripts/report_reset_outputs.tcl \
+	  > $(CHECK_DIR)/reset_outputs.txt 2>&1
+	@grep -E '^(cl|pm)[0-9a-z_]* \(output\)|input external delay|data arrival' $(CHECK_DIR)/reset_outputs.txt
+
+.PHONY: views-pmc_top report-reset-outputs
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level from this checkout, then the own checks
