@@ -136,7 +136,7 @@ check-slvt-bad-case:
 	  $(CHECK_DIR)/slvt_bad.log,^slvt  pmc_bank.*FAIL)
 
 check-cell-total:
-	@python3 scripts/check_cells.py total $(PLACED_DEFS)
+	@$(call own_listed,check-cell-total,python3 scripts/check_cells.py total $(PLACED_DEFS))
 
 check-cell-total-bad-case:
 	@mkdir -p $(CHECK_DIR)
