@@ -114,9 +114,8 @@ the flat slack of the final build.
 
 The table below gives, for every bank copy and the translator, the final
 budget of each port group and the worst slack of its pins in flat timing of
-the final build (R29, ``make flat-timing``: setup at SS and hold at FF, func
-mode; the flat runs of R30 and of R31, the build of release 1.1, gave the
-same reports byte for byte). It is written by ``scripts/port_report.py`` from that run's port-group
+the final build (R34, ``make flat-timing``: setup at SS and hold at FF, func
+mode). It is written by ``scripts/port_report.py`` from that run's port-group
 reports and the partitions' port constraints; the budget is the partition's
 input or output delay, and the flat slack is that of the whole path from the
 top's register through the partition's pin to its register.
@@ -124,56 +123,56 @@ top's register through the partition's pin to its register.
 ========  ========  ======  ========  ==========  ==========
 Copy      Group     Pins    Budget    Setup, SS   Hold, FF
 ========  ========  ======  ========  ==========  ==========
-u_bank0   req_in       172    645 ps    360.8 ps     50.1 ps
-u_bank0   req_out        1    650 ps    456.5 ps     57.3 ps
-u_bank0   rsp_in         1    380 ps    400.7 ps    117.6 ps
-u_bank0   rsp_out      259    660 ps     32.7 ps     35.8 ps
-u_bank0   mem_in       270    580 ps     77.2 ps    128.8 ps
-u_bank0   mem_out      314    685 ps    100.0 ps     69.2 ps
-u_bank0   ctl_in         1    520 ps    183.0 ps    221.5 ps
-u_bank0   sts_out       35    665 ps     52.0 ps    106.1 ps
-u_bank1   req_in       172    645 ps    253.5 ps     80.4 ps
-u_bank1   req_out        1    650 ps    418.8 ps     71.4 ps
-u_bank1   rsp_in         1    380 ps    359.8 ps    134.1 ps
-u_bank1   rsp_out      259    660 ps    119.0 ps     17.9 ps
-u_bank1   mem_in       270    580 ps    154.8 ps     86.4 ps
-u_bank1   mem_out      314    685 ps    188.9 ps     32.7 ps
-u_bank1   ctl_in         1    520 ps    344.3 ps    144.2 ps
-u_bank1   sts_out       35    665 ps    135.9 ps     51.3 ps
-u_bank2   req_in       172    645 ps     30.2 ps    132.8 ps
-u_bank2   req_out        1    650 ps    162.9 ps    188.2 ps
-u_bank2   rsp_in         1    380 ps    498.3 ps     72.7 ps
-u_bank2   rsp_out      259    660 ps    125.9 ps     21.7 ps
-u_bank2   mem_in       270    580 ps    155.7 ps    102.4 ps
-u_bank2   mem_out      314    685 ps    368.0 ps     35.1 ps
-u_bank2   ctl_in         1    520 ps    257.4 ps    195.0 ps
-u_bank2   sts_out       35    665 ps    100.5 ps     65.1 ps
-u_bank3   req_in       172    645 ps     31.7 ps    131.5 ps
-u_bank3   req_out        1    650 ps    141.4 ps    210.1 ps
-u_bank3   rsp_in         1    380 ps    377.0 ps    126.9 ps
-u_bank3   rsp_out      259    660 ps    230.7 ps     15.2 ps
-u_bank3   mem_in       270    580 ps     87.7 ps    121.8 ps
-u_bank3   mem_out      314    685 ps    167.9 ps     78.2 ps
-u_bank3   ctl_in         1    520 ps     89.6 ps    274.5 ps
-u_bank3   sts_out       35    665 ps     62.1 ps    112.5 ps
-u_xlate   req_in        53    335 ps    202.9 ps     74.8 ps
-u_xlate   req_out        1    385 ps    315.5 ps     95.1 ps
-u_xlate   mem_in       262    380 ps    313.9 ps     86.2 ps
-u_xlate   mem_out       36    325 ps    483.4 ps     50.2 ps
-u_xlate   ctl_in        94    340 ps    296.3 ps     65.7 ps
-u_xlate   sts_out        5    305 ps    424.5 ps     51.5 ps
-u_xlate   res_in         1    435 ps    339.8 ps    138.3 ps
-u_xlate   res_out       27    630 ps     90.3 ps     34.6 ps
+u_bank0   req_in       172    645 ps    350.6 ps     69.6 ps
+u_bank0   req_out        1    650 ps    416.2 ps     55.3 ps
+u_bank0   rsp_in         1    380 ps    400.5 ps    123.3 ps
+u_bank0   rsp_out      259    660 ps     97.9 ps     67.9 ps
+u_bank0   mem_in       270    580 ps    119.8 ps    151.5 ps
+u_bank0   mem_out      314    685 ps     79.1 ps     51.4 ps
+u_bank0   ctl_in         1    520 ps    211.2 ps    219.5 ps
+u_bank0   sts_out       35    665 ps     66.4 ps     86.5 ps
+u_bank1   req_in       172    645 ps    269.5 ps     68.2 ps
+u_bank1   req_out        1    650 ps    342.6 ps     73.5 ps
+u_bank1   rsp_in         1    380 ps    307.2 ps    161.2 ps
+u_bank1   rsp_out      259    660 ps    136.4 ps     31.5 ps
+u_bank1   mem_in       270    580 ps    182.9 ps    109.9 ps
+u_bank1   mem_out      314    685 ps    195.6 ps     18.7 ps
+u_bank1   ctl_in         1    520 ps    236.2 ps    197.1 ps
+u_bank1   sts_out       35    665 ps    149.1 ps     39.3 ps
+u_bank2   req_in       172    645 ps     56.6 ps    165.5 ps
+u_bank2   req_out        1    650 ps     83.2 ps    255.4 ps
+u_bank2   rsp_in         1    380 ps    343.1 ps    149.9 ps
+u_bank2   rsp_out      259    660 ps    208.0 ps     41.1 ps
+u_bank2   mem_in       270    580 ps    158.9 ps    113.7 ps
+u_bank2   mem_out      314    685 ps    233.5 ps     20.7 ps
+u_bank2   ctl_in         1    520 ps    323.1 ps    163.5 ps
+u_bank2   sts_out       35    665 ps     92.6 ps     44.3 ps
+u_bank3   req_in       172    645 ps     47.8 ps    179.0 ps
+u_bank3   req_out        1    650 ps    180.8 ps    218.0 ps
+u_bank3   rsp_in         1    380 ps     91.9 ps    327.8 ps
+u_bank3   rsp_out      259    660 ps     42.3 ps     42.7 ps
+u_bank3   mem_in       270    580 ps    130.4 ps    150.8 ps
+u_bank3   mem_out      314    685 ps    228.8 ps     57.3 ps
+u_bank3   ctl_in         1    520 ps    291.8 ps    192.2 ps
+u_bank3   sts_out       35    665 ps     84.2 ps     99.7 ps
+u_xlate   req_in        53    335 ps    163.9 ps     95.8 ps
+u_xlate   req_out        1    385 ps    194.4 ps    128.9 ps
+u_xlate   mem_in       262    380 ps    314.2 ps    107.7 ps
+u_xlate   mem_out       36    325 ps    505.2 ps     31.5 ps
+u_xlate   ctl_in        94    340 ps    264.3 ps     85.5 ps
+u_xlate   sts_out        5    305 ps    404.3 ps     51.2 ps
+u_xlate   res_in         1    435 ps    269.0 ps    184.9 ps
+u_xlate   res_out       27    630 ps     61.8 ps     41.0 ps
 ========  ========  ======  ========  ==========  ==========
 
 Every group of every copy has positive flat slack at SS and at FF. The least
-setup slack on a bank group is +30.2 ps (``u_bank2``, ``req_in``) and the
-least hold slack +15.2 ps (``u_bank3``, ``rsp_out``); on the translator they
-are +90.3 ps (``res_out``) and +34.6 ps (``res_out``). The one bank partition
-therefore meets its budgets in all four positions. Whether the top signs off
-flat is stated with the release runs of R31 in the README's table of targets:
-flat timing passes, and so do the release runs of the top and of both
-partitions.
+setup slack on a bank group is +42.3 ps (``u_bank3``, ``rsp_out``) and the
+least hold slack +18.7 ps (``u_bank1``, ``mem_out``); on the translator they
+are +61.8 ps (``res_out``) and +31.5 ps (``mem_out``). The one bank partition
+therefore meets its budgets in all four positions. Flat timing of the whole
+block passes in R34 (+10.5 ps setup at SS, +10.5 ps hold at FF), after the
+top's ECO of its own output paths to the cluster ports; no level is signed
+off, for the open items that the README lists.
 
 
 2 Outlines
@@ -251,21 +250,21 @@ obstruction. Both stretches are left free. Stacked macros stand two rows
 -----------
 
 The routed partitions are listed below, as the flow's final timing reads them
-after extraction at SS and FF (R29, ``metrics.txt`` of each level's final
-stage). Flops and memories give the insertion at SS. The signed-off figures
+after extraction at SS and FF (R33, ``metrics.txt`` of each level's final
+stage; the bank's equal R29's). Flops and memories give the insertion at SS. The signed-off figures
 are those of the sign-off runs in the README.
 
 =============  =========  ========  =============  =============  ======
 Partition      Setup, SS  Hold, FF  Flops, SS      Memories, SS   Cells
 =============  =========  ========  =============  =============  ======
 ``pmc_bank``   +10.6 ps   +4.7 ps   187 to 213 ps  202 to 211 ps  21,137
-``pmc_xlate``  +34.1 ps   +12.7 ps  233 to 250 ps  245 to 256 ps  22,429
+``pmc_xlate``  +38.2 ps   +3.8 ps   199 to 218 ps  200 to 221 ps  27,462
 =============  =========  ========  =============  =============  ======
 
 4 Results
 =========
 
-The outlines and placed utilization of the final build (R29, ``make checks``)
+The outlines and placed utilization of the final build (R33, ``make checks``)
 are given below. Utilization is the placed cell area over the core less the
 macros and their halos. The top is held only to its outline, since that
 follows from the partition row.
@@ -273,7 +272,12 @@ follows from the partition row.
 =============  ================  ==========================  ======
 Level          Outline (um)      Placed utilization          Run
 =============  ================  ==========================  ======
-``pmc_bank``   79.3 x 175.0      53.4% of 6,821 um2 free     R29
-``pmc_xlate``  75.4 x 149.9      53.3% of 6,341 um2 free     R29
-``pmc_top``    470.3 x 235.2     not held to a utilization   R29
+``pmc_bank``   79.3 x 175.0      53.4% of 6,821 um2 free     R33
+``pmc_xlate``  75.4 x 149.9      65.7% of 6,341 um2 free     R33
+``pmc_top``    470.3 x 235.2     not held to a utilization   R33
 =============  ================  ==========================  ======
+
+The translator's figure is over the 54% within a point that the plan holds a
+partition to, since its outline is held at its RTL-freeze size while its
+caches gained the replacement state of every set; its check is an open item
+(Buchite-PMC Design Specification, section 8.1).

@@ -21,6 +21,8 @@ scratch files are written to ``build/checks/``.
 A failing check that ``signoff/pending`` lists with the key ``checks:TARGET``
 is an open item. It prints its own FAIL line, then ``OPEN`` with the row, and
 stops nothing. A listed check that passes fails, so that its row is removed.
+The utilization, floorplan and cell total checks take this handling; the
+others fail whenever they fail.
 
 1 Checks
 ========
@@ -117,7 +119,7 @@ cell with its taps and without fill and decap. The outlines were fixed at
 RTL freeze from the placed cell area of the frozen RTL, so the placed
 partitions must stay within 1 point of 54%. At freeze they placed at 53.5%
 and 53.2% (R24), below 54% by the rounding of each width up to the placement
-grid. The translator places at 65.7% (R32) since its caches gained the
+grid. The translator places at 65.7% (R33) since its caches gained the
 replacement state of every set, and its check is an open item (Design
 Specification, section 8.1).
 

@@ -43,8 +43,18 @@ synthesis results and the top's wiring check print. The bank's DEFs differ in th
 extraction in 11 coupling values in the sixth digit and its TT view in one
 table value by 0.01 ps, and every sign-off, flat timing and check figure
 equals R30's (R31 The Bank's Memory Supply Vias, and the Release Runs,
-section 3). The figures named R29 below therefore hold for the delivered
-R31 databases too.
+section 3). The figures named R29 below therefore hold for the R31
+databases too.
+
+R33, the build of release 1.2, is ``make signoff`` with ``--record`` from an
+empty build folder on the inputs of commit ``6bb78ac``, after six mends of the
+RTL, the ``rst_n`` gate at each port valid and ready (section 4) and the
+translator's per-set replacement state, which the held outline takes at 65.7%
+of its free area. Every level was laid out again. R34 then swapped nine of the
+top's own cells one flavour faster by ECO for flat timing, and signed off the
+top again. The outlines, the pin places and the grid follow the same scripts,
+so the figures of sections 2 and 6 named R29 hold for R33 and R34 where
+section 9 gives no other, and section 9 gives their sign-off state.
 
 1 Hand-off Views
 ================
@@ -364,8 +374,8 @@ While ``rst_n`` is low, every ``clN_req_ready``, ``clN_rsp_valid``,
 against the budgets of section 3 and bounded in the constraints at two fabric
 cycles, with no hold check, because from the south centre to the north edge it
 cannot fit the 99 ps that those budgets leave in one cycle. At the slow corner
-the cluster outputs fall at most 480 ps and the AXI valids at most 125 ps after
-``rst_n`` (R32), and the Buchite-PMC Interface Specification, section 2.1,
+the cluster outputs fall at most 366 ps and the AXI valids at most 115 ps after
+``rst_n`` (R33), and the Buchite-PMC Interface Specification, section 2.1,
 gives when they are low at the next edge. ``rst_n`` must
 also reset the memory controller's side of the AXI port, so that no response
 from before the reset arrives after it. The block drops the transactions and
@@ -408,7 +418,7 @@ their asynchronous inputs and are on no chain. Chain 24 is clocked by
 ----------
 
 The chains are listed below with the length and polarity that the scan flush
-check measured at the block's pins (R29). Each scan flop drives only its
+check measured at the block's pins (R33). Each scan flop drives only its
 ``QN``, so a chain of odd length inverts its data.
 
 =========  ===================  ===========  ==============  ============
@@ -416,16 +426,17 @@ Chains     Through              Clock        Length          Polarity
 =========  ===================  ===========  ==============  ============
 0 to 3     ``u_bank0``          ``clk``      1,679 each      inverted
 4 to 7     ``u_bank1``          ``clk``      1,679 each      inverted
-8 to 10    ``u_xlate``          ``clk``      1,184 each      direct
-11         ``u_xlate``          ``clk``      1,181           inverted
+8 to 10    ``u_xlate``          ``clk``      1,445 each      inverted
+11         ``u_xlate``          ``clk``      1,443           inverted
 12 to 15   ``u_bank2``          ``clk``      1,679 each      inverted
 16 to 19   ``u_bank3``          ``clk``      1,679 each      inverted
-20         top                  ``clk``      4,060           direct
-21 to 23   top                  ``clk``      4,058 each      direct
-24         top                  ``apb_clk``  85              inverted
+20         top                  ``clk``      4,061           inverted
+21, 22     top                  ``clk``      4,059 each      inverted
+23         top                  ``clk``      4,057           inverted
+24         top                  ``apb_clk``  87              inverted
 =========  ===================  ===========  ==============  ============
 
-The chains hold 47,916 flops in all (R29). The longest chain takes 40.6 us to
+The chains hold 48,965 flops in all (R33). The longest chain takes 40.6 us to
 load at 10 ns. The scan check also flushes the four chains of each partition
 on its own netlist, so its record lists 4 + 4 + 25 flushes, but the block has
 25 chains at its pins.
@@ -640,39 +651,33 @@ DRC and LVS
 9 Status
 ========
 
-The state as of R31, whose whole runs were release runs, is given below.
+The state as of R33 and R34 is given below.
 
-==================  ===========================  =============================================
-Item                Result                       Open
-==================  ===========================  =============================================
-``pmc_bank``        SIGNOFF PASS, R31 release    none
-``pmc_xlate``       SIGNOFF PASS, R31 release    none
-``pmc_top``         SIGNOFF PASS, R31 release    none
-Flat timing         PASS, R31                    none (+10.0 ps setup at SS, +10.5 ps hold
-                                                 at FF)
-Project checks      PASS, R31                    none (IR split 1.54% against 3%)
-==================  ===========================  =============================================
+==================  ====================================  ================================================
+Item                Result                                Open
+==================  ====================================  ================================================
+``pmc_bank``        SIGNOFF OPEN, R33, 24 passed          the misses run of the locked testbench, with
+                                                          coverage, mutants and gatesim behind it
+``pmc_xlate``       SIGNOFF OPEN, R33, 24 passed          the same
+``pmc_top``         SIGNOFF OPEN, R34, 24 passed          the same, and the partitions' verdicts (levels)
+Flat timing         PASS, R34                             none (+10.5 ps setup at SS, +10.5 ps hold at FF)
+Project checks      PASS, R34, but for three open items   the translator's utilization (65.7% against
+                                                          54%), its floorplan check and its cell count
+                                                          (25,816 against 21,000)
+``rst_n`` outputs   bounded at two cycles                 the one-cycle promise of the Interface
+                                                          Specification, section 2.1
+==================  ====================================  ================================================
 
-Since R26 the power grid of both levels is the one of section 6.3, and the
-router keeps off M1 at every level. R29 to R31 found no V0.M1.AUX.3 marker,
-and the IR drop of every level is within its limit.
-
-In R29 and R30 the top's DRC gave 1,722 markers of rule M4.W.3 inside the
-four bank copies, on the M4 plates of the vias from the bank's 0.216 um M5
-supply straps down to its memories' 0.096 um M4 supply bars. Each plate was
-as tall as the bar, four times M4's minimum width, which is legal only as
-part of the bar; the top's DRC reads the memories inside the partitions
-without their pins, so each plate stood alone. Since R31 the bank draws
-those vias with M4 on each cut alone (section 6.3), and the top's release
-run gave no M4.W.3 marker and passed all 30 of its checks. The project's
-memory plate check, which finds every such plate of both partitions on a
-memory's M4 supply pin (5,640 in the bank, 2,640 in the translator, none of
-even height), still runs in ``make checks``.
-
-The top's sign-off passed, among its other checks, IR drop, LVS and timing
-through the partitions' views (+34.3 ps setup at SS and +13.8 ps hold at FF).
-Flat timing gives every port group of every partition copy positive slack at
-SS and at FF (Buchite-PMC Partition Budgets, section 1.5).
+Release 1.1 (R31) gave SIGNOFF PASS at every level in release runs. Since R33
+the locked testbench's ``+test=misses +seed=1`` fails in the sign-off
+simulator with ``misses: bank 3 wrote no dirty victim back``. Its check
+depends on random traffic reaching a dirty line in every bank, and fails on 13
+of seeds 1 to 40 with release 1.1's RTL and on 17 with release 1.2's, so every
+level is open on that run (``signoff/pending``). Every other check of every
+level passed, among them timing through the partitions' views at every
+corner (top +22.5 ps setup at SS, +14.1 ps hold at FF), IR drop (top 0.84%
+and 1.02%), LVS, DRC with no marker outside the stock classes, equivalence
+and crossings.
 
 The hand-off in ``build/handoff/`` was collected from the R31 build by
 ``make handoff`` at commit ``335b8f9``, which differs from ``33ad25c`` only in

@@ -57,6 +57,10 @@ most) and than the change in the translator's placed count between R21 and
 R26 (2.8%). It is narrower than one step of ``BUFFER_ENTRIES``, which moves a
 bank by about 13% and the total by about 7%.
 
+The pseudo-LRU state of every set of the translator's caches, added after
+this plan, takes the translator to 25,816 placed cells, 22.9% over its figure,
+and its cell check is an open item; the total, 142,736, is 3.4% over (R33).
+
 Every macro is used through a project wrapper (``pmc_sram_256x64``,
 ``pmc_sram_256x128``, ``pmc_sram_64x28``), as are the clock gate
 (``pmc_clock_gate``) and the synchronizers (``pmc_sync``,
@@ -567,7 +571,7 @@ the logic or in the repair growth.
 The translator's outline is held at its size at RTL freeze, within the die
 area fixed then. The pseudo-LRU state of every set of both of its caches
 (1,024 flops with their update and read logic) was added after freeze, so it
-places at 65.7% of its free area (R32), and the utilization check is an open
+places at 65.7% of its free area (R33), and the utilization check is an open
 item for it. The outline is held because a wider translator would widen the
 top and move every partition and pin that the integration depends on.
 

@@ -461,5 +461,6 @@ The items below are not checked by this testbench.
 The dirty-victim check of the misses run depends on the random traffic
 reaching a dirty line in every bank before the run ends. In the sign-off
 simulator it fails on 13 of seeds 1 to 40 with the RTL of release 1.1 and on
-17 with the RTL of R32, seed 1 among them, so the misses run is an open item
-in ``signoff/pending``. The project's simulator passes seed 1 with both.
+17 with the RTL of R33, seed 1 among them, so the misses run is an open item
+in ``signoff/pending``. The project's simulator passes seed 1 with both, but fails 16 of the 40 seeds
+with the RTL of R33, most often on bank 3.
