@@ -679,7 +679,10 @@ corner (top +22.5 ps setup at SS, +14.1 ps hold at FF), IR drop (top 0.84%
 and 1.02%), LVS, DRC with no marker outside the stock classes, equivalence
 and crossings.
 
-The hand-off in ``build/handoff/`` was collected from the R31 build by
-``make handoff`` at commit ``335b8f9``, which differs from ``33ad25c`` only in
-the pictures, and ``make check-handoff`` passed on it: 61 files, 1,393.5 MB.
-Its manifest names the commit it was made from and each level's release run.
+The hand-off in ``build/handoff/`` was collected from the R33 and R34 build
+by ``make handoff`` at commit ``115546a`` with a clean tree, and ``make
+check-handoff`` passed on it: 61 files, 1,404.1 MB. Its manifest names that
+commit and each level's sign-off run, R33's for the partitions and R34's for
+the top, each a record run with SIGNOFF OPEN, not a release run; ``make
+check-handoff-bad-case`` failed as it should. Release 1.1's hand-off (R31,
+commit ``335b8f9``) was the last one made from signed-off runs.

@@ -122,7 +122,7 @@ the read's last line returned the write's bytes. ``pmc_top_issue`` now forms,
 for each slot offset, the banks reserved in that slot or any later one, and
 refuses a line whose bank is among them. Four clusters reading whole
 segments rotate through the banks in the same order, so the streaming rate
-stays at 1,024 bits per cycle (bench figure of section 5).
+stays at 1,024 bits per cycle (R33's bench at every level).
 
 2.2 Error logs in their clearing cycle
 --------------------------------------
@@ -164,24 +164,27 @@ The flag ``fabric_up_apb``, cleared by the ``rst_n`` pin at any moment against
 ``apb_clk``, reached the D pins of the state machine's flops in the same
 cycle. The state machine now sees it only through ``u_fabric_up_sync``, a
 two-flop ``apb_clk`` synchronizer, and the request flop is cleared whenever
-the state leaves ``APB_WAIT``. The flag itself still drives, directly, only
-the clean level towards ``clk`` (``apb_clean``), which the top's crossing
-entry for ``u_apb_bridge.fabric_up_apb`` now states.
+the state leaves ``APB_WAIT``. Besides that synchronizer and its own first
+flop, the flag drives only the clean level towards ``clk`` (``apb_clean``),
+which the top's crossing entry for ``u_apb_bridge.fabric_up_apb`` now
+states.
 
 2.7 A second fault found on the way
 -----------------------------------
 
 The first form of the mend (``ca54f8c``) set the flag's first flop from the
-synchronizer's output. At power-up, with both resets low from the first
-instant, that output is unknown at the first ``apb_clk`` edge after ``rst_n``
-rises, and the unknown then passed between the flag's two flops for as long
-as it read up: ``pmc_order_tb`` read an unknown ``STATUS`` and hung in
-bring-up. ``93e5d78`` made the first flop hold itself once set, which the
-sign-off crossing check refuses, since a synchronizer's first stage must take
-only the crossing signal. ``40441bd`` sets the first flop from the second
-flop's value, or from the synchronizer only while ``apb_reset_n`` is high;
-the crossing check passed 10 of 10 items on it with a netlist-only DEF, and
-every directed test and bench run pass on it.
+second flop or from the inverted synchronizer output. At power-up, with both
+resets low from the first instant, that output is unknown at the first
+``apb_clk`` edge after ``rst_n`` rises, and the unknown then passed between
+the flag's two flops for as long as it read up: ``pmc_order_tb`` read an
+unknown ``STATUS`` and hung in bring-up. ``93e5d78`` made the first flop hold
+itself once set, which the sign-off crossing check refuses, since a
+synchronizer's first stage must take only the crossing signal. ``40441bd``
+sets the first flop from the second flop's value, or from the synchronizer
+only while ``apb_reset_n`` is high. The crossing check passed 10 of 10 items
+on it with a netlist-only DEF before R33, and 8 of 8 in the top's sign-off of
+R33 and of R34; every directed test passes on it, and every bench run but the
+misses run of section 5.
 
 3 The ``rst_n`` Output Path
 ===========================
@@ -443,6 +446,9 @@ Run                               Result
 ``make report-reset-outputs``     the same delays as on R33's top (section 3)
 ``make picture-pmc_top``          redrawn from R34's GDS; the bank's and the translator's pictures,
                                   drawn from R33's GDS, equal R32's
+``make handoff``                  61 files, 1,404.1 MB, collected at ``115546a`` with a clean tree; its
+                                  manifest names R33's and R34's record runs
+``make check-handoff``            PASS; ``make check-handoff-bad-case`` fails as it should
 ================================  ======================================================================
 
 
