@@ -465,5 +465,6 @@ Run                               Result
 - The flat ECO's margin of 10 ps is the flow's own; R34 met flat timing by
   10.5 ps. A later change to a partition's clock tree moves the flat mean
   arrival and can take it below again, and only ``make flat-timing`` shows it.
-- CI was not rehearsed on the final commit of this record (README, section 3,
-  gives the last rehearsals).
+- CI was rehearsed on a clone of ``115546a`` with ``env -i`` and an empty
+  ``HOME``, and passed in 1,034 s; the commits after it change only documents
+  and this record.
