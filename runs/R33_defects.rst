@@ -344,10 +344,10 @@ R33's flat timing missed by 1.9 ps at SS in func mode, on the path from
 ``u_port0.cl_rsp_data[172]`` to the port ``cl0_rsp_data[172]``, which the
 top's sign-off gives +82.8 ps. Both time the cluster outputs from the clock's
 mean arrival (``at_mean_arrival`` in ``constraints/pmc_top.ports.sdc``). At
-the top alone that is the mean over the top's own registers, and the helper
-picks ``u_port3.spare_data[41]``; in flat timing it is the mean over every
-register of both levels, which the partitions' shorter trees pull earlier,
-and the helper picks ``u_bank0/hold_data[214]``, whose clock arrives at
+the top alone that is the mean over the top's own registers, and
+``at_mean_arrival`` takes ``u_port3.spare_data[41]``; in flat timing it is
+the mean over every register of both levels, which the partitions' shorter
+trees pull earlier, and it takes ``u_bank0/hold_data[214]``, whose clock arrives at
 349.4 ps against 417.1 ps at the launching flop. The top's output paths thus
 have less time in flat timing than the top's own timing gives them.
 
