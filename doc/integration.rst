@@ -54,7 +54,10 @@ of its free area. Every level was laid out again. R34 then swapped nine of the
 top's own cells one flavour faster by ECO for flat timing, and signed off the
 top again. The outlines, the pin places and the grid follow the same scripts,
 so the figures of sections 2 and 6 named R29 hold for R33 and R34 where
-section 9 gives no other, and section 9 gives their sign-off state.
+section 9 gives no other, and section 9 gives their sign-off state. R35, the
+same ``make signoff`` from an empty build folder at commit ``67038a2`` with
+that ECO as a stage of the top's flow, rebuilt every level's layout and views
+byte for byte and gave the same figures.
 
 1 Hand-off Views
 ================

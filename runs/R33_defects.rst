@@ -452,8 +452,41 @@ Run                               Result
 ================================  ======================================================================
 
 
-8 Not Run and Open
-==================
+9 R35 The Whole Run Again
+=========================
+
+R35 is ``make -j 2 signoff THREADS=7 SIGNOFF_LEVEL_JOBS=8
+SIGNOFF_JOBS_pmc_top=12 SIGNOFF_ARGS=--record`` from an empty build folder at
+``67038a2``, started at 07:39:33 on 2026-12-23, with the top's flat ECO now a
+stage of its flow. It ended after 83 min 14 s with exit 0:
+
+- The flat ECO stage found the same nine swaps, and took flat setup from
+  -1.9 to +10.5 ps again.
+- Every level's final DEF and extraction, the partitions' DEFs, the top's SS
+  and FF views and the list of swaps are the same files as R33's and R34's
+  (``cmp``), and the pictures drawn from its GDS equal those committed.
+- The sign-off figures equal R33's at the partitions and R34's at the top in
+  every line of ``runs/signoff.csv``: SIGNOFF OPEN at all three levels, 24
+  checks passed each, the same open items.
+- Flat timing passed with R34's figures, and the own checks gave R34's
+  results, the three listed items open.
+
+.. code-block:: text
+
+   SIGNOFF OPEN pmc_bank (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; ...
+   SIGNOFF OPEN pmc_xlate (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; ...
+   SIGNOFF OPEN pmc_top (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; ...
+   flat  ss func   setup 10.5 ps  hold 30.3 ps  limit 0  PASS
+   flat  ff func   setup 192.8 ps  hold 10.5 ps  limit 0  PASS
+   clock  skew, 48918 sinks               69.6 ps         limit 100 ps      PASS
+   ir  rail        1.83%  top and pmc_xlate  limit 3.0%  PASS
+   floorplan check: passed
+
+The hand-off collected from the R33 and R34 build at ``115546a`` holds the
+same layouts and views; it was not collected again.
+
+10 Not Run and Open
+===================
 
 - No release run: the open items bar it.
 - Coverage and mutants were not measured at any level.

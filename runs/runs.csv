@@ -49,3 +49,7 @@ R33,pmc_top,signoff,20.1,0,14.1,0,0,10209.8,60244,35432,6.0,R33_defects.rst
 R33,flat,final,-1.9,-2.2,10.5,n/a,n/a,n/a,n/a,n/a,7.9,R33_defects.rst
 R34,pmc_top,signoff,22.5,0,14.1,0,0,10209.8,60244,35432,6.0,R33_defects.rst
 R34,flat,final,10.5,0,10.5,n/a,n/a,n/a,n/a,n/a,7.9,R33_defects.rst
+R35,pmc_bank,signoff,12.8,0,3.7,0,0,3893.7,21137,15930,9.2,R33_defects.rst
+R35,pmc_xlate,signoff,36.3,0,4.0,0,0,4307.1,27462,23556,7.8,R33_defects.rst
+R35,pmc_top,signoff,22.5,0,14.1,0,0,10209.8,60244,35432,6.0,R33_defects.rst
+R35,flat,final,10.5,0,10.5,n/a,n/a,n/a,n/a,n/a,7.9,R33_defects.rst
