@@ -1368,6 +1368,37 @@ module pmc_tb;
   // misses: dirty victims on every bank under four-cluster load
   // ===========================================================================
 
+  // Five lines of one bank set written one after the other by the bank's own
+  // cluster, in every bank at once. A line is dirty once its write is
+  // answered and leaves only as a write-back, and the set holds four of the
+  // five, so every bank writes at least one dirty victim back.
+  task automatic dirty_victim_writes(pmc_packet set_packets [5], int bank);
+    for (int i = 0; i < 5; i++)
+      issue_wait(write_request(bank, set_packets[i].handle, bank * 64 + 32 * $urandom_range(1), 31,
+                               8'h70 + 8'(i), random_data(), '1));
+  endtask
+
+  task automatic dirty_victims();
+    pmc_packet set_packets [5];
+    int        set;
+    set = $urandom_range(63);
+    for (int i = 0; i < 5; i++)
+      set_packets[i] = make_packet(1, sets_of(set), 256);
+    fork
+      dirty_victim_writes(set_packets, 0);
+      dirty_victim_writes(set_packets, 1);
+      dirty_victim_writes(set_packets, 2);
+      dirty_victim_writes(set_packets, 3);
+    join
+    wait_idle();
+    for (int i = 0; i < 5000; i++) begin
+      if (u_memory.write_backs_by_bank[0] > 0 && u_memory.write_backs_by_bank[1] > 0 &&
+          u_memory.write_backs_by_bank[2] > 0 && u_memory.write_backs_by_bank[3] > 0)
+        break;
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_misses();
     longint start_cycle;
     longint start_bits;
@@ -1389,6 +1420,7 @@ module pmc_tb;
     start_bits = model.read_bits;
     run_traffic(70, 40, 3, 0, 6);
     $display("FIGURE miss_read_bits_per_cycle %0d", (model.read_bits - start_bits) / (cycle - start_cycle));
+    dirty_victims();
     for (int bank = 0; bank < 4; bank++)
       if (u_memory.write_backs_by_bank[bank] == 0)
         fail($sformatf("misses: bank %0d wrote no dirty victim back", bank));
