@@ -113,15 +113,22 @@ ports: requests already accepted, with their fills and write-backs, complete. Th
 ``apb_pready`` completes the write, so a cluster request can be accepted in
 the first ``clk`` cycle after that APB transfer ends.
 
-For APB the fabric side is in reset from the fall of ``rst_n`` until the later
-of the fourth rising edge of ``apb_clk`` after ``rst_n`` rises and the sixth
-after it falls. An APB transfer that ends at one of the first three rising
+For APB the fabric side is in reset from the fall of ``rst_n`` until the
+latest of the fourth rising edge of ``apb_clk`` after ``rst_n`` rises, the sixth
+after it falls and, when ``apb_rst_n`` rises after ``rst_n`` falls, the eighth
+after ``apb_rst_n`` rises. An APB transfer that ends at one of the first three rising
 edges of ``apb_clk`` after ``rst_n`` falls may complete with its own response,
 and a write that it made is undone by the reset. A transfer that ends later
 while the fabric side is in reset, or starts then, completes with
 ``apb_pslverr`` = 1 and changes nothing, so a transfer interrupted by a fabric
-reset, however short, is never carried out after it. Each synchronizer on the
-way may add one ``apb_clk`` cycle to these counts. Transfers that start once
+reset, however short, is never carried out after it. One synchronizer lies on
+each way, and each may add one ``apb_clk`` cycle to its count: the two-flop
+synchronizer through which the bridge sees the fall of ``rst_n`` adds at most
+one to the count after that fall, the bridge's flag, which the rise of
+``rst_n`` releases at any moment against ``apb_clk``, at most one to the count
+after that rise, and the reset synchronizer of ``apb_rst_n`` at most one to the
+count after the rise of ``apb_rst_n``. The synchronizers on the fabric side,
+clocked by ``clk``, add nothing to these counts. Transfers that start once
 the fabric side is out of reset are carried out during the sweeps too, and a
 command written before ``STATUS.READY`` is 1 runs once the sweeps end.
 

@@ -232,7 +232,16 @@ with ``apb_pslverr``, and the request to the fabric side is cleared whenever
 the state leaves its wait for the acknowledge. The flag clears once ``rst_n``
 is high again at ``apb_clk`` and no transfer is open. The fabric side of the
 bridge stays in reset until the flag has cleared, so an interrupted write is
-never carried out after the reset.
+never carried out after the reset. For APB the fabric reset therefore lasts
+until the latest of the fourth rising edge of ``apb_clk`` after ``rst_n``
+rises, the sixth after it falls and, when ``apb_rst_n`` rises after ``rst_n``
+falls, the eighth after ``apb_rst_n`` rises, because the synchronizer reads as
+up while the APB side is in reset. One synchronizer on each way may add one
+``apb_clk`` cycle to its count: the flag's synchronizer to the count after the
+fall of ``rst_n``, the flag's first flop, which the rise of ``rst_n`` releases
+asynchronously, to the count after that rise, and the reset synchronizer of
+``apb_rst_n`` to the count after its rise. The fabric side's synchronizers run
+on ``clk`` and add none.
 
 An ``apb_rst_n`` alone resets only the APB side. The fabric side finishes or
 drops the request it holds, and cluster traffic is not disturbed.
