@@ -9,13 +9,13 @@
 # hop logic between the columns and port registers under the north edge.
 set core_height        149.94
 
-# The outline is held at its size at RTL freeze (11,311 um2, within the limit
-# of 11,330). The replacement state of every set, added since, takes the
-# placed cells above the 54% target.
-set fixed_width        75.438
+# The width follows from the synthesized cells at 54% of the free area. The
+# translator's placement repair adds 5.5% to its synthesized and scan cells
+# (4,137 um2 placed from 3,920 um2 in a placement at 85.4 um), not the bank's
+# 8%, which left it at 52.8%.
 set target_util        0.54
 set scan_growth        0.0729
-set repair_growth      0.08
+set repair_growth      0.055
 set macro_halo         2.0
 set stack_gap          0.54
 set port_strip         8.0

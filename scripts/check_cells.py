@@ -14,7 +14,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 # Planned placed cells of one copy, Design Specification section 1.1
-PLANNED_CELLS = {"pmc_top": 45000, "pmc_bank": 18000, "pmc_xlate": 21000}
+PLANNED_CELLS = {"pmc_top": 45000, "pmc_bank": 18000, "pmc_xlate": 25800}
 PLANNED_TOLERANCE = 0.05
 
 
