@@ -239,6 +239,28 @@ flat-timing: $(FLAT_INPUTS)
 	done; \
 	exit $$status
 
+# Port budgets from flat timing, as the Budgets document (section 1.4) sets
+# them: each partition alone against the first budget of 659 ps on every
+# group, and the worst copy's slack in the last flat timing at SS. It prints
+# the budgets; the partitions' port constraints take them by hand.
+REBUDGET_DIR := build/rebudget
+
+rebudget: $(FLAT_INPUTS)
+	@test -s $(FLAT_DIR)/ss_func/port_groups.txt || { echo "rebudget: run make flat-timing first"; exit 1; }
+	@mkdir -p $(REBUDGET_DIR)
+	@for level in $(PARTITIONS); do \
+	  sed -E 's/^(set [a-z_]+_max +)[0-9]+$$/\1659/' constraints/$$level.ports.sdc > $(REBUDGET_DIR)/$$level.ports.sdc; \
+	  sed 's|constraints/'$$level'.ports.sdc|$(REBUDGET_DIR)/'$$level'.ports.sdc|' constraints/$$level.func.sdc \
+	    > $(REBUDGET_DIR)/$$level.func.sdc; \
+	  grep -q '$(REBUDGET_DIR)/'$$level'.ports.sdc' $(REBUDGET_DIR)/$$level.func.sdc || { echo "rebudget: $$level: no ports constraints"; exit 1; }; \
+	  LEVEL=$$level OUT_DIR=$(REBUDGET_DIR) LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,pmc_bank) $(call macro_libs,pmc_xlate)" \
+	    SDC=$(REBUDGET_DIR)/$$level.func.sdc $(RUN_PNR) scripts/port_slack.tcl > $(REBUDGET_DIR)/$$level.log 2>&1 || \
+	    { tail -5 $(REBUDGET_DIR)/$$level.log; exit 1; }; \
+	  cat $(REBUDGET_DIR)/$${level}_port_slack.txt; \
+	done
+	python3 scripts/rebudget.py $(FLAT_DIR)/ss_func/port_groups.txt \
+	  $(foreach level,$(PARTITIONS),--alone $(level)=$(REBUDGET_DIR)/$(level)_port_slack.txt)
+
 # A known bad input, which the flat timing must fail
 flat-timing-bad-case: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
@@ -405,5 +427,5 @@ test:
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
-.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test flat-timing flat-timing-bad-case signoff \
+.PHONY: equiv-pmc_bank ci-flow check-floorplan-bad-case model clean test flat-timing flat-timing-bad-case rebudget signoff \
         $(addprefix signoff-,$(LEVELS)) ci-synth-pmc_top ci-layout early-pmc_bank early-pmc_xlate early-pmc_top

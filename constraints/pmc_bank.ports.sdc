@@ -3,29 +3,30 @@
 # =============================================================================
 
 # Every bank port is registered on both sides. The first budgets gave the bank
-# 250 ps of each boundary cycle (659 ps outside). They were set again once from
-# R23: against the first budget the bank alone had slack S_alone and the worst
-# copy S_flat in flat timing, so the top took 659 + S_alone - S_flat. The new
-# budget adds half of S_flat, at most 20 ps, in steps of 5 ps, which leaves the
-# bank about the other half.
+# 250 ps of each boundary cycle (659 ps outside). They are set again from the
+# first flat timing of the floorplan with the translator at 54% (R37, make
+# rebudget): against the first budget the bank alone had slack S_alone and the
+# worst copy S_flat in flat timing, so the top took 659 + S_alone - S_flat. The
+# new budget adds half of S_flat, at most 20 ps, in steps of 5 ps, which leaves
+# the bank about the other half.
 #
 #   group     alone    flat     copy     budget
-#   req in      0.8     35.0    u_bank3    645
-#   req out    44.2     76.8    u_bank2    650
-#   rsp in      5.9    306.7    u_bank2    380
-#   rsp out    15.1     34.6    u_bank0    660
-#   mem in      8.2    109.0    u_bank3    580
-#   mem out    34.9     18.7    u_bank0    685
-#   ctl in     26.8    189.0    u_bank3    520
-#   sts out    23.4     42.1    u_bank3    665
+#   req in     -3.0     29.1    u_bank3    645
+#   req out    43.6     46.6    u_bank3    680
+#   rsp in    -41.5    213.3    u_bank1    425
+#   rsp out    15.6     52.2    u_bank0    645
+#   mem in    -56.4     86.4    u_bank3    540
+#   mem out    36.6     29.4    u_bank0    685
+#   ctl in    -36.9    180.3    u_bank3    465
+#   sts out    28.8     55.7    u_bank0    655
 set request_in_max   645
-set request_out_max  650
-set response_in_max  380
-set response_out_max 660
-set memory_in_max    580
+set request_out_max  680
+set response_in_max  425
+set response_out_max 645
+set memory_in_max    540
 set memory_out_max   685
-set control_in_max   520
-set status_out_max   665
+set control_in_max   465
+set status_out_max   655
 set reset_in_max     659
 set budget_min       0
 

@@ -3,27 +3,28 @@
 # =============================================================================
 
 # Every translator port is registered on both sides. The first budgets gave
-# the translator 250 ps of each boundary cycle (659 ps outside). They were set
-# again once from R23, as for the bank: 659 + S_alone - S_flat, plus half of
+# the translator 250 ps of each boundary cycle (659 ps outside). They are set
+# again from the first flat timing of the floorplan with the translator at 54%
+# (R37, make rebudget), as for the bank: 659 + S_alone - S_flat, plus half of
 # S_flat, at most 20 ps, in steps of 5 ps.
 #
 #   group     alone    flat     budget
-#   req in     -2.2    342.8     335
-#   req out    48.6    345.6     385
-#   res in      3.9    250.0     435
-#   res out    41.6     95.0     630
-#   mem in      4.1    306.3     380
-#   mem out    65.1    419.5     325
-#   ctl in      5.1    346.5     340
-#   sts out    65.7    442.6     305
-set request_in_max   335
-set request_out_max  385
-set result_in_max    435
-set result_out_max   630
-set memory_in_max    380
-set memory_out_max   325
-set control_in_max   340
-set status_out_max   305
+#   req in   -229.3    189.2     265
+#   req out     2.6    172.3     510
+#   res in    -21.3    207.3     455
+#   res out    31.2     32.6     675
+#   mem in    -64.6    316.4     300
+#   mem out   -29.1    391.1     260
+#   ctl in    -54.0    371.4     255
+#   sts out   -88.4    390.9     200
+set request_in_max   265
+set request_out_max  510
+set result_in_max    455
+set result_out_max   675
+set memory_in_max    300
+set memory_out_max   260
+set control_in_max   255
+set status_out_max   200
 set reset_in_max     659
 set budget_min       0
 
