@@ -39,5 +39,19 @@ proc repair_scan_enable {} {
 proc clock_tree_options {} { return {} }
 proc repair_settings {} {}
 proc repair_on_routes {out_dir} {}
+
+# Where a level sets port_hold_margin and names its ports in port_hold_ports,
+# hold repair sees those inputs that much earlier than their constraints say,
+# and the constraints' minimum delay is put back after it.
+proc port_hold_begin {} {
+  if {![info exists ::port_hold_margin]} return
+  set ports [port_hold_ports]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::port_hold_margin}] $ports
+  puts "hold repair sees [llength $ports] input ports $::port_hold_margin ps early"
+}
+proc port_hold_end {} {
+  if {![info exists ::port_hold_margin]} return
+  set_input_delay {*}[at_mean_arrival clk] -min $::port_hold_min [port_hold_ports]
+}
 proc check_route_wiring {out_dir} {}
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }

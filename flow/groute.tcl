@@ -25,7 +25,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+port_hold_begin
 repair_timing -hold -hold_margin $hold_margin
+port_hold_end
 set_dont_use $hold_cells
 repair_scan_enable
 detailed_placement

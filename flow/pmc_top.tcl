@@ -96,6 +96,20 @@ set route_hold_margin  15
 # flat timing at FF read the worst input port (pm_awready) 9 ps below the
 # flow, +1.5 against +10.7 (R26), for the same mean-arrival reason as setup.
 
+# Flat timing takes its mean arrival over the partitions' flops too, and at FF
+# they lie below the top's own: in R37 the reference read 229 ps in flat
+# timing against 258 ps for the top alone, and the fabric inputs missed hold
+# by up to 10.9 ps flat where the top alone met them by 16. Hold repair at
+# global route and on the routes therefore sees the fabric inputs 25 ps early;
+# their minimum input delay in the constraints is 0.
+set port_hold_margin 25
+set port_hold_min    0
+proc port_hold_ports {} {
+  set names {cl*_req_* cl*_rsp_ready pm_awready pm_wready pm_bvalid pm_bid* pm_bresp* pm_arready
+             pm_rvalid pm_rid* pm_rdata* pm_rresp* pm_rlast rst_n}
+  lmap port [get_ports $names] { expr {[get_property $port direction] eq "input" ? $port : [continue]} }
+}
+
 # A setup repair at global route rebuilt the logic behind cl0_rsp_ready so that
 # the port drove two gates and a hold buffer directly (R25), and sign-off wants
 # a buffer between each port and its logic. After the repairs of the clock-tree

@@ -20,7 +20,9 @@ global_route -congestion_iterations 100
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # Small misses left from the global routes are repaired on extracted wires
+port_hold_begin
 repair_on_routes $out_dir
+port_hold_end
 
 # ---------------------------------------------------------------------------
 # Antennas
