@@ -136,9 +136,16 @@ proc buffer_bare_inputs {} {
   }
   puts "input ports buffered again: $count"
 }
+# The scan-enable tree is repaired 15% inside the slew limit, and the repair
+# on the routes times it with scan_en free (it has no input delay in func, so
+# only its limits are seen): in R38 a setup repair on the routes left one SLVT
+# buffer driving 32 enable pins over 90 um at 340 ps against 320 (u_port0,
+# sign-off electrical), which no flavour swap of the ECO stage can mend, and
+# with the margin alone four pins of u_port3 still read 325 ps.
+set route_scan_enable_free 1
 proc repair_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 15
   set_case_analysis 0 [get_ports scan_en]
   buffer_bare_inputs
 }

@@ -21,7 +21,9 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # Small misses left from the global routes are repaired on extracted wires
 port_hold_begin
+if {[info exists route_scan_enable_free]} { unset_case_analysis [get_ports scan_en] }
 repair_on_routes $out_dir
+if {[info exists route_scan_enable_free]} { set_case_analysis 0 [get_ports scan_en] }
 port_hold_end
 
 # ---------------------------------------------------------------------------
