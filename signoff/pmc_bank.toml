@@ -40,7 +40,7 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the floorplan and placement scripts"
 
-# Port budgets, set once from flat timing as the port constraints give them
+# Port budgets, set from flat timing (R37) as the port constraints give them
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -59,33 +59,33 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.38]
-output_ns = [0.0, 0.65]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.645]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "req_*"
 input_ns  = [0.0, 0.645]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.68]
 
 [[timing.port]]
 name      = "rsp_*"
-input_ns  = [0.0, 0.38]
-output_ns = [0.0, 0.66]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.645]
 
 [[timing.port]]
 name      = "mem_*"
-input_ns  = [0.0, 0.58]
+input_ns  = [0.0, 0.54]
 output_ns = [0.0, 0.685]
 
 [[timing.port]]
 name      = "ctl_*"
-input_ns  = [0.0, 0.52]
+input_ns  = [0.0, 0.465]
 
 [[timing.port]]
 name      = "sts_*"
-output_ns = [0.0, 0.665]
+output_ns = [0.0, 0.655]
 
 [[timing.port]]
 name      = "rst_n"

@@ -56,7 +56,7 @@ names  = ["mem_r_data[56]", "mem_r_data[57]", "mem_r_data[58]", "mem_r_data[59]"
           "mem_r_data[248]", "mem_r_data[249]", "mem_r_data[250]", "mem_r_data[251]", "mem_r_data[252]", "mem_r_data[253]", "mem_r_data[254]"]
 reason = "bits 56 to 62 of each 64-bit word of a table read are unused in both the handle and the link entry formats (unused_entry_bits in the RTL)"
 
-# Port budgets, set once from flat timing as the port constraints give them
+# Port budgets, set from flat timing (R37) as the port constraints give them
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -75,33 +75,33 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.335]
-output_ns = [0.0, 0.305]
+input_ns  = [0.0, 0.255]
+output_ns = [0.0, 0.2]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "req_*"
-input_ns  = [0.0, 0.335]
-output_ns = [0.0, 0.385]
+input_ns  = [0.0, 0.265]
+output_ns = [0.0, 0.51]
 
 [[timing.port]]
 name      = "res_*"
-input_ns  = [0.0, 0.435]
-output_ns = [0.0, 0.63]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.675]
 
 [[timing.port]]
 name      = "mem_*"
-input_ns  = [0.0, 0.38]
-output_ns = [0.0, 0.325]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.26]
 
 [[timing.port]]
 name      = "ctl_*"
-input_ns  = [0.0, 0.34]
+input_ns  = [0.0, 0.255]
 
 [[timing.port]]
 name      = "sts_*"
-output_ns = [0.0, 0.305]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name      = "rst_n"
