@@ -239,10 +239,11 @@ flat-timing: $(FLAT_INPUTS)
 	done; \
 	exit $$status
 
-# Port budgets from flat timing, as the Budgets document (section 1.4) sets
-# them: each partition alone against the first budget of 659 ps on every
-# group, and the worst copy's slack in the last flat timing at SS. It prints
-# the budgets; the partitions' port constraints take them by hand.
+# Port budgets from flat timing, as the Buchite-PMC Partition Budgets
+# (section 1.4) set them: each partition alone against the first budget of
+# 659 ps on every group, and the worst copy's slack in the last flat timing at
+# SS. It prints the budgets; the partitions' port constraints take them by
+# hand.
 REBUDGET_DIR := build/rebudget
 
 rebudget: $(FLAT_INPUTS)
