@@ -53,3 +53,21 @@ R35,pmc_bank,signoff,12.8,0,3.7,0,0,3893.7,21137,15930,9.2,R33_defects.rst
 R35,pmc_xlate,signoff,36.3,0,4.0,0,0,4307.1,27462,23556,7.8,R33_defects.rst
 R35,pmc_top,signoff,22.5,0,14.1,0,0,10209.8,60244,35432,6.0,R33_defects.rst
 R35,flat,final,10.5,0,10.5,n/a,n/a,n/a,n/a,n/a,7.9,R33_defects.rst
+R36,pmc_xlate,final,39.1,0,8.5,n/r,n/r,n/r,26874,n/r,n/r,R36_translator_outline.rst
+R36,pmc_top,final,29.2,0,15.1,n/r,n/r,n/r,56245,n/r,n/r,R36_translator_outline.rst
+R36,flat,final,11.4,0,0.2,n/a,n/a,n/a,n/a,n/a,n/r,R36_translator_outline.rst
+R37,pmc_xlate,final,31.7,0,7.9,n/r,n/r,n/r,27359,n/r,n/r,R36_translator_outline.rst
+R37,pmc_top,final,28.1,0,8.7,n/r,n/r,n/r,61936,n/r,n/r,R36_translator_outline.rst
+R37,flat,final,10.4,0,-10.9,n/a,n/a,n/a,n/a,n/a,n/r,R36_translator_outline.rst
+R38,pmc_bank,final,10.0,0,6.9,n/r,n/r,3882.5,20848,n/r,n/r,R36_translator_outline.rst
+R38,pmc_xlate,final,19.5,0,9.1,n/r,n/r,4272.3,27292,n/r,n/r,R36_translator_outline.rst
+R38,pmc_top,final,13.0,0,12.6,n/r,n/r,n/r,63881,n/r,n/r,R36_translator_outline.rst
+R38,flat,final,10.2,0,6.9,n/a,n/a,n/a,n/a,n/a,n/r,R36_translator_outline.rst
+R40,pmc_top,final,10.8,0,13.5,n/r,n/r,10332.1,63799,n/r,n/r,R36_translator_outline.rst
+R40,flat,final,12.1,0,6.9,n/a,n/a,n/a,n/a,n/a,n/r,R36_translator_outline.rst
+R41,pmc_bank,signoff,13.9,0,6.7,0,0,3882.5,20848,15785,6.8,R36_translator_outline.rst
+R41,pmc_xlate,signoff,19.8,0,8.8,0,0,4272.3,27292,23677,7.4,R36_translator_outline.rst
+R41,pmc_top,signoff,11.4,0,9.9,0,0,10332.1,63799,35053,1.8,R36_translator_outline.rst
+R41,flat,final,12.1,0,6.9,n/a,n/a,n/a,n/a,n/a,5.4,R36_translator_outline.rst
+R42,pmc_bank,signoff,13.9,0,6.7,0,0,3882.5,20848,15785,6.8,R36_translator_outline.rst
+R42,pmc_xlate,signoff,19.8,0,8.8,0,0,4272.3,27292,23677,7.4,R36_translator_outline.rst
