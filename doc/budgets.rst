@@ -54,8 +54,12 @@ ctl, sts    register file, south-west    274 um    274 ps   80 ps   372 ps
 ==========  ===========================  ========  =======  ======  ======
 
 The top has 659 - 30 = 629 ps for each path. The bank response to the far
-cluster binds, with 59 ps to spare. These first budgets were revised once from
-flat timing with extracted parasitics, as section 1.4 describes.
+cluster binds, with 59 ps to spare. The distances are those of the plan. In
+the floorplan built (Buchite-PMC Design Specification, section 8.1) the wider
+translator moves each bank 4.4 um further out, which adds at most 4.4 ps to a
+need and leaves the response group 55 ps. The first budget of 659 ps therefore
+stands on every group, and the budgets were then set from flat timing with
+extracted parasitics, as section 1.4 describes.
 
 1.3 Scan ports
 --------------
@@ -66,25 +70,26 @@ shift mode (10 ns) scan inputs and outputs have 5 ns outside.
 1.4 Budgets from flat timing
 ----------------------------
 
-The budgets were set again once, from the first flat timing of the routed
-design (R23) and from each partition's own timing against the first budget of
-659 ps. For a port group, the partition alone had slack S_alone, and the worst
-of its copies had S_flat in flat timing, so the top took 659 + S_alone - S_flat
-of the budget's terms. The new budget adds half of S_flat, at most 20 ps, and
-is rounded up to 5 ps, which leaves the partition about the other half. The
-bank's budgets are given below.
+The budgets are set from the first flat timing of the routed design in the
+floorplan built (R37) and from each partition's own timing against the first
+budget of 659 ps (``make rebudget``). For a port group, the partition alone
+had slack S_alone against 659 ps, and the worst of its copies had S_flat in
+flat timing at SS, so the top took 659 + S_alone - S_flat of the budget's
+terms. The budget adds half of S_flat, at most 20 ps, and is rounded up to
+5 ps, which leaves the partition about the other half. The bank's budgets
+are given below.
 
 =========  ========  ========  ========  ========
 Group      S_alone   S_flat    Copy      Budget
 =========  ========  ========  ========  ========
-req in     0.8       35.0      u_bank3   645 ps
-req out    44.2      76.8      u_bank2   650 ps
-rsp in     5.9       306.7     u_bank2   380 ps
-rsp out    15.1      34.6      u_bank0   660 ps
-mem in     8.2       109.0     u_bank3   580 ps
-mem out    34.9      18.7      u_bank0   685 ps
-ctl in     26.8      189.0     u_bank3   520 ps
-sts out    23.4      42.1      u_bank3   665 ps
+req in     -3.0      29.1      u_bank3   645 ps
+req out    43.6      46.6      u_bank3   680 ps
+rsp in     -41.5     213.3     u_bank1   425 ps
+rsp out    15.6      52.2      u_bank0   645 ps
+mem in     -56.4     86.4      u_bank3   540 ps
+mem out    36.6      29.4      u_bank0   685 ps
+ctl in     -36.9     180.3     u_bank3   465 ps
+sts out    28.8      55.7      u_bank0   655 ps
 =========  ========  ========  ========  ========
 
 The translator's budgets are given below.
@@ -92,29 +97,32 @@ The translator's budgets are given below.
 =========  ========  ========  ========
 Group      S_alone   S_flat    Budget
 =========  ========  ========  ========
-req in     -2.2      342.8     335 ps
-req out    48.6      345.6     385 ps
-res in     3.9       250.0     435 ps
-res out    41.6      95.0      630 ps
-mem in     4.1       306.3     380 ps
-mem out    65.1      419.5     325 ps
-ctl in     5.1       346.5     340 ps
-sts out    65.7      442.6     305 ps
+req in     -229.3    189.2     265 ps
+req out    2.6       172.3     510 ps
+res in     -21.3     207.3     455 ps
+res out    31.2      32.6      675 ps
+mem in     -64.6     316.4     300 ps
+mem out    -29.1     391.1     260 ps
+ctl in     -54.0     371.4     255 ps
+sts out    -88.4     390.9     200 ps
 =========  ========  ========  ========
 
-Against the first budget, the translator gains 29 to 354 ps on every group,
-since the top's ends of its ports lie beside it. The bank's inputs gain 14 to
-279 ps, its memory, status and response outputs lose 26, 6 and 1 ps, and its
-request credit gains 9 ps. The reset inputs keep 659 ps. These are the final budgets: the constraints of
-both partitions have held them since that rebudget, and section 1.5 sets them against
-the flat slack of the final build.
+The partitions of R37 were built to the budgets of the earlier floorplan, so
+S_alone is negative where a partition had used more than 250 ps of a group
+that those budgets gave it. Against 659 ps, the translator's ports gain 149 to
+459 ps, since the top's ends of its ports lie beside it, but for its result
+output, which loses 16 ps; the bank's inputs gain 14 to 234 ps and its status
+and response outputs 4 and 14 ps, its memory outputs lose 26 ps and its
+request credit 21 ps. The reset inputs keep 659 ps. These are the final
+budgets, which the partitions' port constraints hold, and section 1.5 sets
+them against the flat slack of the final build.
 
 1.5 Final budgets against flat slack
 ------------------------------------
 
 The table below gives, for every bank copy and the translator, the final
 budget of each port group and the worst slack of its pins in flat timing of
-the final build (R34, ``make flat-timing``: setup at SS and hold at FF, func
+the final build (R41, ``make flat-timing``: setup at SS and hold at FF, func
 mode). It is written by ``scripts/port_report.py`` from that run's port-group
 reports and the partitions' port constraints; the budget is the partition's
 input or output delay, and the flat slack is that of the whole path from the
@@ -123,56 +131,55 @@ top's register through the partition's pin to its register.
 ========  ========  ======  ========  ==========  ==========
 Copy      Group     Pins    Budget    Setup, SS   Hold, FF
 ========  ========  ======  ========  ==========  ==========
-u_bank0   req_in       172    645 ps    350.6 ps     69.6 ps
-u_bank0   req_out        1    650 ps    416.2 ps     55.3 ps
-u_bank0   rsp_in         1    380 ps    400.5 ps    123.3 ps
-u_bank0   rsp_out      259    660 ps     97.9 ps     67.9 ps
-u_bank0   mem_in       270    580 ps    119.8 ps    151.5 ps
-u_bank0   mem_out      314    685 ps     79.1 ps     51.4 ps
-u_bank0   ctl_in         1    520 ps    211.2 ps    219.5 ps
-u_bank0   sts_out       35    665 ps     66.4 ps     86.5 ps
-u_bank1   req_in       172    645 ps    269.5 ps     68.2 ps
-u_bank1   req_out        1    650 ps    342.6 ps     73.5 ps
-u_bank1   rsp_in         1    380 ps    307.2 ps    161.2 ps
-u_bank1   rsp_out      259    660 ps    136.4 ps     31.5 ps
-u_bank1   mem_in       270    580 ps    182.9 ps    109.9 ps
-u_bank1   mem_out      314    685 ps    195.6 ps     18.7 ps
-u_bank1   ctl_in         1    520 ps    236.2 ps    197.1 ps
-u_bank1   sts_out       35    665 ps    149.1 ps     39.3 ps
-u_bank2   req_in       172    645 ps     56.6 ps    165.5 ps
-u_bank2   req_out        1    650 ps     83.2 ps    255.4 ps
-u_bank2   rsp_in         1    380 ps    343.1 ps    149.9 ps
-u_bank2   rsp_out      259    660 ps    208.0 ps     41.1 ps
-u_bank2   mem_in       270    580 ps    158.9 ps    113.7 ps
-u_bank2   mem_out      314    685 ps    233.5 ps     20.7 ps
-u_bank2   ctl_in         1    520 ps    323.1 ps    163.5 ps
-u_bank2   sts_out       35    665 ps     92.6 ps     44.3 ps
-u_bank3   req_in       172    645 ps     47.8 ps    179.0 ps
-u_bank3   req_out        1    650 ps    180.8 ps    218.0 ps
-u_bank3   rsp_in         1    380 ps     91.9 ps    327.8 ps
-u_bank3   rsp_out      259    660 ps     42.3 ps     42.7 ps
-u_bank3   mem_in       270    580 ps    130.4 ps    150.8 ps
-u_bank3   mem_out      314    685 ps    228.8 ps     57.3 ps
-u_bank3   ctl_in         1    520 ps    291.8 ps    192.2 ps
-u_bank3   sts_out       35    665 ps     84.2 ps     99.7 ps
-u_xlate   req_in        53    335 ps    163.9 ps     95.8 ps
-u_xlate   req_out        1    385 ps    194.4 ps    128.9 ps
-u_xlate   mem_in       262    380 ps    314.2 ps    107.7 ps
-u_xlate   mem_out       36    325 ps    505.2 ps     31.5 ps
-u_xlate   ctl_in        94    340 ps    264.3 ps     85.5 ps
-u_xlate   sts_out        5    305 ps    404.3 ps     51.2 ps
-u_xlate   res_in         1    435 ps    269.0 ps    184.9 ps
-u_xlate   res_out       27    630 ps     61.8 ps     41.0 ps
+u_bank0   req_in       172    645 ps    381.5 ps     62.5 ps
+u_bank0   req_out        1    680 ps    175.8 ps    168.8 ps
+u_bank0   rsp_in         1    425 ps    402.6 ps    109.6 ps
+u_bank0   rsp_out      259    645 ps     99.3 ps     75.6 ps
+u_bank0   mem_in       270    540 ps     87.6 ps    146.8 ps
+u_bank0   mem_out      314    685 ps     23.3 ps     95.5 ps
+u_bank0   ctl_in         1    465 ps    256.0 ps    203.6 ps
+u_bank0   sts_out       35    655 ps     65.5 ps     83.7 ps
+u_bank1   req_in       172    645 ps    328.2 ps     58.6 ps
+u_bank1   req_out        1    680 ps    482.3 ps     54.8 ps
+u_bank1   rsp_in         1    425 ps    406.2 ps    107.2 ps
+u_bank1   rsp_out      259    645 ps     86.1 ps     36.4 ps
+u_bank1   mem_in       270    540 ps    172.0 ps     90.5 ps
+u_bank1   mem_out      314    685 ps    146.7 ps     29.0 ps
+u_bank1   ctl_in         1    465 ps    466.5 ps    107.0 ps
+u_bank1   sts_out       35    655 ps    122.8 ps     30.3 ps
+u_bank2   req_in       172    645 ps     76.5 ps    120.3 ps
+u_bank2   req_out        1    680 ps    228.2 ps    127.6 ps
+u_bank2   rsp_in         1    425 ps    452.2 ps    100.9 ps
+u_bank2   rsp_out      259    645 ps    216.0 ps     33.1 ps
+u_bank2   mem_in       270    540 ps    180.7 ps    105.1 ps
+u_bank2   mem_out      314    685 ps    336.4 ps     29.9 ps
+u_bank2   ctl_in         1    465 ps    309.3 ps    193.9 ps
+u_bank2   sts_out       35    655 ps     82.8 ps     79.3 ps
+u_bank3   req_in       172    645 ps     71.0 ps    145.2 ps
+u_bank3   req_out        1    680 ps    175.8 ps    210.3 ps
+u_bank3   rsp_in         1    425 ps    444.4 ps    103.7 ps
+u_bank3   rsp_out      259    645 ps     46.3 ps     44.3 ps
+u_bank3   mem_in       270    540 ps     78.6 ps    163.3 ps
+u_bank3   mem_out      314    685 ps     86.6 ps     68.6 ps
+u_bank3   ctl_in         1    465 ps    315.4 ps    201.6 ps
+u_bank3   sts_out       35    655 ps     19.2 ps    141.3 ps
+u_xlate   req_in        53    265 ps    255.8 ps     98.8 ps
+u_xlate   req_out        1    510 ps    351.2 ps     90.2 ps
+u_xlate   mem_in       262    300 ps    260.3 ps    117.5 ps
+u_xlate   mem_out       36    260 ps    450.7 ps     35.4 ps
+u_xlate   ctl_in        94    255 ps    288.1 ps     89.2 ps
+u_xlate   sts_out        5    200 ps    399.0 ps     54.5 ps
+u_xlate   res_in         1    455 ps    414.4 ps    122.6 ps
+u_xlate   res_out       27    675 ps    104.8 ps     25.4 ps
 ========  ========  ======  ========  ==========  ==========
 
 Every group of every copy has positive flat slack at SS and at FF. The least
-setup slack on a bank group is +42.3 ps (``u_bank3``, ``rsp_out``) and the
-least hold slack +18.7 ps (``u_bank1``, ``mem_out``); on the translator they
-are +61.8 ps (``res_out``) and +31.5 ps (``mem_out``). The one bank partition
-therefore meets its budgets in all four positions. Flat timing of the whole
-block passes in R34 (+10.5 ps setup at SS, +10.5 ps hold at FF), after the
-top's ECO of its own output paths to the cluster ports; no level is signed
-off, for the open items that the README lists.
+setup slack on a bank group is +19.2 ps (``u_bank3``, ``sts_out``) and the
+least hold slack +29.0 ps (``u_bank1``, ``mem_out``); on the translator they
+are +104.8 ps and +25.4 ps (``res_out``). The one bank partition therefore
+meets its budgets in all four positions. Flat timing of the whole block
+passes in R41 (+12.1 ps setup at SS, +6.9 ps hold at FF), after the top's
+flat ECO of its own output paths.
 
 
 2 Outlines
@@ -184,8 +191,10 @@ off, for the open items that the README lists.
 A partition's height is set by its macros and its width by its cell area. The
 width is the free area needed at 54% utilization, plus the macros and their
 halos, over the height. The free area counts the synthesized cell area, scan
-(0.073 um2 a flop, SDFHx1 over DFFHQNx1) and 8% for placement repair. The
-constants are given below.
+(0.073 um2 a flop, SDFHx1 over DFFHQNx1) and placement repair: 8% in the
+bank and 5.5% in the translator, whose placement grows its cells less (R36,
+Buchite-PMC Design Specification, section 8.1). The constants are given
+below.
 
 =============  ========  =============================================  ========
 Partition      Height    Macros and halos                               Halo
@@ -203,7 +212,8 @@ handle macro (126 um) with the same strip.
 
 The top's height is the south band (25 um), the bank height and the north band
 (35 um). Its width is the partition row with 12 um channels and 2 um at each
-edge, or twice the height where that is wider. Every partition stands on the
+edge, or twice the height where that is wider, as it is: the row of
+449.00 um leaves 10.67 um at each edge of the 470.34 um top. Every partition stands on the
 south band. The translator is 25 um shorter than a bank, so the north band is
 60 um tall above it, at the centre where the arbiter, the issue stage and the
 crossbars meet, and its memory, control and status pins face the south band.
@@ -235,7 +245,10 @@ routing took 5 to 12 ps from the worst paths. Hold is repaired to 5 ps at FF.
 After detailed routing, repair on extracted wires aims at 5 ps of setup and
 2 ps of hold. Input paths need hold buffers, because a port's delay counts
 from the mean arrival of a flop that the early and late derates move apart
-from the capturing flop.
+from the capturing flop. The top repairs hold on its routes to 15 ps and sees
+its fabric input ports 25 ps early, since flat timing takes the mean arrival
+over the partitions' flops too, which at FF lies about 27 ps below the top's
+own (R37).
 
 3.3 Pins and macros
 -------------------
@@ -250,34 +263,29 @@ obstruction. Both stretches are left free. Stacked macros stand two rows
 -----------
 
 The routed partitions are listed below, as the flow's final timing reads them
-after extraction at SS and FF (R33, ``metrics.txt`` of each level's final
-stage; the bank's equal R29's). Flops and memories give the insertion at SS. The signed-off figures
+after extraction at SS and FF (R41, ``metrics.txt`` of each level's final
+stage). Flops and memories give the insertion at SS. The signed-off figures
 are those of the sign-off runs in the README.
 
 =============  =========  ========  =============  =============  ======
 Partition      Setup, SS  Hold, FF  Flops, SS      Memories, SS   Cells
 =============  =========  ========  =============  =============  ======
-``pmc_bank``   +10.6 ps   +4.7 ps   187 to 213 ps  202 to 211 ps  21,137
-``pmc_xlate``  +38.2 ps   +3.8 ps   199 to 218 ps  200 to 221 ps  27,462
+``pmc_bank``   +10.0 ps   +6.9 ps   209 to 227 ps  219 to 230 ps  20,848
+``pmc_xlate``  +19.5 ps   +9.1 ps   207 to 226 ps  207 to 219 ps  27,292
 =============  =========  ========  =============  =============  ======
 
 4 Results
 =========
 
-The outlines and placed utilization of the final build (R33, ``make checks``)
-are given below. Utilization is the placed cell area over the core less the
-macros and their halos. The top is held only to its outline, since that
-follows from the partition row.
+The outlines and placed utilization of the final build (R41, ``make
+checks``) are given below. Utilization is the placed cell area over the core
+less the macros and their halos. The top is held only to its outline, since
+that follows from the partition row.
 
 =============  ================  ==========================  ======
 Level          Outline (um)      Placed utilization          Run
 =============  ================  ==========================  ======
-``pmc_bank``   79.3 x 175.0      53.4% of 6,821 um2 free     R33
-``pmc_xlate``  75.4 x 149.9      65.7% of 6,341 um2 free     R33
-``pmc_top``    470.3 x 235.2     not held to a utilization   R33
+``pmc_bank``   79.2 x 175.0      53.6% of 6,802 um2 free     R41
+``pmc_xlate``  84.1 x 149.9      54.2% of 7,644 um2 free     R41
+``pmc_top``    470.3 x 235.2     not held to a utilization   R41
 =============  ================  ==========================  ======
-
-The translator's figure is over the 54% within a point that the plan holds a
-partition to, since its outline is held at its RTL-freeze size while its
-caches gained the replacement state of every set; its check is an open item
-(Buchite-PMC Design Specification, section 8.1).

@@ -115,13 +115,11 @@ only, so LVT and SLVT copies are made at run time by renaming.
 
 Free area is the core less each macro grown by its 2 um halo and clipped to
 the core, with overlapping halos counted once. Cell area counts every standard
-cell with its taps and without fill and decap. The outlines were fixed at
-RTL freeze from the placed cell area of the frozen RTL, so the placed
-partitions must stay within 1 point of 54%. At freeze they placed at 53.5%
-and 53.2% (R24), below 54% by the rounding of each width up to the placement
-grid. The translator places at 65.7% (R33) since its caches gained the
-replacement state of every set, and its check is an open item (Design
-Specification, section 8.1).
+cell with its taps and without fill and decap. The outlines follow from the
+synthesized cell area at 54% (Design Specification, section 8.1), so the
+placed partitions must stay within 1 point of 54%. The bank places at 53.6%
+and the translator at 54.2% (R41), apart from 54% by the rounding of each
+width up to the placement grid and the spread of the repair growth.
 
 2.4 Clock insertion and skew
 ----------------------------

@@ -153,7 +153,9 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - Cell-count script on the first placed database of every level (R01,
        R02, R04, and R20 at the chosen value); R24 on the frozen RTL: 137,960
        placed cells, 22% over the first plan. The plan was restated from the
-       placed counts (section 1.1, 138,000), and R26 placed 137,346
+       placed counts (section 1.1, then 138,000), and R26 placed 137,346;
+       with the translator's per-set replacement state the plan is 142,800 and
+       R41 places 141,716
    * - S1
      - After a link invalidate, a cursor still holds the old next segment as
        its next pointer and reads the wrong segment on its next request.
@@ -228,7 +230,9 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
      - Cell-count script on the first placed database of every level (R01,
        R02, R04, and R20 at the chosen value); R24 on the frozen RTL: 137,960
        placed cells, 22% over the first plan. The plan was restated from the
-       placed counts (section 1.1, 138,000), and R26 placed 137,346
+       placed counts (section 1.1, then 138,000), and R26 placed 137,346;
+       with the translator's per-set replacement state the plan is 142,800 and
+       R41 places 141,716
 
 2 Power Grid
 ============

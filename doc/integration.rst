@@ -7,7 +7,7 @@ Buchite-PMC Integration Notes
 ==============================
 
 Buchite-PMC is delivered as one hard block, ``pmc_top``, in ASAP7. It runs at
-909 ps (1.1 GHz) at the slow corner and measures 470.34 x 235.17 um (R29).
+909 ps (1.1 GHz) at the slow corner and measures 470.34 x 235.17 um (R41).
 Inside it stand four copies of the bank partition (``pmc_bank``, ``u_bank0``
 to ``u_bank3``) and one translator partition (``pmc_xlate``, ``u_xlate``),
 which hold the 38 SRAM macros. The processor places four copies of the block,
@@ -15,49 +15,13 @@ one per HBM3 stack. The ports, registers and ordering rules are given in the
 Buchite-PMC Interface Specification, and the floorplan, clocks and budgets in
 the Buchite-PMC Design Specification.
 
-Each measured figure in these notes names the run that gave it. R29 is the
-final whole run of record, ``make signoff`` from an empty build folder at
-commit ``2eb9910``. It built every level to GDS and the partitions' views,
-signed off the bank, the translator and the top in that order, and then ran
-flat timing and the project checks. The top's own views were built from the
-same database by ``make views-pmc_top``. R28 built the same layout but was cut
-off by a machine shutdown during the top's sign-off, so none of its figures
-are used (R28 and R29 Sign-off from an Empty Build Folder, section 2). The few
-figures that R29 did not give are left from earlier runs and named so.
-
-R30, the build of release 1.0, is the same ``make signoff`` from an empty build
-folder at commit ``f0f7ad7`` with every whole run a release run (R30 Release
-Runs from an Empty Build Folder). It rebuilt R29's layout exactly: the DEFs,
-the timing views of every level and the flow metrics equal R29's byte for
-byte, the GDS files differ only in their date records, and every sign-off,
-flat timing and check figure equals R29's.
-
-R31, the build of release 1.1, is the same ``make signoff`` with release runs
-from an empty build folder at commit ``33ad25c``, after one change to the
-bank's grid: each memory supply via is drawn with M4 on its two cuts alone
-(section 6.3). Against R30's flow, built again at its commit for the
-comparison, the translator's and the top's DEFs, extractions and views, the
-bank's SS and FF views and LEF, every flow report and every flat timing
-report are the same files, but for the CPU time and memory peak that the
-synthesis results and the top's wiring check print. The bank's DEFs differ in that via alone, its
-extraction in 11 coupling values in the sixth digit and its TT view in one
-table value by 0.01 ps, and every sign-off, flat timing and check figure
-equals R30's (R31 The Bank's Memory Supply Vias, and the Release Runs,
-section 3). The figures named R29 below therefore hold for the R31
-databases too.
-
-R33, the build of release 1.2, is ``make signoff`` with ``--record`` from an
-empty build folder on the inputs of commit ``6bb78ac``, after six mends of the
-RTL, the ``rst_n`` gate at each port valid and ready (section 4) and the
-translator's per-set replacement state, which the held outline takes at 65.7%
-of its free area. Every level was laid out again. R34 then swapped nine of the
-top's own cells one flavour faster by ECO for flat timing, and signed off the
-top again. The outlines, the pin places and the grid follow the same scripts,
-so the figures of sections 2 and 6 named R29 hold for R33 and R34 where
-section 9 gives no other, and section 9 gives their sign-off state. R35, the
-same ``make signoff`` from an empty build folder at commit ``67038a2`` with
-that ECO as a stage of the top's flow, rebuilt every level's layout and views
-byte for byte and gave the same figures.
+Each measured figure in these notes names the run that gave it. R41 is the
+build of release 1.2: ``make signoff`` with ``--record`` from an empty build
+folder, started at commit ``d8e93ed`` (R36 to R42 The Translator at 54%, a
+Rebudget and the Release Runs). Release 1.2 is not signed off (section 9).
+Figures named R29 come from the build of release 1.0; they are those of the
+top's pins, bumps and grid structure and of the hand-off's files, whose
+scripts have not changed since, and each such figure is named so.
 
 1 Hand-off Views
 ================
@@ -170,25 +134,25 @@ on a layout with its clock tree, or they count from the ideal clock edge.
 2.1 Outline
 -----------
 
-The die of ``pmc_top`` is 470.34 x 235.17 um (110,610 um2, R29). The
+The die of ``pmc_top`` is 470.34 x 235.17 um (110,610 um2, R41). The
 partitions stand in one row on the south band, in the order and at the
 positions below, each in orientation ``N``. Positions are the lower left
-corners of the partitions in the top's coordinates (R29 top DEF).
+corners of the partitions in the top's coordinates (R41 top DEF).
 
 ============  =============  ====================  ==================  ====================
 Instance      Cell           Size (um)             Origin (um)         x range (um)
 ============  =============  ====================  ==================  ====================
-``u_bank0``   ``pmc_bank``   79.326 x 174.960      14.688, 24.816      14.688 to 94.014
-``u_bank1``   ``pmc_bank``   79.326 x 174.960      105.984, 24.816     105.984 to 185.310
-``u_xlate``   ``pmc_xlate``  75.438 x 149.940      197.280, 24.816     197.280 to 272.718
-``u_bank2``   ``pmc_bank``   79.326 x 174.960      284.688, 24.816     284.688 to 364.014
-``u_bank3``   ``pmc_bank``   79.326 x 174.960      375.984, 24.816     375.984 to 455.310
+``u_bank0``   ``pmc_bank``   79.218 x 174.960      10.656, 24.816      10.656 to 89.874
+``u_bank1``   ``pmc_bank``   79.218 x 174.960      101.808, 24.816     101.808 to 181.026
+``u_xlate``   ``pmc_xlate``  84.132 x 149.940      192.960, 24.816     192.960 to 277.092
+``u_bank2``   ``pmc_bank``   79.218 x 174.960      289.008, 24.816     289.008 to 368.226
+``u_bank3``   ``pmc_bank``   79.218 x 174.960      380.160, 24.816     380.160 to 459.378
 ============  =============  ====================  ==================  ====================
 
-The channels between partitions are 11.970 um wide (R29). The south band is
-24.816 um tall, and the north band 35.394 um above the banks and 60.414 um
-above the translator. The row leaves 14.688 um at the west edge and 15.030 um
-at the east edge.
+The channels between partitions are 11.934 um wide, and 11.916 um east of the
+translator (R41). The south band is 24.816 um tall, and the north band
+35.394 um above the banks and 60.414 um above the translator. The row leaves
+10.656 um at the west edge and 10.962 um at the east edge.
 
 The block uses all layers up to M9 over its whole outline. Signals route on
 M2 to M7 at the top and on M2 to M5 in the partitions, and M1 holds only the
@@ -202,22 +166,21 @@ The block has 3,238 signal pins and one pin each for ``VDD`` and ``VSS``. All
 signal pins lie on the north, south and west edges, and none on the east
 edge. Pins on the north and south edges are on M5 (0.024 x 0.084 um) and M7
 (0.032 x 0.069 um), and pins on the west edge on M4 (0.084 x 0.024 um) and M6
-(0.069 x 0.032 um). The pitch on each edge is given below (R29 top DEF).
+(0.069 x 0.032 um). The tables of this section are written by
+``scripts/pin_spans.py`` from the R41 top DEF; the pitch on each edge is given
+below.
 
-=====  =======  ========  ==================  ====================================
+=====  =======  ========  ==================  ==============================
 Edge   Pins     Layers    Pins on each layer  Least pitch on one layer
-=====  =======  ========  ==================  ====================================
-North  2,428    M5, M7    1,407 and 1,021     0.096 um and 0.128 um
-South  676      M5, M7    389 and 287         0.096 um and 0.128 um, and 0.048 um
-                                              on M5 beside ``clk``
-West   134      M4, M6    74 and 60           0.096 um and 0.128 um
+=====  =======  ========  ==================  ==============================
+North  2,428    M5, M7    1418 and 1010       0.096 um and 0.128 um
+South  676      M5, M7    399 and 277         0.096 um and 0.128 um
+West   134      M4, M6    76 and 58           0.096 um and 0.128 um
 East   0        none      none                n/a
-=====  =======  ========  ==================  ====================================
+=====  =======  ========  ==================  ==============================
 
-On the north and west edges most pins of one layer stand at the least pitch,
-and on the south edge half of them (R29). The pins of an edge's two layers are
-interleaved, so that neighbouring pins on different layers can lie as little
-as 0.004 um apart along the edge.
+The pins of an edge's two layers are interleaved, so that neighbouring pins
+on different layers can lie as little as 0.004 um apart along the edge.
 
 The floorplan scripts (``flow/pmc_top.pins.tcl``) fix the edge of each
 interface, the order of the clusters and the places of ``clk`` and ``rst_n``.
@@ -225,48 +188,45 @@ Cluster ``N`` is held to quarter ``N`` of the north edge, counted from 0 at
 the west end (117.585 um each). ``clk`` is placed on M5 at the centre of the
 south edge and ``rst_n`` 2 um east of it. Inside those regions the pin placer
 chooses each pin's place from the placement, so the spans below are those of
-R29 and can move in another build. The project's outline check holds the
+R41 and can move in another build. The project's outline check holds the
 edges and the cluster order, but not the layers, the pitch or the order within
 a group (Buchite-PMC Project Checks, section 3).
 
 The port groups of the north edge are listed below from west to east. Spans
 are measured between the centres of the first and last pins of a group.
 
-=================  =====  ====  ====  ===========  ===========  ==========
-Group              Pins   M5    M7    From (um)    To (um)      Span (um)
-=================  =====  ====  ====  ===========  ===========  ==========
-``cl0_rsp_*``      268    156   112   77.456       96.300       18.844
-``cl0_req_*``      339    193   146   93.072       117.520      24.448
-``cl1_req_*``      339    206   133   142.380      222.540      80.160
-``cl1_rsp_*``      268    152   116   210.828      235.152      24.324
-``cl2_req_*``      339    201   138   235.212      288.016      52.804
-``cl2_rsp_*``      268    150   118   236.816      330.512      93.696
-``cl3_req_*``      339    195   144   352.784      374.508      21.724
-``cl3_rsp_*``      268    154   114   374.544      392.364      17.820
-=================  =====  ====  ====  ===========  ===========  ==========
+==============================================  =====  ====  ====  ===========  ===========  ==========
+Group                                           Pins   M5    M7    From (um)    To (um)      Span (um)
+==============================================  =====  ====  ====  ===========  ===========  ==========
+``cl0_rsp_*``                                   268    155   113   77.456       96.272       18.816
+``cl0_req_*``                                   339    194   145   93.328       117.520      24.192
+``cl1_req_*``                                   339    216   123   145.040      220.812      75.772
+``cl1_rsp_*``                                   268    157   111   202.860      235.152      32.292
+``cl2_req_*``                                   339    185   154   235.212      288.400      53.188
+``cl2_rsp_*``                                   268    162   106   237.612      325.264      87.652
+``cl3_req_*``                                   339    195   144   352.784      374.508      21.724
+``cl3_rsp_*``                                   268    154   114   374.544      392.364      17.820
+==============================================  =====  ====  ====  ===========  ===========  ==========
 
 The request and response groups of one cluster are interleaved where their
-spans overlap. The four clusters take 40.064, 92.772, 95.300 and 39.580 um,
-with gaps of 24.860, 0.060 and 22.272 um between them (R29).
+spans overlap. The four clusters take 40.064, 90.112, 90.052 and 39.580 um,
+with gaps of 27.520, 0.060 and 27.520 um between them (R41).
 
 The port groups of the south edge are listed below in the order of their
-first pin from the west.
+first pin from the west. The AXI channels interleave over 180.396 to
+310.668 um (R41).
 
-=================  =====  ====  ====  ===========  ===========  ==========
-Group              Pins   M5    M7    From (um)    To (um)      Span (um)
-=================  =====  ====  ====  ===========  ===========  ==========
-``pm_ar*`` (AR)    53     31    22    179.728      258.156      78.428
-``pm_w*`` (W)      291    159   132   179.856      321.612      141.756
-``pm_aw*`` (AW)    53     32    21    179.916      230.412      50.496
-``pm_r*`` (R)      267    160   107   180.368      277.776      97.408
-``pm_b*`` (B)      10     5     5     180.496      204.304      23.808
-``clk``            1      1     0     235.164      235.164      0
-``rst_n``          1      1     0     237.180      237.180      0
-=================  =====  ====  ====  ===========  ===========  ==========
-
-The AXI channels interleave over 179.728 to 321.612 um (R29). Most of the R
-pins lie at 190 to 220 um and 255 to 278 um, most of the AW pins at 190 to
-195 um and 220 to 231 um, and most of the W pins east of 250 um.
+==============================================  =====  ====  ====  ===========  ===========  ==========
+Group                                           Pins   M5    M7    From (um)    To (um)      Span (um)
+==============================================  =====  ====  ====  ===========  ===========  ==========
+``pm_aw*`` (AW)                                 53     35    18    180.396      254.316      73.920
+``pm_ar*`` (AR)                                 53     32    21    180.780      229.644      48.864
+``pm_w*`` (W)                                   291    167   124   181.068      310.668      129.600
+``pm_b*`` (B)                                   10     5     5     181.648      231.312      49.664
+``pm_r*`` (R)                                   267    158   109   181.740      275.856      94.116
+``clk``                                         1      1     0     235.164      235.164      0
+``rst_n``                                       1      1     0     237.180      237.180      0
+==============================================  =====  ====  ====  ===========  ===========  ==========
 
 The port groups of the west edge are listed below from south to north.
 
@@ -274,9 +234,9 @@ The port groups of the west edge are listed below from south to north.
 Group                                           Pins   M4    M6    From (um)    To (um)      Span (um)
 ==============================================  =====  ====  ====  ===========  ===========  ==========
 ``scan_in[24:23]``                              2      1     1     2.028        2.064        0.036
-``scan_out[24:20]``                             5      1     4     9.104        9.612        0.508
-``apb_*``, with ``apb_clk`` and ``apb_rst_n``   83     48    35    17.772       22.764       4.992
-``scan_en``                                     1      0     1     156.432      156.432      0
+``scan_out[24:20]``                             5      3     2     9.036        9.488        0.452
+``apb_*``, with ``apb_clk`` and ``apb_rst_n``   83     48    35    18.444       23.148       4.704
+``scan_en``                                     1      0     1     165.520      165.520      0
 ``scan_in[11:8]``, ``scan_out[11:8]``           8      4     4     167.824      173.584      5.760
 ``scan_in``, ``scan_out`` of the bank chains    32     18    14    193.936      198.828      4.892
 ``scan_in[22:20]``                              3      2     1     232.976      233.100      0.124
@@ -315,28 +275,29 @@ the memory controller are balanced against the block's insertion on the
 shared root. The port delays of section 3.3 count from the mean clock arrival
 at the block's registers, so that mean is the figure to balance against. The
 top's sign-off takes it over the top's own registers, and flat timing over
-all flops of both levels. The measured figures are given below. The rows of
-the top's sign-off come from its clock check run again alone on the R29 build,
-since that check timed out in the whole run (section 9).
+all flops of both levels; at FF the partitions' flops lie below the top's
+own, so the two means differ there by about 27 ps (R37), and the top's hold
+repair allows for it (Buchite-PMC Partition Budgets, section 3.2). The
+measured figures are given below.
 
 ========================================  ===================  ===================  ================
 Figure                                    SS                   FF                   Run
 ========================================  ===================  ===================  ================
-``clk``, all 47,871 clock pins            391.2 to 450.6 ps    255.1 to 302.7 ps    R29 flat timing
-``clk``, mean of those pins               407.6 ps             270.0 ps             R29 flat timing
-``clk``, skew over those pins             59.4 ps              47.6 ps              R29 flat timing
-``clk``, mean at the top's registers      388.2 ps             256.1 ps             R29 sign-off
-``clk``, port registers off that mean     14.0 ps              13.2 ps              R29 sign-off
-``clk`` from a bank's pin, mean, skew     201.2 ps, 28.6 ps    129.7 ps mean        R29 sign-off
-``clk`` from the translator's pin         241.3 ps, 19.1 ps    153.7 ps mean        R29 sign-off
-``apb_clk``, mean at its registers        171.1 ps             110.8 ps             R29 sign-off
+``clk``, all 48,918 clock pins            377.9 to 449.6 ps    246.0 to 290.4 ps    R41 flat timing
+``clk``, mean of those pins               406.4 ps             266.2 ps             R41 flat timing
+``clk``, skew over those pins             71.7 ps              44.4 ps              R41 flat timing
+``clk``, mean at the top's registers      401.2 ps             260.3 ps             R41 sign-off
+``clk``, port registers off that mean     21.5 ps              11.2 ps              R41 sign-off
+``clk`` from a bank's pin, mean, skew     220.4 ps, 18.3 ps    141.9 ps mean        R41 sign-off
+``clk`` from the translator's pin         214.9 ps, 18.2 ps    136.2 ps mean        R41 sign-off
+``apb_clk``, mean at its registers        163.4 ps             105.0 ps             R41 sign-off
 ========================================  ===================  ===================  ================
 
 The flat figures are late arrivals with the constraints' derates, taken by
 flat timing of the three final netlists with each bank copy at its own path.
-The latest pin of each copy lies at 417.3 ps in ``u_bank0``, 417.0 ps in
-``u_bank1``, 417.1 ps in ``u_bank2``, 416.6 ps in ``u_bank3``, 414.5 ps in
-``u_xlate`` and 450.6 ps among the top's own flops (R29 clock check, SS). The
+The latest pin of each copy lies at 411.5 ps in ``u_bank0``, 410.0 ps in
+``u_bank1``, 402.7 ps in ``u_bank2``, 406.3 ps in ``u_bank3``, 401.3 ps in
+``u_xlate`` and 449.6 ps among the top's own flops (R41 clock check, SS). The
 plan splits the 595 ps as 300 ps in the top and 250 ps in a partition, and
 45 ps of margin.
 
@@ -377,8 +338,8 @@ While ``rst_n`` is low, every ``clN_req_ready``, ``clN_rsp_valid``,
 against the budgets of section 3 and bounded in the constraints at two fabric
 cycles, with no hold check, because from the south centre to the north edge it
 cannot fit the 99 ps that those budgets leave in one cycle. At the slow corner
-the cluster outputs fall at most 366 ps and the AXI valids at most 115 ps after
-``rst_n`` (R33), and the Buchite-PMC Interface Specification, section 2.1,
+the cluster outputs fall at most 465 ps and the AXI valids at most 95 ps after
+``rst_n`` (R41, ``make report-reset-outputs``), and the Buchite-PMC Interface Specification, section 2.1,
 gives when they are low at the next edge. ``rst_n`` must
 also reset the memory controller's side of the AXI port, so that no response
 from before the reset arrives after it. The block drops the transactions and
@@ -425,7 +386,7 @@ their asynchronous inputs and are on no chain. Chain 24 is clocked by
 ----------
 
 The chains are listed below with the length and polarity that the scan flush
-check measured at the block's pins (R33). Each scan flop drives only its
+check measured at the block's pins (R41). Each scan flop drives only its
 ``QN``, so a chain of odd length inverts its data.
 
 =========  ===================  ===========  ==============  ============
@@ -443,7 +404,7 @@ Chains     Through              Clock        Length          Polarity
 24         top                  ``apb_clk``  87              inverted
 =========  ===================  ===========  ==============  ============
 
-The chains hold 48,965 flops in all (R33). The longest chain takes 40.6 us to
+The chains hold 48,965 flops in all (R41). The longest chain takes 40.6 us to
 load at 10 ns. The scan check also flushes the four chains of each partition
 on its own netlist, so its record lists 4 + 4 + 25 flushes, but the block has
 25 chains at its pins.
@@ -531,21 +492,22 @@ The static drop allowed is 3% of the supply per rail through both levels,
 split as 2% in the top, from the bumps down to the partitions' supply pins and
 to the top's own cells, and 1% inside each partition. The chip's grid above
 the block's pins is outside this budget. The figures of each level are given
-below, as the worst drop on ``VDD`` and ``VSS`` in its R29 sign-off, on the
+below, as the worst drop on ``VDD`` and ``VSS`` in its R41 sign-off, on the
 grid of section 6.3.
 
 =====================  =======  ==========  ==========
 Level                  Limit    ``VDD``     ``VSS``
 =====================  =======  ==========  ==========
-``pmc_bank``           1%       0.62%       0.53%
-``pmc_xlate``          1%       0.50%       0.74%
-``pmc_top``            2%       0.68%       0.79%
+``pmc_bank``           1%       0.65%       0.90%
+``pmc_xlate``          1%       0.67%       0.78%
+``pmc_top``            2%       0.78%       0.82%
 =====================  =======  ==========  ==========
 
 A cell in a partition sees the top's drop and its own partition's. The worst
-sum is 1.54%, the top's 0.79% and the translator's 0.74% on ``VSS``, against
-3% (R29 project checks). The top's worst drop on both rails lies at clock
-buffers in the channel between ``u_bank1`` and ``u_xlate``. R26 failed at the
+sum is 1.72%, the top's 0.82% and the bank's 0.90% on ``VSS``, against 3%
+(R41 project checks). The top's worst drop lies at clock buffers in the
+channels on either side of ``u_xlate``, on ``VSS`` west of it and on ``VDD``
+east of it. R26 failed at the
 top with 6.63% and 9.11%, because its partitions' supply pins were their whole
 M5 straps, through which sign-off took each strap's current into its
 midpoint, up to 2.7 um of M5 from the nearest stack (R27 Side Builds for the
@@ -562,13 +524,13 @@ section 10.2.
 ==================  ==========  ==========  ==============
 Level               Power       Current     Run
 ==================  ==========  ==========  ==============
-Bank, each          51.2 mW     73.1 mA     R29
-Translator          36.0 mW     51.4 mA     R29
-Top, own cells      13.5 mW     19.3 mA     R29
-Whole block         254.1 mW    362.9 mA    R29
+Bank, each          51.3 mW     73.4 mA     R41
+Translator          38.2 mW     54.5 mA     R41
+Top, own cells      14.1 mW     20.1 mA     R41
+Whole block         257.6 mW    368.0 mA    R41
 ==================  ==========  ==========  ==============
 
-With 49 bumps a rail the whole block draws about 7.4 mA a bump.
+With 49 bumps a rail the whole block draws about 7.5 mA a bump.
 
 7 Table Updates
 ===============
@@ -633,7 +595,8 @@ Macro power
    each macro's clock pin on the workload to the macro figures of the limits
    (4.0 mW a ``fakeram_256x128``, 0.6 mW a ``fakeram7_64x28`` and 2.5 mW a
    ``fakeram_256x64``, 88.6 mW over the 38 macros). A tag memory therefore
-   counts 3.7 mW and a data memory 7.2 mW in the bank's analysis (R29). The
+   counts 3.7 mW and a data memory 7.2 mW in the bank's analysis (R29; the
+   macro figures and the bank's memories have not changed since). The
    workload's activity comes from a simulation without cell delays, so glitch
    power is left out. Power and IR drop are estimates.
 
@@ -650,46 +613,46 @@ DRC and LVS
    The kit has no LVS deck, so LVS traces metal and vias to the cells' pins
    and extracts no devices. The memories are black boxes, which DRC and LVS
    take as their LEF pins. The DRC deck ran on a sample of windows, 36 of 144
-   in the bank, 36 of 120 in the translator and 231 of 1,152 in the top
-   (R29). Markers in rules that the kit's stock blocks also break are not
-   judged (16,216 in the bank, 15,728 in the translator and 311,239 in the
-   top in R29). The kit has no antenna rules.
+   in the bank, 36 of 135 in the translator and 231 of 1,152 in the top
+   (R41). Markers in rules that the kit's stock blocks also break are not
+   judged (16,019 in the bank, 15,450 in the translator and 295,925 in the
+   top in R41). The kit has no antenna rules.
 
 9 Status
 ========
 
-The state as of R33 and R34 is given below.
+The state as of R41, the record run of release 1.2, and R42, the release runs
+of both partitions from an empty build folder at commit ``49473aa``, is given
+below.
 
 ==================  ====================================  ================================================
 Item                Result                                Open
 ==================  ====================================  ================================================
-``pmc_bank``        SIGNOFF OPEN, R33, 24 passed          the misses run of the locked testbench, with
-                                                          coverage, mutants and gatesim behind it
-``pmc_xlate``       SIGNOFF OPEN, R33, 24 passed          the same
-``pmc_top``         SIGNOFF OPEN, R34, 24 passed          the same, and the partitions' verdicts (levels)
-Flat timing         PASS, R34                             none (+10.5 ps setup at SS, +10.5 ps hold at FF)
-Project checks      PASS, R34, but for three open items   the translator's utilization (65.7% against
-                                                          54%), its floorplan check and its cell count
-                                                          (25,816 against 21,000)
+``pmc_bank``        SIGNOFF PASS, R42 release, 29 passed  none (R41 failed sdc on budgets that its
+                                                          configuration still held; mended since)
+``pmc_xlate``       SIGNOFF PASS, R42 release, 29 passed  none
+``pmc_top``         27 passed, failed mutants and         mutants: 25 of 30 caught against 26 (listed in
+                    levels, R41                           ``signoff/pending``); levels follows the bank's
+                                                          R41 verdict
+Flat timing         PASS, R41                             none (+12.1 ps setup at SS, +6.9 ps hold at FF)
+Project checks      PASS, R41                             none
 ``rst_n`` outputs   bounded at two cycles                 the one-cycle promise of the Interface
                                                           Specification, section 2.1
 ==================  ====================================  ================================================
 
-Release 1.1 (R31) gave SIGNOFF PASS at every level in release runs. Since R33
-the locked testbench's ``+test=misses +seed=1`` fails in the sign-off
-simulator with ``misses: bank 3 wrote no dirty victim back``. Its check
-depends on random traffic reaching a dirty line in every bank, and fails on 13
-of seeds 1 to 40 with release 1.1's RTL and on 17 with release 1.2's, so every
-level is open on that run (``signoff/pending``). Every other check of every
-level passed, among them timing through the partitions' views at every
-corner (top +22.5 ps setup at SS, +14.1 ps hold at FF), IR drop (top 0.84%
-and 1.02%), LVS, DRC with no marker outside the stock classes, equivalence
-and crossings.
+Every other check of every level passed in R41, among them the locked
+testbench's eleven runs, coverage (top 98.9% of lines and 98.6% of branches),
+gatesim from every start, timing through the partitions' views at every
+corner (top +11.4 ps setup at SS, +9.9 ps hold), IR drop (top 0.78% and
+0.82%), LVS, DRC with no marker outside the stock classes, equivalence and
+crossings. The top's mutants are the one open sign-off item: the five
+survivors change the translator's chain-cache replacement, the write
+crossbar's bank-2 load, one issue-stage row flag and a bank's fill flag on
+release, and 840 further runs of the locked testbench with them built in
+catch none. The testbench is held fixed, and a bench of the project's own
+counts at no release, so release 1.2 cannot be signed off in a release run
+until the locked testbench catches one more of them.
 
-The hand-off in ``build/handoff/`` was collected from the R33 and R34 build
-by ``make handoff`` at commit ``115546a`` with a clean tree, and ``make
-check-handoff`` passed on it: 61 files, 1,404.1 MB. Its manifest names that
-commit and each level's sign-off run, R33's for the partitions and R34's for
-the top, each a record run with SIGNOFF OPEN, not a release run; ``make
-check-handoff-bad-case`` failed as it should. Release 1.1's hand-off (R31,
-commit ``335b8f9``) was the last one made from signed-off runs.
+No hand-off has been collected from R41. The last one, at commit ``115546a``
+from R33 and R34, holds the earlier translator outline and port budgets and
+no longer matches the block.

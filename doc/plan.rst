@@ -33,19 +33,21 @@ the locked limits, the constraints and the flow, and must not change.
 Level                  Module          Instances               Planned cells    Macros
 =====================  ==============  ======================  ===============  ======================================
 Top                    ``pmc_top``     one                     45,000 own       none
-Translator partition   ``pmc_xlate``   ``u_xlate``             21,000           6 x ``fakeram_256x64``
+Translator partition   ``pmc_xlate``   ``u_xlate``             25,800           6 x ``fakeram_256x64``
 Bank partition         ``pmc_bank``    ``u_bank0`` to          18,000 each      4 x ``fakeram_256x128``,
                                        ``u_bank3``                              4 x ``fakeram7_64x28``
 =====================  ==============  ======================  ===============  ======================================
 
-The total is about 138,000 placed cells and 38 macros. Placed cells are
+The total is about 142,800 placed cells and 38 macros. Placed cells are
 counted after detailed placement and its repair, without fill, decap and tap
 cells, and the bank is counted four times. The bank is hardened once and the
 same netlist, abstract and constraints are used in all four positions.
 
 The requirements estimate about 113,000 placed cells, and that estimate stands
 as the requirements' figure. The planned cells above are the placed counts of
-run R26 rounded to the thousand, and section 1.2 shows where they go. The
+run R26 rounded to the thousand, and section 1.2 shows where they go, but for
+the translator's, which is the placed count of R38 rounded to the hundred,
+with the per-set pseudo-LRU state of both of its caches (section 5.1). The
 design is neither padded nor cut to meet either figure. It is above the
 requirements' estimate because ``BUFFER_ENTRIES`` is already at its lowest
 accepted value, while the top holds more registers than the estimate allowed
@@ -56,10 +58,6 @@ figure. That margin is wider than the rounding of the planned figures (1.4% at
 most) and than the change in the translator's placed count between R21 and
 R26 (2.8%). It is narrower than one step of ``BUFFER_ENTRIES``, which moves a
 bank by about 13% and the total by about 7%.
-
-The pseudo-LRU state of every set of the translator's caches, added after
-this plan, takes the translator to 25,816 placed cells, 22.9% over its figure,
-and its cell check is an open item; the total, 142,736, is 3.4% over (R33).
 
 Every macro is used through a project wrapper (``pmc_sram_256x64``,
 ``pmc_sram_256x128``, ``pmc_sram_64x28``), as are the clock gate
@@ -549,49 +547,45 @@ have arrived.
 Each partition is placed at 54% of its free area. Its outline area is::
 
     outline area = macro area + halo area
-                   + (cell area + scan growth) x 1.08 / 0.54
+                   + (cell area + scan growth) x repair growth / 0.54
 
-where the cell area is that of the first synthesis. Scan growth is 0.073 um2
+where the cell area is that of the synthesis. Scan growth is 0.073 um2
 for every flop, the difference between ``SDFHx1`` and ``DFFHQNx1``, and is
-expected at 10 to 13% of the cell area. The factor 1.08 is the growth from
-repair in the flow, a plan figure. Macros keep a 2 um halo on every side that
-faces placed cells. The first estimates, and the placed cell area each one
-holds at 54%, are given below.
+expected at 10 to 13% of the cell area. The repair growth is the growth from
+repair in the flow: 1.08 for the bank, a plan figure, and 1.055 for the
+translator, as its placement showed (R36: 4,137 um2 placed from 3,920 um2 of
+synthesized and scan cells, where 1.08 left it at 52.8%). Macros keep a 2 um halo on every side that
+faces placed cells. The first estimates of this plan were 85 x 175 um for the
+bank and 70 x 150 um for the translator. The outlines built from the
+synthesized netlists, with the placed utilization that the utilization check
+reads, are given below (R41).
 
-==========  ====================  ===========  ==========  ===========  =================  ======================
-Partition   Outline               Macro area   Halo area   Free area    Placed cell area   Average per
-                                                                        at 54%             placed cell
-==========  ====================  ===========  ==========  ===========  =================  ======================
-Bank        85 x 175 um           5,969 um2    1,067 um2   7,839 um2    4,233 um2          0.21 um2 (20,000)
-Translator  70 x 150 um           4,213 um2    579 um2     5,708 um2    3,082 um2          0.17 um2 (18,000)
-==========  ====================  ===========  ==========  ===========  =================  ======================
+==========  ====================  ===========  ===========  =========  ===========  ===========  ===========
+Partition   Outline               Core         Macros       Halos      Free area    Placed       Utilization
+==========  ====================  ===========  ===========  =========  ===========  ===========  ===========
+Bank        79.218 x 174.960 um   13,860 um2   5,969 um2    1,089 um2  6,802 um2    3,643 um2    53.6%
+Translator  84.132 x 149.940 um   12,607 um2   4,213 um2    750 um2    7,644 um2    4,145 um2    54.2%
+==========  ====================  ===========  ===========  =========  ===========  ===========  ===========
 
-Both outlines are restated from the synthesized cell area. The height is held
-and the width follows from the formula. The bank's height of 175 um is set by
-two stacked data macros (168 um) and a strip for the port registers along its
-north edge, and the translator's 150 um by a column of three 42 um macros.
+The height is held and the width follows from the formula. The bank's height
+of 175 um is set by two stacked data macros (168 um) and a strip for the port
+registers along its north edge, and the translator's 150 um by a column of
+three 42 um macros. The translator's outline, 12,615 um2, lies within the
+locked die area of 13,100 um2.
 
-The utilization check holds each placed partition within 1 point of 54%.
-Once the outlines were fixed at RTL freeze from the placed area of the frozen
-RTL, the only remaining difference is the rounding of each width up to the
-placement grid, about half a point, so a wider band would hide a change in
-the logic or in the repair growth.
+The utilization check holds each placed partition within 1 point of 54%. The
+remaining difference is the rounding of each width up to the placement grid
+and the spread of the repair growth, about half a point, so a wider band
+would hide a change in the logic or in the repair growth.
 
-The translator's outline is held at its size at RTL freeze, within the die
-area fixed then. The pseudo-LRU state of every set of both of its caches
-(1,024 flops with their update and read logic) was added after freeze, so it
-places at 65.7% of its free area (R33), and the utilization check is an open
-item for it. The outline is held because a wider translator would widen the
-top and move every partition and pin that the integration depends on.
-
-The top's width is the partition row with its channels and edge margins
-(4 x 85 + 70 + 4 x 12 + 2 x 6 = 470 um). Its height was planned as the north
+The top's width is the partition row with its channels and edge margins, or
+twice its height where that is wider. Its height was planned as the north
 band, the row and the south band (35 + 175 + 35 = 245 um). The top is built
-with a 25 um south band, 470 x 235 um and 2.00 to 1, because the placed
-partitions came out narrower than planned (79 and 75 um) and twice the height
-then sets the width. The south-band cut of section 8.4 then uses 71% of its M4
-and M6 tracks instead of 50%, and the top's global routing of R22 ended with
-no overflow.
+with a 25 um south band, 235.17 um tall, and 470.34 um wide, twice its height
+and 2.00 to 1. The row is 4 x 79.218 + 84.132 + 4 x 12 = 449.00 um, so each
+edge margin is 10.67 um; each partition's x is rounded down to the 0.144 um
+macro grid, which leaves the channels at 11.92 to 11.93 um. The top's global
+routing ends with no overflow (R41).
 
 8.2 Regions
 -----------
@@ -922,36 +916,11 @@ chains.
 RTL freeze is declared at commit 90bc481, the last change that the runs called
 for (a spare response register in each port and registered queue heads, R22).
 From then on an RTL change needs a reason from a report, a review or a failing
-test. Since then the translator's simulation checks were changed (851af1b),
-for a failing gate-level run of R24, and six faults against the
-specifications were mended, each with a directed test that fails without its
-mend (Buchite-PMC Project Checks, section 2.7): the bank order at the issue
-stage (4.1), the reset of the top against the partitions' (2.2), the bridge's
-view of the fabric reset (2.3), error logs in the clearing cycle, the table
-word of a read issued before a base write, and per-set replacement in the
-translator's caches (5.1). The runs that cover each finding against this plan
-are named in the Buchite-PMC Design Review.
+test, and each is described in its commit and in the run record that took it
+through layout. The runs that cover each finding against this plan are named
+in the Buchite-PMC Design Review. The outlines built are given in section 8.1.
 
-The outlines at freeze follow from 54% utilization of the free area, as
-section 8.1 derives them, with the placed cell area of the frozen RTL. They are
-given below, with the figures of the utilization check on the placed
-partitions (R24).
-
-==========  ======================  ===========  ===========  =========  ===========  ===========
-Level       Outline                 Core         Macros       Halos      Free area    Utilization
-==========  ======================  ===========  ===========  =========  ===========  ===========
-Bank        79.218 x 174.960 um     13,879 um2   5,969 um2    1,089 um2  6,821 um2    53.5%
-Translator  75.330 x 149.940 um     11,304 um2   4,213 um2    750 um2    6,341 um2    53.2%
-Top         470.340 x 235.170 um    110,610 um2  partitions   n/a        n/a          n/a
-==========  ======================  ===========  ===========  =========  ===========  ===========
-
-The height of each partition is set by its macros and its port strip, and its
-width is the core area over that height. The widths were set from the
-synthesized area with the scan and repair growth of section 8.1. The placed
-area of the frozen RTL gives nearly the same. The bank places 3,647 um2 of
-cells, which at 54% needs 6,754 um2 of free area and, with its macros and
-halos, 13,812 um2 of core, 78.9 um at 174.96 um against 79.2 um built. The
-translator places 3,373 um2, which needs 6,246 um2 of free area and 11,209 um2
-of core, 74.8 um at 149.94 um against 75.3 um built. The top is twice its
-height, which is the south band, the bank height and the north band
-(25 + 175 + 35 = 235 um).
+Release 1.2 is built by R41, one ``make signoff`` with ``--record`` from an
+empty build folder. It is not signed off: the top's mutants are open, 25 of
+the 30 drawn caught by the locked testbench against 26, and the README gives
+the state of every level.

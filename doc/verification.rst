@@ -458,9 +458,9 @@ The items below are not checked by this testbench.
   write cut by a fabric reset, error logs in their clearing cycle, table bases
   moved under traffic and the replacement order of the translator's caches.
 
-The dirty-victim check of the misses run depends on the random traffic
-reaching a dirty line in every bank before the run ends. In the sign-off
-simulator it fails on 13 of seeds 1 to 40 with the RTL of release 1.1 and on
-17 with the RTL of R33, seed 1 among them, so the misses run is an open item
-in ``signoff/pending``. The project's simulator passes seed 1 with both, but fails 16 of the 40 seeds
-with the RTL of R33, most often on bank 3.
+The dirty-victim check of the misses run needs a dirty eviction in every
+bank. After its random traffic the run writes five lines of one bank set from
+each bank's own cluster, one after the other, so every bank must write at
+least one dirty victim back; the check does not depend on the seed. The
+misses run with seed 1 passes in the sign-off simulator at every level and on
+every netlist (R41).
