@@ -1108,8 +1108,20 @@ module pmc_tb;
     int        worst_hop;
 
     power_on();
-    for (int c = 0; c < 4; c++)
-      chain_packets[c] = make_packet(8, '0, 8 * 256);
+
+    // Every segment in a bank set of its own, so that the warmed lines stay
+    // cached
+    for (int c = 0; c < 4; c++) begin
+      pmc_packet packet;
+      packet = new();
+      packet.handle = new_handle();
+      for (int segment = 0; segment < 8; segment++)
+        packet.segments.push_back(new_pointer(8 * c + segment));
+      packet.length = 8 * 256;
+      write_packet_tables(packet);
+      packets.push_back(packet);
+      chain_packets[c] = packet;
+    end
 
     // Warm data, chain and handle caches
     for (int c = 0; c < 4; c++)
@@ -1274,6 +1286,100 @@ module pmc_tb;
           fail($sformatf("latency: handle %04h was read %0d times from its table, sharing its set with %04h",
                          pair[k].handle, u_memory.table_reads_of(address[k]) - reads_before[k],
                          pair[1 - k].handle));
+    end
+
+    // Links in one chain-cache set (Design Specification, section 5.1: 4-way,
+    // indexed by pointer[7:0], pseudo-LRU replacement in every set). Reading
+    // segment 1 in a context whose cursor holds another packet walks one hop,
+    // which looks up the head's link and installs it on a miss. After an
+    // invalidate-all, four such reads install four head links in one set, and
+    // all four must then hit. Pseudo-LRU never evicts the entry used last: the
+    // first link, used again, stays through the install of a fifth, and a
+    // sixth link stays through the install of a seventh that follows it. It
+    // approximates LRU: after eight more links are installed in the set, none
+    // of the first four, unused meanwhile, is still cached. The sets cover
+    // every index bit at 1 and at 0.
+    begin
+      bit [7:0] fresh_tag;
+      fresh_tag = 8'h90;
+      for (int round = 0; round < 4; round++) begin
+        pmc_packet links [15];
+        bit [31:0] address [15];
+        int        reads_before [15];
+        bit [7:0]  index;
+        case (round)
+          0:       index = 8'hFF;
+          1:       index = 8'h00;
+          default: index = 8'($urandom());
+        endcase
+        command(2'd3, 24'h0);
+        for (int i = 0; i < 15; i++) begin
+          pmc_packet packet;
+          bit [23:0] head;
+          bit [23:0] second;
+          do
+            head = {16'($urandom_range(16'h0010, 16'hDFFF)), index};
+          while (pointer_used.exists(head) || link_group_used.exists(head[23:3]));
+          pointer_used[head] = 1'b1;
+          link_group_used[head[23:3]] = 1'b1;
+          do
+            second = {16'($urandom_range(16'h0010, 16'hDFFF)), 8'($urandom())};
+          while (second[7:0] == index || pointer_used.exists(second) || link_group_used.exists(second[23:3]));
+          pointer_used[second] = 1'b1;
+          link_group_used[second[23:3]] = 1'b1;
+          packet = new();
+          packet.handle = new_handle(1'b1);
+          packet.segments.push_back(head);
+          packet.segments.push_back(second);
+          packet.length = 2 * 256;
+          write_packet_tables(packet);
+          packets.push_back(packet);
+          links[i] = packet;
+          address[i] = model.link_entry_address(head);
+          reads_before[i] = u_memory.table_reads_of(address[i]);
+        end
+        for (int pass = 0; pass < 2; pass++)
+          for (int i = 0; i < 4; i++) begin
+            issue_wait(read_request((i + pass) % 4, links[i].handle, 256, 31, fresh_tag));
+            fresh_tag++;
+          end
+        for (int i = 0; i < 4; i++)
+          if (u_memory.table_reads_of(address[i]) - reads_before[i] != 1)
+            fail($sformatf("latency: the link of segment %06h, one of four in chain-cache set %02h, was read %0d times from its table",
+                           links[i].segments[0], index, u_memory.table_reads_of(address[i]) - reads_before[i]));
+        // links[0] used last when links[4] is installed
+        issue_wait(read_request(0, links[0].handle, 256, 31, fresh_tag));
+        issue_wait(read_request(1, links[4].handle, 256, 31, fresh_tag + 8'd1));
+        reads_before[0] = u_memory.table_reads_of(address[0]);
+        issue_wait(read_request(2, links[0].handle, 256, 31, fresh_tag + 8'd2));
+        if (u_memory.table_reads_of(address[0]) != reads_before[0])
+          fail($sformatf("latency: the link of segment %06h, used last in chain-cache set %02h, was evicted by the next install",
+                         links[0].segments[0], index));
+        // links[5] installed last when links[6] is installed
+        issue_wait(read_request(3, links[5].handle, 256, 31, fresh_tag + 8'd3));
+        issue_wait(read_request(0, links[6].handle, 256, 31, fresh_tag + 8'd4));
+        reads_before[5] = u_memory.table_reads_of(address[5]);
+        issue_wait(read_request(1, links[5].handle, 256, 31, fresh_tag + 8'd5));
+        if (u_memory.table_reads_of(address[5]) != reads_before[5])
+          fail($sformatf("latency: the link of segment %06h, installed last in chain-cache set %02h, was evicted by the next install",
+                         links[5].segments[0], index));
+        fresh_tag += 8'd6;
+        // Eight installs, then the first four are read again
+        for (int i = 7; i < 15; i++) begin
+          issue_wait(read_request(i % 4, links[i].handle, 256, 31, fresh_tag));
+          fresh_tag++;
+        end
+        for (int i = 0; i < 4; i++)
+          reads_before[i] = u_memory.table_reads_of(address[i]);
+        for (int i = 0; i < 4; i++) begin
+          issue_wait(read_request((i + 2) % 4, links[i].handle, 256, 31, fresh_tag));
+          fresh_tag++;
+        end
+        for (int i = 0; i < 4; i++)
+          if (u_memory.table_reads_of(address[i]) == reads_before[i])
+            fail($sformatf("latency: the link of segment %06h in chain-cache set %02h was still cached after eight other links had been installed in its set",
+                           links[i].segments[0], index));
+      end
     end
     finish_run();
   endtask
