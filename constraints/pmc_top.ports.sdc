@@ -48,6 +48,15 @@ set reset_gated [get_ports {cl*_req_ready cl*_rsp_valid pm_awvalid pm_wvalid pm_
 set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
 set_false_path -hold -from [get_ports rst_n] -to $reset_gated
 
+# The layout flow holds the cluster ports' share of that path tighter, so that
+# it stays within the delay from rst_n that the Interface Specification (2.1)
+# gives for their fall: where the flow sets reset_output_max_delay, that bound
+# replaces 1818 for them. Sign-off sets nothing and times the bound above.
+if {[info exists ::reset_output_max_delay]} {
+  set_max_delay $::reset_output_max_delay -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_ports {cl*_req_ready cl*_rsp_valid}]
+}
+
 # ---------------------------------------------------------------------------
 # APB clock
 # ---------------------------------------------------------------------------

@@ -40,16 +40,89 @@ proc clock_tree_options {} { return {} }
 proc repair_settings {} {}
 proc repair_on_routes {out_dir} {}
 
+# Hold repair buffers a path at its first driver whose net may change. Where a
+# level names input ports in hold_kept_ports, the nets from those pins to their
+# input buffers stay as they are during hold repair, so that the buffers go
+# past the input buffer, on the loads whose checks need them, and the other
+# loads of the port keep the short path.
+#
+# A buffer tree that setup repair grew from such a port can still carry the
+# registers' branch and the other loads' branch through one buffer, which the
+# hold buffers would then follow. Before the first hold repair, the registers
+# that the port reaches through buffers and an even number of inverters are
+# therefore moved onto a buffer of their own on the port's net.
+proc keep_port_nets {keep} {
+  if {![info exists ::hold_kept_ports]} return
+  set nets [get_nets $::hold_kept_ports]
+  if {$keep} {
+    foreach port $::hold_kept_ports { split_port_registers $port }
+    set_dont_touch $nets
+  } else {
+    unset_dont_touch $nets
+  }
+}
+
+proc port_register_pins {net odd} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
+      set flip [expr {[regexp {^INV} $master] ? !$odd : $odd}]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pins {*}[port_register_pins [$out getNet] $flip]
+        }
+      }
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      if {$odd} { error "[$inst getName]/[[$iterm getMTerm] getName] sees its port inverted" }
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc split_port_registers {port} {
+  set block [ord::get_db_block]
+  set name  ${port}_registers
+  foreach inst [$block getInsts] {
+    if {[string match ${name}* [$inst getName]]} return
+  }
+  set net  [[$block findBTerm $port] getNet]
+  set pins [port_register_pins $net 0]
+  if {$pins eq ""} { error "port $port reaches no register" }
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0.0; set y 0.0; set loads {}
+  foreach iterm $pins {
+    set loc [[$iterm getInst] getLocation]
+    set x [expr {$x + [lindex $loc 0]}]
+    set y [expr {$y + [lindex $loc 1]}]
+    set name_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend loads [get_pins $name_pin]
+  }
+  set n [llength $pins]
+  insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name $name \
+    -location [list [expr {$x / $n / $dbu}] [expr {$y / $n / $dbu}]]
+  puts "port $port: $n register pins moved onto a buffer of their own"
+}
+
 # Where a level sets port_hold_margin and names its ports in port_hold_ports,
 # hold repair sees those inputs that much earlier than their constraints say,
 # and the constraints' minimum delay is put back after it.
 proc port_hold_begin {} {
+  keep_port_nets 1
   if {![info exists ::port_hold_margin]} return
   set ports [port_hold_ports]
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::port_hold_margin}] $ports
   puts "hold repair sees [llength $ports] input ports $::port_hold_margin ps early"
 }
 proc port_hold_end {} {
+  keep_port_nets 0
   if {![info exists ::port_hold_margin]} return
   set_input_delay {*}[at_mean_arrival clk] -min $::port_hold_min [port_hold_ports]
 }

@@ -115,7 +115,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+keep_port_nets 1
 repair_timing -hold -hold_margin $hold_margin
+keep_port_nets 0
 set_dont_use $hold_cells
 repair_scan_enable
 detailed_placement
