@@ -94,15 +94,6 @@ own_listed = row=$$(grep -m1 '^checks:$(1)[[:space:]]' $(OWN_PENDING) 2>/dev/nul
 # ---------------------------------------------------------------------------
 # Stages of one level
 # ---------------------------------------------------------------------------
-# The top's ECO stage also swaps its own cells on paths that miss in flat
-# timing (flow/flat_eco.tcl), which times the partitions' final netlists.
-ECO_FILES_pmc_top := flow/flat_eco.tcl
-flat_eco_step = $(call stage_env,pmc_top,eco) DB=build/pmc_top/eco/pmc_top.odb SDC=constraints/pmc_top.func.sdc \
-  FLAT_MACRO_LIBS="$(call macro_libs,pmc_bank) $(call macro_libs,pmc_xlate)" FLAT_ECO_STEP=$(1) \
-  $(RUN_PNR) flow/flat_eco.tcl > build/pmc_top/eco/flat_eco_$(1).log 2>&1 || { tail -5 build/pmc_top/eco/flat_eco_$(1).log; exit 1; }
-ECO_AFTER_pmc_top = $(call flat_eco_step,netlist); $(call flat_eco_step,find); $(call flat_eco_step,apply); \
-  grep -h '^flat eco' build/pmc_top/eco/flat_eco_find.log build/pmc_top/eco/flat_eco_apply.log
-
 define level_rules
 
 KEY_synth_$(1) := $$(call chain_key,$(foreach p,$(BLACKBOXES_$(1)),$$(KEY_abstract_$(p))),\
@@ -115,7 +106,7 @@ POST_PLACE := flow/corners.tcl flow/report.tcl flow/$(1).tcl $$(PNR_HOOKS) $$(ca
 KEY_cts_$(1) := $$(call chain_key,$$(KEY_place_$(1)),flow/cts.tcl $$(POST_PLACE))
 KEY_groute_$(1) := $$(call chain_key,$$(KEY_cts_$(1)),flow/groute.tcl $$(POST_PLACE))
 KEY_route_$(1) := $$(call chain_key,$$(KEY_groute_$(1)),flow/route.tcl $$(POST_PLACE))
-KEY_eco_$(1) := $$(call chain_key,$$(KEY_route_$(1)),flow/eco.tcl $$(POST_PLACE) $$(ECO_FILES_$(1)))
+KEY_eco_$(1) := $$(call chain_key,$$(KEY_route_$(1)),flow/eco.tcl $$(POST_PLACE))
 KEY_final_$(1) := $$(call chain_key,$$(KEY_eco_$(1)),flow/final.tcl flow/merge_gds.py $$(POST_PLACE))
 KEY_abstract_$(1) := $$(call chain_key,$$(KEY_final_$(1)),flow/abstract.tcl flow/abstract_pin_access.py $$(call sdc_files,$(1)) $$(FLOW_COMMON))
 
@@ -161,7 +152,6 @@ $$(call stamp,$(1),eco): | $$(call stamp,$(1),route)
 	rm -rf build/$(1)/eco && mkdir -p build/$(1)/eco
 	$$(call stage_env,$(1),eco) DB=build/$(1)/route/$(1).odb SDC=constraints/$(1).func.sdc \
 	  $$(RUN_PNR) flow/eco.tcl 2>&1 | tee build/$(1)/eco/eco.log
-	$$(ECO_AFTER_$(1))
 	touch $$@
 
 $$(call stamp,$(1),final): | $$(call stamp,$(1),eco)

@@ -17,6 +17,12 @@
 #            top's hold at FF still meets, and writes the database again
 #
 # Partition cells are never touched: their layouts are signed off alone.
+#
+# No stage runs it now: the routed top of R43 meets flat timing with no swap.
+# It ran in the top's ECO stage up to commit 2e5feb5 (R41: 18 swaps), where
+# the Makefile called each step with the ECO stage's environment, DB set to
+# the ECO database, SDC to constraints/pmc_top.func.sdc and FLAT_MACRO_LIBS to
+# the partitions' memory views.
 
 set step $::env(FLAT_ECO_STEP)
 set flat_eco_margin 10
