@@ -352,12 +352,14 @@ Software then writes ``HANDLE_BASE`` and ``LINK_BASE`` and sets
 ``CTRL.ENABLE``. Until then no cluster port is ready and the AXI port starts no
 transaction. An APB transfer that meets a fabric reset completes with
 ``apb_pslverr`` and changes nothing, or with its own response when it ends
-within three ``apb_clk`` cycles of the fall of ``rst_n``. Transfers that start
-after the latest of the fourth rising edge of ``apb_clk`` after ``rst_n``
-rises, the sixth after it falls and, when ``apb_rst_n`` rises after ``rst_n``
-falls, the eighth after ``apb_rst_n`` rises are carried out; a synchronizer
-may add at most one ``apb_clk`` cycle to each of these three counts (Interface
-Specification, section 2.1).
+within three ``apb_clk`` cycles of the fall of ``rst_n``. For APB the fabric
+side is in reset until the later of the fourth rising edge of ``apb_clk``
+after ``rst_n`` rises and the sixth after it falls; when ``apb_rst_n`` is low
+at some time from one ``apb_clk`` cycle before that fall to that end, it may
+stay in reset for APB until the eighth rising edge of ``apb_clk`` after
+``apb_rst_n`` rises. Transfers that start after that end are carried out; a
+synchronizer may add at most one ``apb_clk`` cycle to each of these three
+counts (Interface Specification, section 2.1).
 
 While ``apb_rst_n`` is low, ``apb_pready`` and ``apb_pslverr`` are 0 and no
 transfer is accepted. Both outputs are gated by the ``apb_rst_n`` pin itself,

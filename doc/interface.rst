@@ -114,9 +114,11 @@ ports: requests already accepted, with their fills and write-backs, complete. Th
 the first ``clk`` cycle after that APB transfer ends.
 
 For APB the fabric side is in reset from the fall of ``rst_n`` until the
-latest of the fourth rising edge of ``apb_clk`` after ``rst_n`` rises, the sixth
-after it falls and, when ``apb_rst_n`` rises after ``rst_n`` falls, the eighth
-after ``apb_rst_n`` rises. An APB transfer that ends at one of the first three rising
+later of the fourth rising edge of ``apb_clk`` after ``rst_n`` rises and the
+sixth after it falls. When ``apb_rst_n`` is low at some time from one
+``apb_clk`` cycle before that fall to that end, the fabric side may stay in
+reset for APB until the eighth rising edge of ``apb_clk`` after ``apb_rst_n``
+rises. An APB transfer that ends at one of the first three rising
 edges of ``apb_clk`` after ``rst_n`` falls may complete with its own response,
 and a write that it made is undone by the reset. A transfer that ends later
 while the fabric side is in reset, or starts then, completes with

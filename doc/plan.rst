@@ -231,10 +231,12 @@ the state leaves its wait for the acknowledge. The flag clears once ``rst_n``
 is high again at ``apb_clk`` and no transfer is open. The fabric side of the
 bridge stays in reset until the flag has cleared, so an interrupted write is
 never carried out after the reset. For APB the fabric reset therefore lasts
-until the latest of the fourth rising edge of ``apb_clk`` after ``rst_n``
-rises, the sixth after it falls and, when ``apb_rst_n`` rises after ``rst_n``
-falls, the eighth after ``apb_rst_n`` rises, because the synchronizer reads as
-up while the APB side is in reset. One synchronizer on each way may add one
+from the fall of ``rst_n`` until the later of the fourth rising edge of
+``apb_clk`` after ``rst_n`` rises and the sixth after it falls. When
+``apb_rst_n`` is low at some time from one ``apb_clk`` cycle before that fall
+to that end, the fabric side may stay in reset for APB until the eighth rising
+edge of ``apb_clk`` after ``apb_rst_n`` rises, because the synchronizer reads
+as up while the APB side is in reset. One synchronizer on each way may add one
 ``apb_clk`` cycle to its count: the flag's synchronizer to the count after the
 fall of ``rst_n``, the flag's first flop, which the rise of ``rst_n`` releases
 asynchronously, to the count after that rise, and the reset synchronizer of
