@@ -122,7 +122,7 @@ them against the flat slack of the final build.
 
 The table below gives, for every bank copy and the translator, the final
 budget of each port group and the worst slack of its pins in flat timing of
-the final build (R41, ``make flat-timing``: setup at SS and hold at FF, func
+the final build (R44, ``make flat-timing``: setup at SS and hold at FF, func
 mode). It is written by ``scripts/port_report.py`` from that run's port-group
 reports and the partitions' port constraints; the budget is the partition's
 input or output delay, and the flat slack is that of the whole path from the
@@ -131,55 +131,54 @@ top's register through the partition's pin to its register.
 ========  ========  ======  ========  ==========  ==========
 Copy      Group     Pins    Budget    Setup, SS   Hold, FF
 ========  ========  ======  ========  ==========  ==========
-u_bank0   req_in       172    645 ps    381.5 ps     62.5 ps
-u_bank0   req_out        1    680 ps    175.8 ps    168.8 ps
-u_bank0   rsp_in         1    425 ps    402.6 ps    109.6 ps
-u_bank0   rsp_out      259    645 ps     99.3 ps     75.6 ps
-u_bank0   mem_in       270    540 ps     87.6 ps    146.8 ps
-u_bank0   mem_out      314    685 ps     23.3 ps     95.5 ps
-u_bank0   ctl_in         1    465 ps    256.0 ps    203.6 ps
-u_bank0   sts_out       35    655 ps     65.5 ps     83.7 ps
-u_bank1   req_in       172    645 ps    328.2 ps     58.6 ps
-u_bank1   req_out        1    680 ps    482.3 ps     54.8 ps
-u_bank1   rsp_in         1    425 ps    406.2 ps    107.2 ps
-u_bank1   rsp_out      259    645 ps     86.1 ps     36.4 ps
-u_bank1   mem_in       270    540 ps    172.0 ps     90.5 ps
-u_bank1   mem_out      314    685 ps    146.7 ps     29.0 ps
-u_bank1   ctl_in         1    465 ps    466.5 ps    107.0 ps
-u_bank1   sts_out       35    655 ps    122.8 ps     30.3 ps
-u_bank2   req_in       172    645 ps     76.5 ps    120.3 ps
-u_bank2   req_out        1    680 ps    228.2 ps    127.6 ps
-u_bank2   rsp_in         1    425 ps    452.2 ps    100.9 ps
-u_bank2   rsp_out      259    645 ps    216.0 ps     33.1 ps
-u_bank2   mem_in       270    540 ps    180.7 ps    105.1 ps
-u_bank2   mem_out      314    685 ps    336.4 ps     29.9 ps
-u_bank2   ctl_in         1    465 ps    309.3 ps    193.9 ps
-u_bank2   sts_out       35    655 ps     82.8 ps     79.3 ps
-u_bank3   req_in       172    645 ps     71.0 ps    145.2 ps
-u_bank3   req_out        1    680 ps    175.8 ps    210.3 ps
-u_bank3   rsp_in         1    425 ps    444.4 ps    103.7 ps
-u_bank3   rsp_out      259    645 ps     46.3 ps     44.3 ps
-u_bank3   mem_in       270    540 ps     78.6 ps    163.3 ps
-u_bank3   mem_out      314    685 ps     86.6 ps     68.6 ps
-u_bank3   ctl_in         1    465 ps    315.4 ps    201.6 ps
-u_bank3   sts_out       35    655 ps     19.2 ps    141.3 ps
-u_xlate   req_in        53    265 ps    255.8 ps     98.8 ps
-u_xlate   req_out        1    510 ps    351.2 ps     90.2 ps
-u_xlate   mem_in       262    300 ps    260.3 ps    117.5 ps
-u_xlate   mem_out       36    260 ps    450.7 ps     35.4 ps
-u_xlate   ctl_in        94    255 ps    288.1 ps     89.2 ps
-u_xlate   sts_out        5    200 ps    399.0 ps     54.5 ps
-u_xlate   res_in         1    455 ps    414.4 ps    122.6 ps
-u_xlate   res_out       27    675 ps    104.8 ps     25.4 ps
+u_bank0   req_in       172    645 ps    373.4 ps     64.2 ps
+u_bank0   req_out        1    680 ps    238.2 ps    116.9 ps
+u_bank0   rsp_in         1    425 ps    452.7 ps     95.3 ps
+u_bank0   rsp_out      259    645 ps     83.8 ps     67.9 ps
+u_bank0   mem_in       270    540 ps     66.5 ps    106.5 ps
+u_bank0   mem_out      314    685 ps     32.5 ps     73.7 ps
+u_bank0   ctl_in         1    465 ps    275.9 ps    192.9 ps
+u_bank0   sts_out       35    655 ps    115.9 ps     96.7 ps
+u_bank1   req_in       172    645 ps    247.9 ps     62.6 ps
+u_bank1   req_out        1    680 ps    363.2 ps     56.8 ps
+u_bank1   rsp_in         1    425 ps    410.7 ps    115.5 ps
+u_bank1   rsp_out      259    645 ps    143.1 ps     23.6 ps
+u_bank1   mem_in       270    540 ps    148.9 ps     81.3 ps
+u_bank1   mem_out      314    685 ps    196.9 ps     28.1 ps
+u_bank1   ctl_in         1    465 ps    294.3 ps    175.6 ps
+u_bank1   sts_out       35    655 ps    171.2 ps     45.7 ps
+u_bank2   req_in       172    645 ps     70.3 ps    124.4 ps
+u_bank2   req_out        1    680 ps    156.3 ps    139.8 ps
+u_bank2   rsp_in         1    425 ps    369.4 ps    137.1 ps
+u_bank2   rsp_out      259    645 ps    147.4 ps     32.1 ps
+u_bank2   mem_in       270    540 ps    138.8 ps    117.0 ps
+u_bank2   mem_out      314    685 ps    357.5 ps     28.8 ps
+u_bank2   ctl_in         1    465 ps    288.4 ps    215.3 ps
+u_bank2   sts_out       35    655 ps    108.2 ps     83.3 ps
+u_bank3   req_in       172    645 ps    129.8 ps    158.0 ps
+u_bank3   req_out        1    680 ps    116.9 ps    204.1 ps
+u_bank3   rsp_in         1    425 ps    425.7 ps    106.5 ps
+u_bank3   rsp_out      259    645 ps    117.7 ps     32.5 ps
+u_bank3   mem_in       270    540 ps     98.1 ps    147.4 ps
+u_bank3   mem_out      314    685 ps    177.2 ps     70.5 ps
+u_bank3   ctl_in         1    465 ps    237.6 ps    241.5 ps
+u_bank3   sts_out       35    655 ps     31.4 ps    146.1 ps
+u_xlate   req_in        53    265 ps    247.9 ps     91.4 ps
+u_xlate   req_out        1    510 ps    274.9 ps     92.5 ps
+u_xlate   mem_in       262    300 ps    256.4 ps    100.2 ps
+u_xlate   mem_out       36    260 ps    475.8 ps     38.6 ps
+u_xlate   ctl_in        94    255 ps    343.3 ps     94.2 ps
+u_xlate   sts_out        5    200 ps    413.0 ps     61.0 ps
+u_xlate   res_in         1    455 ps    353.4 ps    151.7 ps
+u_xlate   res_out       27    675 ps     36.9 ps     27.2 ps
 ========  ========  ======  ========  ==========  ==========
 
 Every group of every copy has positive flat slack at SS and at FF. The least
-setup slack on a bank group is +19.2 ps (``u_bank3``, ``sts_out``) and the
-least hold slack +29.0 ps (``u_bank1``, ``mem_out``); on the translator they
-are +104.8 ps and +25.4 ps (``res_out``). The one bank partition therefore
+setup slack on a bank group is +31.4 ps (``u_bank3``, ``sts_out``) and the
+least hold slack +23.6 ps (``u_bank1``, ``rsp_out``); on the translator they
+are +36.9 ps and +27.2 ps (``res_out``). The one bank partition therefore
 meets its budgets in all four positions. Flat timing of the whole block
-passes in R41 (+12.1 ps setup at SS, +6.9 ps hold at FF), after the top's
-flat ECO of its own output paths.
+passes in R44 (+23.7 ps setup at SS, +6.9 ps hold at FF) with no ECO for it.
 
 
 2 Outlines

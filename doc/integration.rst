@@ -338,9 +338,10 @@ While ``rst_n`` is low, every ``clN_req_ready``, ``clN_rsp_valid``,
 against the budgets of section 3 and bounded in the constraints at two fabric
 cycles, with no hold check, because from the south centre to the north edge it
 cannot fit the 99 ps that those budgets leave in one cycle. At the slow corner
-the cluster outputs fall at most 465 ps and the AXI valids at most 95 ps after
-``rst_n`` (R41, ``make report-reset-outputs``), and the Buchite-PMC Interface Specification, section 2.1,
-gives when they are low at the next edge. ``rst_n`` must
+the cluster outputs fall at most 261 ps and the AXI valids at most 138 ps
+after ``rst_n`` (R44, ``make report-reset-outputs``), and the Buchite-PMC
+Interface Specification, section 2.1, gives when they are low at the next
+edge. ``rst_n`` must
 also reset the memory controller's side of the AXI port, so that no response
 from before the reset arrives after it. The block drops the transactions and
 cluster requests accepted before the reset, and dirty data in the banks is

@@ -91,10 +91,10 @@ functional mode ``scan_en`` must be held at 0.
 While ``rst_n`` is low, every ``clN_req_ready``, ``clN_rsp_valid``,
 ``pm_awvalid``, ``pm_wvalid`` and ``pm_arvalid`` is low. Each is gated by
 ``rst_n`` at its port. At the slow corner the cluster outputs fall at most
-465 ps and the AXI valids at most 95 ps after ``rst_n`` falls, so with the
+261 ps and the AXI valids at most 138 ps after ``rst_n`` falls, so with the
 output budgets of the Buchite-PMC Integration Notes (section 3) they are low at
-the next clock edge when ``rst_n`` falls no later than 84 ps (cluster) or
-364 ps (AXI) after a clock edge, and at the edge after that otherwise.
+the next clock edge when ``rst_n`` falls no later than 288 ps (cluster) or
+321 ps (AXI) after a clock edge, and at the edge after that otherwise.
 ``pm_rready`` and ``pm_bready`` are 1 at all times.
 
 ``rst_n`` resets the memory controller's side of the AXI port too. No

@@ -185,10 +185,11 @@ Run                               Checks                                        
 ``+test=workload``                four clusters stream 40 whole segments each, once to warm the         P1
                                   caches and once measured, on cursor and cache hits
 ``+test=latency``                 hits read alone on each cluster at varied offer cycles, walks of 0    O3, S4, P1
-                                  to 7 hops from the head with a new tag each time, walks through
-                                  the four ways of one chain-cache set, cursor hits in all 32
-                                  contexts, eight table reads at once, two handles in one
-                                  handle-cache set
+                                  to 7 hops from the head with a new tag each time, each segment in
+                                  a bank set of its own, walks through the four ways of one
+                                  chain-cache set, cursor hits in all 32 contexts, eight table reads
+                                  at once, two handles in one handle-cache set, the chain cache's
+                                  pseudo-LRU replacement in sets 0xFF, 0x00 and two random ones
 ``+test=misses +seed=1``          replacement order in all 64 sets of every bank, then 36 segments      O1
                                   in three bank sets, 40% writes, AXI delays of 2 to 40 cycles with
                                   R and B gaps, dirty victims on every bank required
@@ -301,7 +302,31 @@ each in turn twice. Every handle-table entry must be read exactly once,
 because the handle cache has two ways. It also builds a packet of five
 segments whose pointers share bits [7:0], so their four links fill one
 chain-cache set, and walks 1 to 4 hops through it. Each hop must add exactly
-2 cycles.
+2 cycles. The four packets whose walks are timed put each of their segments
+in a bank set of its own, so that no line warmed for the timed walks is
+evicted before it is read.
+
+The same run then checks the chain cache's replacement (Design
+Specification, section 5.1) in four sets: 0xFF, 0x00 and two drawn at
+random, so that every index bit is 1 in some round and 0 in another. Each
+round starts with an invalidate-all and makes fifteen two-segment packets
+whose head pointers share bits [7:0] with the set. Reading segment 1 of such
+a packet in a context whose cursor holds another packet walks one hop, which
+looks up the head's link and installs it on a miss. In each round:
+
+* four reads install four links and four more read them again, each on
+  another cluster; each of the four link-table entries must have been read
+  exactly once;
+* the first link is used again, a fifth is installed, and the first is read
+  once more: it must hit, since pseudo-LRU never evicts the entry used last;
+* a sixth link is installed, a seventh after it, and the sixth is read once
+  more: it must hit, for the same reason after an install;
+* eight further links are installed in the set, and the first four, unused
+  meanwhile, are read again: none of them may still be cached.
+
+A replacement that keeps the entry used last but leaves two ways of a set in
+place for good, such as a root bit that always points to ways 2 and 3 or that
+is written into another set, fails the last of these.
 
 The same run holds back the next-pointer reads of seven contexts for 300
 cycles and then sends a request whose handle misses, which must be answered

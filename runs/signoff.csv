@@ -19,19 +19,19 @@ pmc_top,bench_chain_hop_cycles,2
 pmc_top,bench_hit_first_beat_cycles,12
 pmc_top,bench_miss_read_bits_per_cycle,67
 pmc_top,bench_read_bits_per_cycle,1024
-pmc_top,cell_area_um2,10332.1
+pmc_top,cell_area_um2,10246.9
 pmc_top,core_area_um2,110610
 pmc_top,die_area_um2,110610
 pmc_top,excepted_endpoints,752
 pmc_top,exceptions,10
-pmc_top,hold_slack_ns,0.00994
+pmc_top,hold_slack_ns,0.01419
 pmc_top,max_delays_ns,2.727
 pmc_top,period_ns,0.909
 pmc_top,power_mw,257.614
-pmc_top,setup_slack_ns,0.01138
+pmc_top,setup_slack_ns,0.020727
 pmc_top,synth_cells,35053
 pmc_top,timed_endpoints,73145
-pmc_top,wire_length_um,1.38688e+06
+pmc_top,wire_length_um,1.31726e+06
 pmc_xlate,bench_chain_hop_cycles,2
 pmc_xlate,bench_hit_first_beat_cycles,12
 pmc_xlate,bench_miss_read_bits_per_cycle,67
