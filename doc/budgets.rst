@@ -262,7 +262,7 @@ obstruction. Both stretches are left free. Stacked macros stand two rows
 -----------
 
 The routed partitions are listed below, as the flow's final timing reads them
-after extraction at SS and FF (R41, ``metrics.txt`` of each level's final
+after extraction at SS and FF (R44, ``metrics.txt`` of each level's final
 stage). Flops and memories give the insertion at SS. The signed-off figures
 are those of the sign-off runs in the README.
 
@@ -276,7 +276,7 @@ Partition      Setup, SS  Hold, FF  Flops, SS      Memories, SS   Cells
 4 Results
 =========
 
-The outlines and placed utilization of the final build (R41, ``make
+The outlines and placed utilization of the final build (R44, ``make
 checks``) are given below. Utilization is the placed cell area over the core
 less the macros and their halos. The top is held only to its outline, since
 that follows from the partition row.
@@ -284,7 +284,7 @@ that follows from the partition row.
 =============  ================  ==========================  ======
 Level          Outline (um)      Placed utilization          Run
 =============  ================  ==========================  ======
-``pmc_bank``   79.2 x 175.0      53.6% of 6,802 um2 free     R41
-``pmc_xlate``  84.1 x 149.9      54.2% of 7,644 um2 free     R41
-``pmc_top``    470.3 x 235.2     not held to a utilization   R41
+``pmc_bank``   79.2 x 175.0      53.6% of 6,802 um2 free     R44
+``pmc_xlate``  84.1 x 149.9      54.2% of 7,644 um2 free     R44
+``pmc_top``    470.3 x 235.2     not held to a utilization   R44
 =============  ================  ==========================  ======

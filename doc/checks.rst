@@ -118,7 +118,7 @@ the core, with overlapping halos counted once. Cell area counts every standard
 cell with its taps and without fill and decap. The outlines follow from the
 synthesized cell area at 54% (Design Specification, section 8.1), so the
 placed partitions must stay within 1 point of 54%. The bank places at 53.6%
-and the translator at 54.2% (R41), apart from 54% by the rounding of each
+and the translator at 54.2% (R44), apart from 54% by the rounding of each
 width up to the placement grid and the spread of the repair growth.
 
 2.4 Clock insertion and skew

@@ -155,7 +155,7 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
        placed cells, 22% over the first plan. The plan was restated from the
        placed counts (section 1.1, then 138,000), and R26 placed 137,346;
        with the translator's per-set replacement state the plan is 142,800 and
-       R41 places 141,716
+       R44 places 142,825
    * - S1
      - After a link invalidate, a cursor still holds the old next segment as
        its next pointer and reads the wrong segment on its next request.
@@ -232,7 +232,7 @@ written (P). Bench runs are given by their plusargs to ``pmc_tb``
        placed cells, 22% over the first plan. The plan was restated from the
        placed counts (section 1.1, then 138,000), and R26 placed 137,346;
        with the translator's per-set replacement state the plan is 142,800 and
-       R41 places 141,716
+       R44 places 142,825
 
 2 Power Grid
 ============

@@ -7,7 +7,7 @@ Buchite-PMC Integration Notes
 ==============================
 
 Buchite-PMC is delivered as one hard block, ``pmc_top``, in ASAP7. It runs at
-909 ps (1.1 GHz) at the slow corner and measures 470.34 x 235.17 um (R41).
+909 ps (1.1 GHz) at the slow corner and measures 470.34 x 235.17 um (R44).
 Inside it stand four copies of the bank partition (``pmc_bank``, ``u_bank0``
 to ``u_bank3``) and one translator partition (``pmc_xlate``, ``u_xlate``),
 which hold the 38 SRAM macros. The processor places four copies of the block,
@@ -15,10 +15,10 @@ one per HBM3 stack. The ports, registers and ordering rules are given in the
 Buchite-PMC Interface Specification, and the floorplan, clocks and budgets in
 the Buchite-PMC Design Specification.
 
-Each measured figure in these notes names the run that gave it. R41 is the
-build of release 1.2: ``make signoff`` with ``--record`` from an empty build
-folder, started at commit ``d8e93ed`` (R36 to R42 The Translator at 54%, a
-Rebudget and the Release Runs). Release 1.2 is not signed off (section 9).
+Each measured figure in these notes names the run that gave it. R44 is the
+build of release 1.2: ``make signoff`` with ``--release`` from an empty build
+folder at commit ``a1dd8bd``, which gave SIGNOFF PASS at every level (R43 and
+R44 The rst_n Output Path, the Corrected Testbench and the Release).
 Figures named R29 come from the build of release 1.0; they are those of the
 top's pins, bumps and grid structure and of the hand-off's files, whose
 scripts have not changed since, and each such figure is named so.
@@ -134,10 +134,10 @@ on a layout with its clock tree, or they count from the ideal clock edge.
 2.1 Outline
 -----------
 
-The die of ``pmc_top`` is 470.34 x 235.17 um (110,610 um2, R41). The
+The die of ``pmc_top`` is 470.34 x 235.17 um (110,610 um2, R44). The
 partitions stand in one row on the south band, in the order and at the
 positions below, each in orientation ``N``. Positions are the lower left
-corners of the partitions in the top's coordinates (R41 top DEF).
+corners of the partitions in the top's coordinates (R44 top DEF).
 
 ============  =============  ====================  ==================  ====================
 Instance      Cell           Size (um)             Origin (um)         x range (um)
@@ -150,7 +150,7 @@ Instance      Cell           Size (um)             Origin (um)         x range (
 ============  =============  ====================  ==================  ====================
 
 The channels between partitions are 11.934 um wide, and 11.916 um east of the
-translator (R41). The south band is 24.816 um tall, and the north band
+translator (R44). The south band is 24.816 um tall, and the north band
 35.394 um above the banks and 60.414 um above the translator. The row leaves
 10.656 um at the west edge and 10.962 um at the east edge.
 
@@ -167,7 +167,7 @@ signal pins lie on the north, south and west edges, and none on the east
 edge. Pins on the north and south edges are on M5 (0.024 x 0.084 um) and M7
 (0.032 x 0.069 um), and pins on the west edge on M4 (0.084 x 0.024 um) and M6
 (0.069 x 0.032 um). The tables of this section are written by
-``scripts/pin_spans.py`` from the R41 top DEF; the pitch on each edge is given
+``scripts/pin_spans.py`` from the R44 top DEF; the pitch on each edge is given
 below.
 
 =====  =======  ========  ==================  ==============================
@@ -188,7 +188,7 @@ Cluster ``N`` is held to quarter ``N`` of the north edge, counted from 0 at
 the west end (117.585 um each). ``clk`` is placed on M5 at the centre of the
 south edge and ``rst_n`` 2 um east of it. Inside those regions the pin placer
 chooses each pin's place from the placement, so the spans below are those of
-R41 and can move in another build. The project's outline check holds the
+R44 and can move in another build. The project's outline check holds the
 edges and the cluster order, but not the layers, the pitch or the order within
 a group (Buchite-PMC Project Checks, section 3).
 
@@ -210,11 +210,11 @@ Group                                           Pins   M5    M7    From (um)    
 
 The request and response groups of one cluster are interleaved where their
 spans overlap. The four clusters take 40.064, 90.112, 90.052 and 39.580 um,
-with gaps of 27.520, 0.060 and 27.520 um between them (R41).
+with gaps of 27.520, 0.060 and 27.520 um between them (R44).
 
 The port groups of the south edge are listed below in the order of their
 first pin from the west. The AXI channels interleave over 180.396 to
-310.668 um (R41).
+310.668 um (R44).
 
 ==============================================  =====  ====  ====  ===========  ===========  ==========
 Group                                           Pins   M5    M7    From (um)    To (um)      Span (um)
@@ -283,21 +283,21 @@ measured figures are given below.
 ========================================  ===================  ===================  ================
 Figure                                    SS                   FF                   Run
 ========================================  ===================  ===================  ================
-``clk``, all 48,918 clock pins            377.9 to 449.6 ps    246.0 to 290.4 ps    R41 flat timing
-``clk``, mean of those pins               406.4 ps             266.2 ps             R41 flat timing
-``clk``, skew over those pins             71.7 ps              44.4 ps              R41 flat timing
-``clk``, mean at the top's registers      401.2 ps             260.3 ps             R41 sign-off
-``clk``, port registers off that mean     21.5 ps              11.2 ps              R41 sign-off
-``clk`` from a bank's pin, mean, skew     220.4 ps, 18.3 ps    141.9 ps mean        R41 sign-off
-``clk`` from the translator's pin         214.9 ps, 18.2 ps    136.2 ps mean        R41 sign-off
-``apb_clk``, mean at its registers        163.4 ps             105.0 ps             R41 sign-off
+``clk``, all 48,918 clock pins            388.1 to 439.2 ps    243.5 to 286.3 ps    R44 flat timing
+``clk``, mean of those pins               409.8 ps             262.0 ps             R44 flat timing
+``clk``, skew over those pins             51.1 ps              42.9 ps              R44 flat timing
+``clk``, mean at the top's registers      393.8 ps             253.8 ps             R44 sign-off
+``clk``, port registers off that mean     12.7 ps              15.7 ps              R44 sign-off
+``clk`` from a bank's pin, mean, skew     220.4 ps, 18.3 ps    141.9 ps mean        R44 sign-off
+``clk`` from the translator's pin         214.9 ps, 18.2 ps    136.2 ps mean        R44 sign-off
+``apb_clk``, mean at its registers        155.4 ps             98.0 ps              R44 sign-off
 ========================================  ===================  ===================  ================
 
 The flat figures are late arrivals with the constraints' derates, taken by
 flat timing of the three final netlists with each bank copy at its own path.
-The latest pin of each copy lies at 411.5 ps in ``u_bank0``, 410.0 ps in
-``u_bank1``, 402.7 ps in ``u_bank2``, 406.3 ps in ``u_bank3``, 401.3 ps in
-``u_xlate`` and 449.6 ps among the top's own flops (R41 clock check, SS). The
+The latest pin of each copy lies at 414.5 ps in ``u_bank0``, 412.8 ps in
+``u_bank1``, 408.4 ps in ``u_bank2``, 427.6 ps in ``u_bank3``, 412.1 ps in
+``u_xlate`` and 439.2 ps among the top's own flops (R44 clock check, SS). The
 plan splits the 595 ps as 300 ps in the top and 250 ps in a partition, and
 45 ps of margin.
 
@@ -389,7 +389,7 @@ their asynchronous inputs and are on no chain. Chain 24 is clocked by
 ----------
 
 The chains are listed below with the length and polarity that the scan flush
-check measured at the block's pins (R41). Each scan flop drives only its
+check measured at the block's pins (R44). Each scan flop drives only its
 ``QN``, so a chain of odd length inverts its data.
 
 =========  ===================  ===========  ==============  ============
@@ -407,7 +407,7 @@ Chains     Through              Clock        Length          Polarity
 24         top                  ``apb_clk``  87              inverted
 =========  ===================  ===========  ==============  ============
 
-The chains hold 48,965 flops in all (R41). The longest chain takes 40.6 us to
+The chains hold 48,965 flops in all (R44). The longest chain takes 40.6 us to
 load at 10 ns. The scan check also flushes the four chains of each partition
 on its own netlist, so its record lists 4 + 4 + 25 flushes, but the block has
 25 chains at its pins.
@@ -495,7 +495,7 @@ The static drop allowed is 3% of the supply per rail through both levels,
 split as 2% in the top, from the bumps down to the partitions' supply pins and
 to the top's own cells, and 1% inside each partition. The chip's grid above
 the block's pins is outside this budget. The figures of each level are given
-below, as the worst drop on ``VDD`` and ``VSS`` in its R41 sign-off, on the
+below, as the worst drop on ``VDD`` and ``VSS`` in its R44 sign-off, on the
 grid of section 6.3.
 
 =====================  =======  ==========  ==========
@@ -503,12 +503,12 @@ Level                  Limit    ``VDD``     ``VSS``
 =====================  =======  ==========  ==========
 ``pmc_bank``           1%       0.65%       0.90%
 ``pmc_xlate``          1%       0.67%       0.78%
-``pmc_top``            2%       0.78%       0.82%
+``pmc_top``            2%       0.76%       0.89%
 =====================  =======  ==========  ==========
 
 A cell in a partition sees the top's drop and its own partition's. The worst
-sum is 1.72%, the top's 0.82% and the bank's 0.90% on ``VSS``, against 3%
-(R41 project checks). The top's worst drop lies at clock buffers in the
+sum is 1.78%, the top's 0.89% and the bank's 0.90% on ``VSS``, against 3%
+(R44 project checks). The top's worst drop lies at clock buffers in the
 channels on either side of ``u_xlate``, on ``VSS`` west of it and on ``VDD``
 east of it. R26 failed at the
 top with 6.63% and 9.11%, because its partitions' supply pins were their whole
@@ -527,10 +527,10 @@ section 10.2.
 ==================  ==========  ==========  ==============
 Level               Power       Current     Run
 ==================  ==========  ==========  ==============
-Bank, each          51.3 mW     73.4 mA     R41
-Translator          38.2 mW     54.5 mA     R41
-Top, own cells      14.1 mW     20.1 mA     R41
-Whole block         257.6 mW    368.0 mA    R41
+Bank, each          51.3 mW     73.4 mA     R44
+Translator          38.2 mW     54.5 mA     R44
+Top, own cells      13.9 mW     19.8 mA     R44
+Whole block         257.4 mW    367.7 mA    R44
 ==================  ==========  ==========  ==============
 
 With 49 bumps a rail the whole block draws about 7.5 mA a bump.
@@ -617,45 +617,36 @@ DRC and LVS
    and extracts no devices. The memories are black boxes, which DRC and LVS
    take as their LEF pins. The DRC deck ran on a sample of windows, 36 of 144
    in the bank, 36 of 135 in the translator and 231 of 1,152 in the top
-   (R41). Markers in rules that the kit's stock blocks also break are not
-   judged (16,019 in the bank, 15,450 in the translator and 295,925 in the
-   top in R41). The kit has no antenna rules.
+   (R44). Markers in rules that the kit's stock blocks also break are not
+   judged (16,019 in the bank, 15,450 in the translator and 294,069 in the
+   top in R44). The kit has no antenna rules.
 
 9 Status
 ========
 
-The state as of R41, the record run of release 1.2, and R42, the release runs
-of both partitions from an empty build folder at commit ``49473aa``, is given
-below.
+The state as of R44, the release run of release 1.2 from an empty build
+folder at commit ``a1dd8bd``, is given below.
 
 ==================  ====================================  ================================================
 Item                Result                                Open
 ==================  ====================================  ================================================
-``pmc_bank``        SIGNOFF PASS, R42 release, 29 passed  none (R41 failed sdc on budgets that its
-                                                          configuration still held; mended since)
-``pmc_xlate``       SIGNOFF PASS, R42 release, 29 passed  none
-``pmc_top``         27 passed, failed mutants and         mutants: 25 of 30 caught against 26 (listed in
-                    levels, R41                           ``signoff/pending``); levels follows the bank's
-                                                          R41 verdict
-Flat timing         PASS, R41                             none (+12.1 ps setup at SS, +6.9 ps hold at FF)
-Project checks      PASS, R41                             none
+``pmc_bank``        SIGNOFF PASS, R44 release, 29 passed  none
+``pmc_xlate``       SIGNOFF PASS, R44 release, 29 passed  none
+``pmc_top``         SIGNOFF PASS, R44 release, 30 passed  none
+Flat timing         PASS, R44                             none (+23.7 ps setup at SS, +6.9 ps hold at FF)
+Project checks      PASS, R44                             none
 ``rst_n`` outputs   bounded at two cycles                 the one-cycle promise of the Interface
                                                           Specification, section 2.1
 ==================  ====================================  ================================================
 
-Every other check of every level passed in R41, among them the locked
-testbench's eleven runs, coverage (top 98.9% of lines and 98.6% of branches),
+Every check of every level passed or had nothing to judge in R44, among
+them the locked testbench's eleven runs, coverage (top 98.9% of lines and
+98.6% of branches), mutants (top 27 of 30 and 17 of 20 in control logic),
 gatesim from every start, timing through the partitions' views at every
-corner (top +11.4 ps setup at SS, +9.9 ps hold), IR drop (top 0.78% and
-0.82%), LVS, DRC with no marker outside the stock classes, equivalence and
-crossings. The top's mutants are the one open sign-off item: the five
-survivors change the translator's chain-cache replacement, the write
-crossbar's bank-2 load, one issue-stage row flag and a bank's fill flag on
-release, and 840 further runs of the locked testbench with them built in
-catch none. The testbench is held fixed, and a bench of the project's own
-counts at no release, so release 1.2 cannot be signed off in a release run
-until the locked testbench catches one more of them.
+corner (top +20.7 ps setup at SS, +14.2 ps hold), IR drop (top 0.76% and
+0.89%), LVS, DRC with no marker outside the stock classes, equivalence,
+crossings, levels and the record.
 
-No hand-off has been collected from R41. The last one, at commit ``115546a``
-from R33 and R34, holds the earlier translator outline and port budgets and
-no longer matches the block.
+The hand-off was collected from R44 by ``make handoff`` on the clean
+checkout of ``a1dd8bd`` (61 files, 1,374.4 MB), and ``make check-handoff``
+passed on it.

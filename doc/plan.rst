@@ -560,7 +560,7 @@ synthesized and scan cells, where 1.08 left it at 52.8%). Macros keep a 2 um hal
 faces placed cells. The first estimates of this plan were 85 x 175 um for the
 bank and 70 x 150 um for the translator. The outlines built from the
 synthesized netlists, with the placed utilization that the utilization check
-reads, are given below (R41).
+reads, are given below (R44).
 
 ==========  ====================  ===========  ===========  =========  ===========  ===========  ===========
 Partition   Outline               Core         Macros       Halos      Free area    Placed       Utilization
@@ -587,7 +587,8 @@ with a 25 um south band, 235.17 um tall, and 470.34 um wide, twice its height
 and 2.00 to 1. The row is 4 x 79.218 + 84.132 + 4 x 12 = 449.00 um, so each
 edge margin is 10.67 um; each partition's x is rounded down to the 0.144 um
 macro grid, which leaves the channels at 11.92 to 11.93 um. The top's global
-routing ends with no overflow (R41).
+routing ends with one gcell edge on M3 one track over, which detailed routing
+resolves with no marker (R44).
 
 8.2 Regions
 -----------
@@ -922,7 +923,6 @@ test, and each is described in its commit and in the run record that took it
 through layout. The runs that cover each finding against this plan are named
 in the Buchite-PMC Design Review. The outlines built are given in section 8.1.
 
-Release 1.2 is built by R41, one ``make signoff`` with ``--record`` from an
-empty build folder. It is not signed off: the top's mutants are open, 25 of
-the 30 drawn caught by the locked testbench against 26, and the README gives
-the state of every level.
+Release 1.2 is built and signed off by R44, one ``make signoff`` with
+``--release`` from an empty build folder at commit ``a1dd8bd``, which gave
+SIGNOFF PASS at every level; the README gives its figures.

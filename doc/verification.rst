@@ -387,7 +387,7 @@ error once the port opens.
 ======================
 
 The mutant scores of the three levels, with the default draw, are given
-below. Each level's mutants are placed in its own instance (``u_bank0`` and
+below (R44). Each level's mutants are placed in its own instance (``u_bank0`` and
 ``u_xlate`` for the partitions) and caught by the runs of section 5.
 
 ===============  ==============  ==============  ==================
@@ -395,15 +395,19 @@ Level            All             Control         Bars
 ===============  ==============  ==============  ==================
 ``pmc_bank``     26 of 30        19 of 20        26 and 14
 ``pmc_xlate``    28 of 30        14 of 20        26 and 14
-``pmc_top``      27 of 30        16 of 20        26 and 14
+``pmc_top``      27 of 30        17 of 20        26 and 14
 ===============  ==============  ==============  ==================
 
-The survivors of that draw are listed below. Those said to change no output
-were examined by hand. Two top-level survivors are caught by the cases of
-section 7.4, which were added after the scores were measured. Each of the two
-was applied by hand to a copy of the RTL and failed the writes run in the
-simulator. The others need a timing that the runs do not reach, or have not
-been analysed yet.
+The survivors of this and earlier draws are listed below. In R44 the top's
+survivors are the bank-2 write half, the valid bit of row 1, bank 3 of the
+issue table and a fill flag set on release in ``u_bank1``, and in control
+logic the APB bridge's abort flag, the prefetch hit taken while a command is
+pending and a pseudo-LRU clock gate of ``u_bank3`` in reset. Those said to
+change no output were examined by hand. Two top-level survivors of an
+earlier draw are caught by the cases of section 7.4, which were added after
+those scores were measured. Each of the two was applied by hand to a copy of
+the RTL and failed the writes run in the simulator. The others need a timing
+that the runs do not reach, or have not been analysed yet.
 
 ===========  =========================================================  ======================================================
 Level        Mutant                                                     Reason
@@ -441,17 +445,19 @@ top          valid bit of row 1, bank 3 of the issue reservation table  changes 
                                                                         shares with ``slot_phase_q``, and in each of them it
                                                                         reads its true value
 top          bit 1 of a bank's lookahead count stuck at 0               caught by the writes run, section 7.4
+top          the APB bridge's abort flag stuck at 0 in its blocked      not analysed
+             term
 ===========  =========================================================  ======================================================
 
 The line and branch coverage of all runs together is given below, against a
-target of 90% of each. No exclusion is needed.
+target of 90% of each (R44). No exclusion is needed.
 
 ===============  ==============  ==============
 Level            Lines           Branches
 ===============  ==============  ==============
 ``pmc_bank``     542 of 546      202 of 204
-``pmc_xlate``    690 of 706      215 of 222
-``pmc_top``      1,709 of 1,729  615 of 624
+``pmc_xlate``    731 of 747      232 of 239
+``pmc_top``      1,771 of 1,791  643 of 652
 ===============  ==============  ==============
 
 9 Not Checked
@@ -488,4 +494,4 @@ bank. After its random traffic the run writes five lines of one bank set from
 each bank's own cluster, one after the other, so every bank must write at
 least one dirty victim back; the check does not depend on the seed. The
 misses run with seed 1 passes in the sign-off simulator at every level and on
-every netlist (R41).
+every netlist (R44).

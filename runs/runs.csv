@@ -71,3 +71,10 @@ R41,pmc_top,signoff,11.4,0,9.9,0,0,10332.1,63799,35053,1.8,R36_translator_outlin
 R41,flat,final,12.1,0,6.9,n/a,n/a,n/a,n/a,n/a,5.4,R36_translator_outline.rst
 R42,pmc_bank,signoff,13.9,0,6.7,0,0,3882.5,20848,15785,6.8,R36_translator_outline.rst
 R42,pmc_xlate,signoff,19.8,0,8.8,0,0,4272.3,27292,23677,7.4,R36_translator_outline.rst
+R43,pmc_top,final,27.4,0,15.1,n/r,n/r,10246.9,62339,n/r,n/r,R43_reset_outputs.rst
+R43,flat,final,23.7,0,6.9,n/a,n/a,n/a,n/a,n/a,n/r,R43_reset_outputs.rst
+R43,pmc_top,signoff,20.7,0,14.2,0,0,10246.9,62339,35053,6.2,R43_reset_outputs.rst
+R44,pmc_bank,signoff,13.9,0,6.7,0,0,3882.5,20848,15785,6.8,R43_reset_outputs.rst
+R44,pmc_xlate,signoff,19.8,0,8.8,0,0,4272.3,27292,23677,7.4,R43_reset_outputs.rst
+R44,pmc_top,signoff,20.7,0,14.2,0,0,10246.9,62339,35053,6.2,R43_reset_outputs.rst
+R44,flat,final,23.7,0,6.9,n/a,n/a,n/a,n/a,n/a,6.7,R43_reset_outputs.rst
