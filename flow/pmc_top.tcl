@@ -111,19 +111,18 @@ proc port_hold_ports {} {
 }
 
 # rst_n also gates the cluster readies and valids and the AXI valids, whose
-# delay from rst_n the Interface Specification (2.1) bounds. Hold repair put
-# two buffers (70 ps at SS) between the pin and its input buffer, ahead of the
-# branch to those gates (R41), since the removal checks at the reset flops
-# need them. With the pin's net kept, they go on the branch to the reset flops.
+# delay from rst_n the Interface Specification (2.1) bounds. The removal
+# checks at the reset flops need hold buffers; with the pin's net kept, they
+# go on the branch to those flops and not ahead of the branch to the gates.
 set hold_kept_ports {rst_n}
 
-# The path from rst_n to the cluster readies and valids has some 500 ps to
-# spare under its two-cycle bound, so repair left it on small cells: 410 ps
-# pin to pin at SS in the first layout with the kept net, against the 366 ps
-# that the Interface Specification (2.1) gives. The flow bounds it at about
-# 320 ps: 1558 ps less 450 ps of input and 360 ps of output delay, and less
-# the top's clock arrival at its reference flop, 422 ps at SS in R43, which
-# the input delay counts from. The constraints apply it.
+# Under the constraints' two-cycle bound the path from rst_n to the cluster
+# readies and valids has some 500 ps to spare, and repair leaves it on small
+# cells. The flow bounds it at about 320 ps, within the 366 ps that the
+# Interface Specification (2.1) gives: 1558 ps less 450 ps of input and 360 ps
+# of output delay, and less the top's clock arrival at its reference flop,
+# 422 ps at SS in R44, which the input delay counts from. The constraints
+# apply it.
 set reset_output_max_delay 1558
 
 # A setup repair at global route rebuilt the logic behind cl0_rsp_ready so that
