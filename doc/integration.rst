@@ -508,13 +508,11 @@ Level                  Limit    ``VDD``     ``VSS``
 
 A cell in a partition sees the top's drop and its own partition's. The worst
 sum is 1.78%, the top's 0.89% and the bank's 0.90% on ``VSS``, against 3%
-(R44 project checks). The top's worst drop lies at clock buffers in the
-channels on either side of ``u_xlate``, on ``VSS`` west of it and on ``VDD``
-east of it. R26 failed at the
-top with 6.63% and 9.11%, because its partitions' supply pins were their whole
-M5 straps, through which sign-off took each strap's current into its
-midpoint, up to 2.7 um of M5 from the nearest stack (R27 Side Builds for the
-Power Grid of Both Levels, section 1).
+(R44 project checks). The top's worst drop on both rails lies at a clock
+buffer in the channel west of ``u_xlate`` (190.2, 71.6 um). The partitions' supply pins are not their whole M5 straps,
+since sign-off takes a pin's current into its midpoint, which on a whole
+strap can lie up to 2.7 um of M5 from the nearest stack (R27 Side Builds for
+the Power Grid of Both Levels, section 1).
 
 6.5 Power
 ---------
