@@ -191,4 +191,7 @@ with the three release verdicts, and ``make check-handoff`` passed
 A rehearsal of ``.ci/run`` on a clone of ``1835aa1``, with ``env -i``, an
 empty ``HOME`` and an empty build folder, passed in 26 min 43 s beside R43's
 sign-off; each level's function run passed, the top's mutants among them.
-Later commits change records and documents only.
+A second rehearsal, on a clone of ``710d84f`` after R44, passed in 27 min
+29 s. Later commits change documents, records and comments only: with the
+top's flow comments of ``2934174`` the top was laid out again, and its DEF,
+netlist, extraction, LEF and timing views equal R44's byte for byte.
